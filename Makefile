@@ -1,0 +1,2 @@
+# each area keeps its own rules
+include $(wildcard mk/*.mk)

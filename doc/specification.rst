@@ -1,0 +1,492 @@
+Sembabule-BSE specification
+===========================
+
+Sembabule-BSE is the bit-edge and sign-hypothesis search engine of an assisted GNSS
+receiver. Every millisecond the correlator bank dumps complex sums for 128 code-phase
+and Doppler cells. The engine collects 120-ms windows of these sums and, for each cell
+and each of up to 32 fine-frequency bins, finds the data-bit edge and the signs of five
+navigation bits that give the highest power. It sends one survivor record for each
+cell to the navigation processor and keeps the eight strongest cells of each window in
+registers.
+
+The block is built in IHP SG13G2 as one top level, `bse_top`, around four instances of
+one hardened lane partition, `bse_lane`. Each lane searches 32 cells and holds two
+1024x64 single-port SRAMs and two 256x32 two-port SRAMs, 16 SRAMs in all. Ports,
+registers and the exact arithmetic are in the Sembabule-BSE interface document.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - `clk`
+     - `clk`
+     - 9.775 ns (102.3 MHz)
+     - 0.29 ns, 0.05 ns
+     - everything but the register file
+   * - `hclk`
+     - `hclk`
+     - 20.0 ns (50 MHz)
+     - 0.6 ns, 0.05 ns
+     - AHB-Lite slave and register file
+
+The clocks are asynchronous. Mode `func` holds `scan_en` and `test_mode` at 0. Mode
+`shift` holds both at 1 and runs both clocks at 40 ns. Timing holds at the slow corner
+(1.08 V, 125 C) with 5% OCV, and hold also at the fast corner.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Place
+     - Job
+   * - `bse_sum_in` (`u_sum_in`)
+     - top
+     - west column
+     - input register, window timer, normalizer, active bin set, drives the sum bus into lane 0
+   * - `bse_lane` (`u_lane0` to `u_lane3`)
+     - lane
+     - row
+     - capture, window buffer, search, result station
+   * - `bse_result_out` (`u_result_out`)
+     - top
+     - east column
+     - result register from lane 3 driving `res_*`, eight-strongest list
+   * - `bse_ahb_regs` (`u_ahb_regs`)
+     - top
+     - north band
+     - AHB-Lite slave and register file (`hclk`)
+   * - `bse_cfg_sync` (`u_cfg_sync`)
+     - top
+     - north band
+     - configuration to `clk`, status and list to `hclk`
+   * - `bse_reset_sync` (`u_reset_sync`)
+     - top
+     - north band
+     - core reset synchronizer and its distribution registers
+
+Beats enter the top's input register in `bse_sum_in`. The window timer checks their
+order, counts epochs and stamps each beat of an open window with its millisecond
+(0 to 119) and window number. The normalizer scales the sums, and the stamped beat
+goes to lane 0's sum-bus station. Each lane's station register drives the next lane's
+station, so the internal sum bus passes through every lane. Lane `k` writes the beats
+with `beat[1:0] == k` into its filling window buffer.
+
+When a complete window closes, the timer puts an end marker on the bus with the beat
+that closes it. Each lane starts its search when the marker reaches its station, so
+lane `k` starts `k` cycles after lane 0 and all lanes follow the same schedule. A lane
+searches its 32 cells one after another. For each cell it makes passes over the bins,
+and in each pass it reads the cell's 120 sums, rotates them by each bin's phase, forms
+the 100 sliding bit sums and combines them under 16 sign patterns for 20 edges. The
+best of each cell becomes a survivor record that enters the result chain, which runs
+through every lane's result station to `bse_result_out` and `res_*`.
+
+Sum bus
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Description
+   * - `valid`
+     - 1
+     - a taken beat of an open window
+   * - `beat`
+     - 4
+     - beat index
+   * - `ms`
+     - 7
+     - millisecond in the window, 0 to 119
+   * - `window`
+     - 8
+     - window number
+   * - `mark`
+     - 1
+     - end marker of the window that closes in this cycle
+   * - `complete`
+     - 1
+     - with `mark`: that window is complete
+   * - `data`
+     - 128
+     - normalized sums, laid out as `sum_data`
+
+`mark` may come without `valid` (a window closed by disabling the engine) or with the
+first beat of the next window (a window closed by an epoch). With `mark` and
+`complete` set, `window` is the number of the closing window.
+
+Result chain
+~~~~~~~~~~~~
+
+The chain carries `valid` and a 64-bit record. Each lane's result station is one
+register loaded through a 2:1 select. A record from upstream always wins, and the
+lane's own records wait in a two-entry queue. A lane makes at most one record each
+160 cycles, so the queue never fills: a record waits at most one cycle behind each
+upstream record. Lane 0's chain input is tied idle at the top and lane 3's sum-bus
+output is left open.
+
+Lane partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+   * - `u_capture`
+     - `bse_lane_capture`
+     - sum-bus station, beat selection, write select into the filling buffer
+   * - `u_buffer`
+     - `bse_window_buffer`
+     - ping-pong control of `u_sram0` and `u_sram1` (`bse_sram_1p1024x64`), read capture registers
+   * - `u_addr_gen`
+     - `bse_addr_gen`
+     - search sequencer: cell, pass, millisecond, buffer and phase
+   * - `u_rotator`
+     - `bse_rotator`, `bse_sine_table`
+     - quarter-wave sine and cosine, complex rotation, one rotator for each bin of a pass
+   * - `u_bit_sum`
+     - `bse_bit_sum`
+     - sliding 20-ms sums, written into `u_sram_even` and `u_sram_odd` (`bse_sram_2p256x32`)
+   * - `u_combiner`
+     - `bse_combiner`
+     - bit-sum fetch, sign patterns by add and subtract, squares to power
+   * - `u_peak`
+     - `bse_peak`
+     - best power, bin, edge and pattern of the cell; makes its record
+   * - `u_result_station`
+     - `bse_result_station`
+     - result-chain register and own-record queue
+
+Capture
+~~~~~~~
+
+The station is the lane's one register on the sum bus. Its outputs drive the next
+lane and, for a beat with `beat[1:0]` equal to `lane_id`, the filling SRAM's inputs
+through the write select, with no further register. Local cell `l = 8*j + i` of lane
+`k` comes from beat `4*j + k` and is global cell `32*j + 8*k + i`. Word
+`8*ms + 2*j + h` holds local cells `8*j + 4*h` to `8*j + 4*h + 3`, each in bits
+`16*c +: 16` in ascending order. The beat's lower half (`h` = 0) is written in the
+cycle after the station takes it, and the upper half, held in a register, in the cycle
+after that. A window uses 960 of the 1024 words.
+
+A beat for the same lane can arrive in the cycle right after another only when beats
+between them are missing, so its window is incomplete and never searched. The held
+upper half is then dropped and the new beat's lower half is written.
+
+Window buffer
+~~~~~~~~~~~~~
+
+One SRAM fills while the other can be searched. A search takes the filling buffer, and
+the other buffer becomes the filling one at the same marker. A window that is not
+searched (incomplete or overrun) leaves the filling buffer as it is, so the next window
+overwrites it. The buffer being searched is never written. The read data of the
+searched SRAM is taken by capture registers with no logic before them.
+
+Search schedule
+~~~~~~~~~~~~~~~
+
+`PATTERNS_PER_CYCLE` (2 or 4) is a parameter of `bse_lane`. A pass covers
+`PATTERNS_PER_CYCLE/2` bins and takes 160 cycles whatever the parameter is:
+20 edges of 8 cycles each, with 16 patterns of each bin combined in each edge. A cell
+takes `ceil(BIN_COUNT / (PATTERNS_PER_CYCLE/2))` passes, and the lane makes
+`32 * passes` passes for a window, in order of cell and then pass, in lockstep. During
+slot `n` the front end reads, rotates and sums pass `n` into one half of each
+two-port SRAM, while the back end reads pass `n-1` from the other half and combines it.
+
+The front end reads one word a cycle for 120 cycles. The phase of each bin is kept by
+a 16-bit accumulator that adds the bin's step once per millisecond, so no multiplier
+is needed. The sliding sums keep the last 20 rotated values in a delay line:
+``B[t] = B[t-1] + R[t+19] - R[t-1]``. `B[t]` goes to the SRAM of `t`'s parity at
+address `{half, bin_slot, t/2}`. With two bins a pass the second bin runs one cycle
+behind the first, so the two bins write opposite SRAMs in every cycle.
+
+The back end works edge by edge. Edge `e` needs `B[e + 20*k]`, `k` = 0 to 4, all of
+`e`'s parity. While it combines edge `e` (8 cycles) it fetches edge `e + 1` from the
+other SRAM, so each SRAM has 16 cycles for the 5 (or 10) reads of an edge. Pattern
+pairs that differ only in the sign of `B[e+20]` share one partial sum, so each cycle
+needs one add and one subtract per pattern pair and per component, then one squarer
+per component and pattern.
+
+Ties keep the first in order of bin, edge and pattern. With two bins a pass, the peak
+keeps the best of each bin of the pass and merges them in bin order when the pass
+ends.
+
+Cycles
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - `PATTERNS_PER_CYCLE` = 2
+     - 4
+   * - cycles per pass
+     - 160
+     - 160
+   * - bins per pass
+     - 1
+     - 2
+   * - cycles per cell-bin
+     - 160
+     - 80
+   * - search of a window at `BIN_COUNT` 32
+     - 164,000 + pipeline
+     - 82,080 + pipeline
+
+The search starts on the marker of the window's last beat, not on the next epoch. At
+`BIN_COUNT` 32 a lane has 1,024 cell-bins and 204,600 cycles until the 2-ms deadline.
+At 190 cycles per cell-bin the search takes 194,560 cycles and leaves 10,040 for the
+marker's travel, fill and drain, and the 128 records, so `cycles_per_cell_bin` is
+bounded by 190. The bench measures it from the window's last beat at `sum_*` to its
+128th record at `res_*`, divided by `32 * BIN_COUNT`.
+
+Widths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Range
+     - Bits
+   * - normalized sum
+     - -127 to 127
+     - 8 signed
+   * - `I*cos + Q*sin`
+     - -22,860 to 22,860 (the table's largest `|sin| + |cos|` is 180)
+     - 16 signed
+   * - rotated sum `R`
+     - -357 to 357
+     - 10 signed
+   * - bit sum `B`
+     - -7,140 to 7,140
+     - 14 signed, stored in 16 (I in bits 31:16, Q in 15:0)
+   * - combined sum `S`
+     - -35,700 to 35,700
+     - 17 signed
+   * - power
+     - 0 to 2,548,980,000
+     - 32 unsigned
+
+Latency
+-------
+
+Latencies are counted in cycles, inclusive. A beat at the west port in cycle 0 whose
+upper half the SRAM takes at the end of cycle 6 takes 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stations
+     - Cycles
+     - Bound
+   * - west port to SRAM write, lane 3
+     - top input register, lane 0 to 3 stations, lower half, upper half
+     - 7
+     - 8
+   * - west port to SRAM write, lane `k`
+     - top input register, lane 0 to `k` stations, two halves
+     - 4 + `k`
+     - 8
+   * - survivor to east port, lane 0
+     - lane 0 to 3 result stations, top result register
+     - 5 plus waiting
+     - 8 plus waiting
+   * - survivor to east port, lane `k`
+     - lane `k` to 3 stations, top result register
+     - 5 - `k` plus waiting
+     - 8 plus waiting
+
+A survivor's first cycle is the cycle in which `u_peak` presents it to the station. The
+top's result register drives `res_*` directly, and the eight-strongest list takes its
+records from that register.
+
+Configuration
+-------------
+
+`bse_cfg_sync` moves the configuration from `hclk` to `clk` by a four-phase request
+and acknowledge with the data held stable. The register file starts a new transfer as
+soon as the previous one has finished, with the values present then. The sending
+side's held-data registers have no reset, so a transfer whose request was caught
+before the sender's domain was reset still carries whole data. The receiving side
+loads only on a synchronized request and clamps each field (`BIN_COUNT` to 1 to 32,
+`WINDOW` to 0 to 119). Status and the eight-strongest list cross back the same way.
+
+`bse_sum_in` keeps the received set as pending. It copies the pending bin set into its
+active registers when it puts an end marker on the bus, and `NORM` when a window
+opens. The lanes take the active bin set when the marker reaches their station, at
+least one cycle later, and the active registers cannot change again for a whole
+window, so all lanes use the same values.
+
+The register file holds `BIN_*` writes until `CTRL.BIN_COMMIT`, so the pending set
+changes only as a whole.
+
+Resets
+------
+
+`rst_n` passes one two-flop synchronizer with asynchronous assertion. Its output clears
+one distribution register for each consumer in the north band: `bse_sum_in`,
+`bse_result_out`, the core side of `bse_cfg_sync` and each lane. Each consumer then has
+one local reset register. Every core register is cleared by its local reset register,
+so the whole core domain leaves reset on the same edge. The reset registers take a
+constant 1 and are left out of the scan chains. In `test_mode` the port reset drives
+the distribution registers' clear directly.
+
+`hresetn` clears the register file and the `hclk` side of `bse_cfg_sync` directly,
+because AHB-Lite releases it synchronously to `hclk`. An access in the first cycle
+after its release is taken.
+
+Each reset alone is described in the interface document. The minimum length of 100 ns
+(5 `hclk` periods, over 10 `clk` periods) covers the slower domain's two synchronizer
+stages and the sender's reaction, so that neither side of a transfer is left waiting
+for an edge that it missed.
+
+Floorplan
+---------
+
+Utilization is standard-cell and macro area over core area, as `report_design_area`
+gives it.
+
+Lane
+~~~~
+
+The lane's SRAMs take 720,430 um2 (two of 784.48 x 336.46 um and two of
+702.83 x 136.97 um). With about 300,000 um2 of cells (estimate before the first
+synthesis), 52% utilization gives a core of about 1,962,000 um2, about 1,280 um wide
+and 1,536 um tall at an aspect of 1.2.
+
+The SRAMs stand in a column near the west edge, behind a 20 um strip of rows for port
+buffers and antenna diodes. From the south: window SRAM 0 flipped so that its pins face
+up, a logic channel, window SRAM 1 with its pins facing down onto the same channel,
+the even two-port SRAM flipped, a second channel, and the odd two-port SRAM facing it.
+The first channel holds the write select, the read capture registers, the address
+generator and the rotator. The 1024-word read leaves about 1.3 ns after the SRAM's
+derated clock-to-output, the uncertainty and setup, so the capture registers sit
+within about 30 um of the `A_DOUT` pins, and the SRAM clock pins hang on the same tree
+branch as those registers. The second channel holds the combiner's fetch registers and
+the bit-sum write registers. The SRAM inputs need about 0.85 ns of hold at the slow
+corner, so the channels keep rows free for hold buffers. East of the column are the
+stations, the sliding sums, the combiner, the peak and the result station.
+
+Clock, reset, scan, configuration, status and `lane_id` pins are on the north edge, bus
+pins on the west and east edges. A bus pin stands at the same height on both edges, so
+the wire between neighbours runs straight across the 20 um channel.
+
+Top
+~~~
+
+The lanes stand in a row, west to east, 20 um apart. The top has a west column for
+`bse_sum_in`, an east column for `bse_result_out` and a north band for the register
+file, the synchronizers, the clock root and the configuration fan-out. Each region is
+sized so that the top's own cells fill 52% of it. Top-level nets cross a lane only
+through its feedthroughs, so clock, resets, scan and configuration reach the lanes from
+the north band.
+
+Buses
+~~~~~
+
+The sum bus (150 bits) and the result chain (65 bits) run on Metal5 in bands kept free
+of Metal5 straps over the window SRAMs, away from the SRAMs' supply pins near their pin
+edge. Every partition output is driven straight from a register, and every input
+reaches its first register through at most the result station's 2:1 select, so the
+same port budget holds in all four positions. The bus plan lists every station,
+repeater chain, layer and feedthrough pin, and a script holds the routed top to it.
+
+Power
+-----
+
+Each lane has Metal1 rails, horizontal Metal5 straps, vertical TopMetal1 straps and its
+supply pins on TopMetal1. Metal5 straps cross the SRAMs' Metal4 supply pins (`VDD!`
+and `VDDARRAY!` to `VDD`, `VSS!` to `VSS`). The top adds horizontal TopMetal2 straps
+joined to the lanes' TopMetal1, and its own grid in its regions. TopMetal2 lines wider
+than 5 um that run side by side for over 50 um are kept 5 um apart. The 3% static drop
+is shared out as 1.5% in the lane and 1.5% in the top, since the drops add.
+
+Test
+----
+
+Full scan with four chains in each lane and four at the top, each within one clock
+domain. The lane declares `scan_in[3:0]` and `scan_out[3:0]` in its RTL. Clock gates
+are `sg13g2_slgcp_1`, with the test enable on `scan_en`. SRAM enables are held off
+while `scan_en` is 1. No chain ends on a synchronizer's first stage.
+
+Lane ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - `clk`
+     - in
+     - 1
+     - north
+     - core clock
+   * - `rst_n`
+     - in
+     - 1
+     - north
+     - timed core reset from the top's distribution register
+   * - `scan_en`
+     - in
+     - 1
+     - north
+     - scan shift enable
+   * - `scan_in`, `scan_out`
+     - in, out
+     - 4, 4
+     - north
+     - the lane's chains
+   * - `lane_id`
+     - in
+     - 2
+     - north
+     - lane position, tied at the top
+   * - `cfg_bin_count`, `cfg_bin_start`, `cfg_bin_step`
+     - in
+     - 6, 16, 16
+     - north
+     - active bin set from `bse_sum_in`
+   * - `stat_busy`, `stat_overrun`
+     - out
+     - 1, 1
+     - north
+     - a search is running; a one-cycle pulse when a complete window is not searched
+   * - `sin_valid`, `sin_beat`, `sin_ms`, `sin_window`, `sin_mark`, `sin_complete`, `sin_data`
+     - in
+     - 1, 4, 7, 8, 1, 1, 128
+     - west
+     - sum bus from the previous station
+   * - `sout_*`
+     - out
+     - as `sin_*`
+     - east
+     - sum bus to the next lane, straight from the station register
+   * - `rin_valid`, `rin_data`
+     - in
+     - 1, 64
+     - west
+     - result chain from the previous lane
+   * - `rout_valid`, `rout_data`
+     - out
+     - 1, 64
+     - east
+     - result chain to the next lane, straight from the station register

@@ -1,0 +1,26 @@
+# bse_lane: one lane partition, hardened and placed four times by bse_top
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned 15,000 cells; the bar is twice that, as synthesis settings move the count by half
+cells = 30000
+
+[limits]
+# 3% static drop per rail, shared between the lane (1.5%) and the top (1.5%)
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 9.775
+uncertainty_ns = [0.05, 0.29]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.29]
