@@ -168,7 +168,8 @@ Result stream
 
 Each searched window produces exactly 128 records on `res_*`, one for each cell. The
 record with `res_last` set is the 128th record of its window. The order of records
-within a window is free, and records of two windows never interleave. Records are
+within a window is free, and records of two windows never interleave. `res_last`
+and `res_data` are 0 in every cycle in which `res_valid` is 0. Records are
 sent no later than 2 ms (204,600 `clk` cycles) after the window's last beat, at
 `BIN_COUNT` 32.
 
@@ -272,7 +273,8 @@ are supported. Any other size, or an address with `haddr[1:0]` not 0, gets a two
 ERROR response and has no effect. Offsets with no register read 0 and ignore writes,
 with an OKAY response. Writes to read-only registers are ignored. Every OKAY transfer
 has no wait state. Read data of a register written by the transfer just before is the
-new value.
+new value. `hrdata` is 0 outside the data phase of an OKAY read, and `hreadyout` is 1
+and `hresp` OKAY except during an ERROR response.
 
 .. list-table::
    :header-rows: 1

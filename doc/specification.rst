@@ -311,7 +311,9 @@ upper half the SRAM takes at the end of cycle 6 takes 7 cycles.
      - 5 - `k` plus waiting
      - 8 plus waiting
 
-A survivor's first cycle is the cycle in which `u_peak` presents it to the station. The
+A survivor's first cycle is the cycle in which `u_peak` presents it to the station
+(`record_valid` of `u_peak`). The search starts in the cycle in which the lane's
+`search_start` is 1. The
 top's result register drives `res_*` directly, and the eight-strongest list takes its
 records from that register.
 
