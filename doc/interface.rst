@@ -136,8 +136,9 @@ A beat with `sum_epoch` set and `sum_beat` 0 is always taken and opens a new
 millisecond. A beat without `sum_epoch` is taken when a millisecond is open and its
 index is higher than the last taken beat of that millisecond. Every other beat is
 dropped and counted as a beat error: a repeated or lower index, `sum_epoch` with a
-non-zero index, and a beat before the first epoch after reset. A taken beat that skips an index, or a millisecond that ends without beat 15,
-makes the window that holds it incomplete. A millisecond that is missing entirely
+non-zero index, and a beat before the first epoch after reset. A taken beat that skips
+an index, a millisecond that ends without beat 15, or a beat dropped while a window is
+open makes that window incomplete. A millisecond that is missing entirely
 cannot be seen, because milliseconds are counted by epochs.
 
 Epochs
@@ -154,7 +155,9 @@ A window is 120 consecutive milliseconds. It opens on a taken epoch whose count 
 number (8 bits, wrapping; the first window after the core reset is number 0). Its
 milliseconds are numbered 0 to 119 by epoch. It closes with the taken beat 15 of
 millisecond 119, or with the next taken epoch if millisecond 119 ends without beat 15.
-It is complete when all 1,920 of its beats were taken in order, without a skip.
+It is complete when all 1,920 of its beats were taken in order, without a skip, and
+no beat was dropped while it was open. An epoch that closes a window also opens the
+next one in the same cycle when its count equals `WINDOW`.
 
 Beats outside an open window are taken and checked, but do not enter the search.
 
@@ -216,7 +219,8 @@ term contributes 0. The normalized value is
 
 ``y = clamp(floor((termA + termB + 8) / 16), -127, 127)``
 
-The `NORM` value in force for a window is the one present when the window opens.
+The `NORM` value in force for a window is the one present when the window opens. The
+beat that opens the window is already normalized with it.
 
 Rotation
 ~~~~~~~~
@@ -261,8 +265,8 @@ Eight strongest
 ~~~~~~~~~~~~~~~
 
 Over the 128 records of a searched window, the eight highest powers are kept in
-descending order. Equal powers are ordered by ascending cell index. When the 128th
-record has been sent, the list becomes readable in `TOP_POWER` and `TOP_INFO`.
+descending order. Equal powers are ordered by ascending cell index. When the 128th record has been sent, the list is copied into a published list, which
+is what `TOP_POWER` and `TOP_INFO` show. The published list changes only then.
 
 Registers
 ---------
@@ -370,10 +374,12 @@ values above 32 as 32, and `WINDOW` values above 119 as 119.
      - 
      - 0
 
-Writing 1 to a W1C bit clears it. An event that arrives in the same cycle as the clear
-sets the bit again. `STATUS` fields other than the W1C bits reach the register file
-through the status transfer, so they follow the core by one transfer, at most 8 `hclk` cycles plus 8 `clk`
-cycles.
+Every `STATUS` field, the published list and the events behind the W1C bits reach the
+register file through the status transfer, so they follow the core within two
+transfers (at most 16 `hclk` cycles plus 16 `clk` cycles). Writing 1 to a W1C bit clears
+it. An event whose transfer arrives in the same cycle as the clear leaves the bit set.
+A read in the cycle in which a status transfer arrives returns either the old or the
+new value, and the order is free.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -381,13 +387,18 @@ Configuration transfer
 `CTRL.ENABLE`, `NORM` and `WINDOW` reach the engine as written. `BIN_COUNT`,
 `BIN_START` and `BIN_STEP` are held in the register file and sent to the engine only
 together, by a write of `CTRL` with `BIN_COMMIT` set; the write's other bits take
-effect as usual. The engine uses the set that was committed when the previous searched
-window closed, so a window is searched with one whole set, old or new.
+effect as usual. A window is searched with the set that was committed before the window closed, so
+it always uses one whole set. A commit less than two transfers before the close
+(16 `hclk` cycles plus 16 `clk` cycles) may apply to that window or to the next one
+searched.
 
 The register file sends its full configuration to the engine again and again, one
 transfer at a time. A change therefore reaches the engine within two transfers (at
 most 16 `hclk` cycles plus 16 `clk` cycles), and after a reset of either domain the
-two sides agree again within the same time.
+two sides agree again within the same time. A value must be held for two transfers to
+be sure to reach the engine, so a shorter `ENABLE` clear may be missed. When an
+`ENABLE` clear reaches the engine in the cycle of a window's closing beat, the window
+is either searched or closed as incomplete, and the outcome is free.
 
 Resets
 ------
@@ -405,19 +416,22 @@ drop.
 
    * - Reset
      - Effect
-   * - `rst_n` alone
+      * - `rst_n` alone
      - The engine stops at once: the open window, the search and records still in the
        block are lost, and a window cut by the reset has no `res_last`. `res_valid`
-       is 0 during the reset. The register file keeps its values. The engine is
-       disabled until the next configuration transfer arrives, and sets
-       `STATUS.CORE_RESET`. The epoch count restarts from the first epoch after
-       release.
-   * - `hresetn` alone
+       is 0 during the reset. The register file keeps its own registers (`CTRL`,
+       `NORM`, `BIN_*`, `WINDOW`). The engine is disabled until the next configuration
+       transfer arrives with those values. Within two status transfers `STATUS.CORE_RESET`
+       is set, and `LAST_WINDOW`, `LIST_VALID`, `ENABLED`, `TOP_POWER` and `TOP_INFO`
+       show the core's reset values (0) until the engine sets them again. The epoch count
+       restarts from the first epoch after release.
+      * - `hresetn` alone
      - The register file returns to its reset values and `hreadyout` is 1 with OKAY.
-       The next configuration transfer carries those values, so the engine is
-       disabled (an open window closes as incomplete) and the committed bin set
-       returns to its reset value. A running search finishes and its records are
-       sent.
+       `STATUS` and the list read 0 until the next status transfer brings the core's
+       values back, and the W1C bits restart at 0. The next configuration transfer
+       carries the reset values, so the engine is disabled (an open window closes as
+       incomplete) and the committed bin set returns to its reset value. A running
+       search finishes and its records are sent.
    * - Both
      - Both sides return to their reset values.
 
@@ -429,7 +443,8 @@ takes a transfer normally.
 Test
 ----
 
-With `test_mode` 1, `rst_n` drives the core reset directly. Mode `shift` has
+With `test_mode` 1, `rst_n` drives the clear of every core register directly, in the
+top and in each lane, and `hresetn` that of every register-file register. Mode `shift` has
 `scan_en` and `test_mode` 1 and both clocks at 25 MHz. Each of the 20 chains lies in
 one clock domain: chains 0 to 2 of the top are in `clk` and chain 3 in `hclk`, and
 every lane chain is in `clk`. The SRAMs are disabled while `scan_en` is 1.

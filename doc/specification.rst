@@ -61,7 +61,7 @@ Data flow
    * - `bse_result_out` (`u_result_out`)
      - top
      - east column
-     - result register from lane 3 driving `res_*`, eight-strongest list
+     - result register from lane 3 driving `res_*`, eight-strongest list and its published copy
    * - `bse_ahb_regs` (`u_ahb_regs`)
      - top
      - north band
@@ -189,8 +189,13 @@ upper half is then dropped and the new beat's lower half is written.
 Window buffer
 ~~~~~~~~~~~~~
 
-One SRAM fills while the other can be searched. A search takes the filling buffer, and
-the other buffer becomes the filling one at the same marker. A window that is not
+One SRAM fills while the other can be searched. A search takes the filling buffer at
+the end of the cycle in which the marker is in the station, and the other buffer
+becomes the filling one from the next cycle. In every cycle the searched SRAM gets only
+reads and the filling SRAM only writes. A half-beat written after the swap (the upper
+half of the closing beat, or both halves of a closing beat that reached the lane just
+before the marker) therefore goes to the new filling buffer. Those words hold
+millisecond 119, which no hypothesis uses and which the next window writes again. A window that is not
 searched (incomplete or overrun) leaves the filling buffer as it is, so the next window
 overwrites it. The buffer being searched is never written. The read data of the
 searched SRAM is taken by capture registers with no logic before them.
@@ -201,7 +206,9 @@ Search schedule
 `PATTERNS_PER_CYCLE` (2 or 4) is a parameter of `bse_lane`. A pass covers
 `PATTERNS_PER_CYCLE/2` bins and takes 160 cycles whatever the parameter is:
 20 edges of 8 cycles each, with 16 patterns of each bin combined in each edge. A cell
-takes `ceil(BIN_COUNT / (PATTERNS_PER_CYCLE/2))` passes, and the lane makes
+takes `ceil(BIN_COUNT / (PATTERNS_PER_CYCLE/2))` passes. With two bins a pass and an odd
+`BIN_COUNT`, the second bin of the last pass is masked and never reaches the peak. A
+cell, and the lane makes
 `32 * passes` passes for a window, in order of cell and then pass, in lockstep. During
 slot `n` the front end reads, rotates and sums pass `n` into one half of each
 two-port SRAM, while the back end reads pass `n-1` from the other half and combines it.
@@ -311,7 +318,10 @@ upper half the SRAM takes at the end of cycle 6 takes 7 cycles.
      - 5 - `k` plus waiting
      - 8 plus waiting
 
-A survivor's first cycle is the cycle in which `u_peak` presents it to the station
+A survivor's latency counts from the cycle in which `u_peak` presents it to the
+station to the cycle at whose end the top's result register takes it, inclusive, as
+the west path counts to the SRAM's capture. Its first cycle is the cycle in which
+`u_peak` presents it
 (`record_valid` of `u_peak`). The search starts in the cycle in which the lane's
 `search_start` is 1. The
 top's result register drives `res_*` directly, and the eight-strongest list takes its
@@ -322,17 +332,23 @@ Configuration
 
 `bse_cfg_sync` moves the configuration from `hclk` to `clk` by a four-phase request
 and acknowledge with the data held stable. The register file starts a new transfer as
-soon as the previous one has finished, with the values present then. The sending
-side's held-data registers have no reset, so a transfer whose request was caught
-before the sender's domain was reset still carries whole data. The receiving side
+soon as the previous one has finished, with the values present then. The sending side's held-data registers have no reset, so a transfer whose request was caught
+before the sender's domain was reset still carries whole data. Their load enable comes
+from the sender's handshake state register, which is cleared by the reset, so they
+cannot load while the sender is in reset, and their first load is one cycle after
+release at the earliest. These held-data registers are the only registers of either
+domain that no reset clears. The receiving side
 loads only on a synchronized request and clamps each field (`BIN_COUNT` to 1 to 32,
 `WINDOW` to 0 to 119). Status and the eight-strongest list cross back the same way.
 
 `bse_sum_in` keeps the received set as pending. It copies the pending bin set into its
-active registers when it puts an end marker on the bus, and `NORM` when a window
-opens. The lanes take the active bin set when the marker reaches their station, at
-least one cycle later, and the active registers cannot change again for a whole
-window, so all lanes use the same values.
+active registers when it puts an end marker with `complete` set on the bus, and `NORM`
+when a window opens. Two complete markers are at least 1,920 cycles apart, so the
+active registers hold still while the marker travels through the lanes. A lane takes
+the active bin set only when it starts a search on that marker, at least one cycle
+after the copy, and keeps it for the whole search. A marker that the lane does not
+search (overrun, incomplete) changes nothing in the lane, so all lanes search with the
+same values and a running search never changes its set.
 
 The register file holds `BIN_*` writes until `CTRL.BIN_COMMIT`, so the pending set
 changes only as a whole.
@@ -345,8 +361,10 @@ one distribution register for each consumer in the north band: `bse_sum_in`,
 `bse_result_out`, the core side of `bse_cfg_sync` and each lane. Each consumer then has
 one local reset register. Every core register is cleared by its local reset register,
 so the whole core domain leaves reset on the same edge. The reset registers take a
-constant 1 and are left out of the scan chains. In `test_mode` the port reset drives
-the distribution registers' clear directly.
+constant 1 and are left out of the scan chains. In `test_mode` a multiplexer after each
+reset register (the synchronizer, each distribution register and each local reset
+register, the lanes' included) passes the `rst_n` port instead, so every asynchronous
+clear is driven from the port in test. The lanes get `test_mode` for this.
 
 `hresetn` clears the register file and the `hclk` side of `bse_cfg_sync` directly,
 because AHB-Lite releases it synchronously to `hclk`. An access in the first cycle
@@ -367,7 +385,8 @@ Lane
 ~~~~
 
 The lane's SRAMs take 720,430 um2 (two of 784.48 x 336.46 um and two of
-702.83 x 136.97 um). With about 300,000 um2 of cells (estimate before the first
+702.83 x 136.97 um). The core is sized from the first synthesis at the chosen
+`PATTERNS_PER_CYCLE`. With about 300,000 um2 of cells (estimate before the first
 synthesis), 52% utilization gives a core of about 1,962,000 um2, about 1,280 um wide
 and 1,536 um tall at an aspect of 1.2.
 
@@ -403,8 +422,11 @@ Buses
 
 The sum bus (150 bits) and the result chain (65 bits) run on Metal5 in bands kept free
 of Metal5 straps over the window SRAMs, away from the SRAMs' supply pins near their pin
-edge. Every partition output is driven straight from a register, and every input
-reaches its first register through at most the result station's 2:1 select, so the
+edge. Every
+partition output is driven straight from a register, and every input reaches its first
+register through at most the result station's 2:1 select. The `sin_*` budget is set by
+lane 0, whose inputs come from the top's input register through the window timer and
+the normalizer, and it also covers the register-driven inputs of lanes 1 to 3, so the
 same port budget holds in all four positions. The bus plan lists every station,
 repeater chain, layer and feedthrough pin, and a script holds the routed top to it.
 
@@ -447,11 +469,16 @@ Lane ports
      - 1
      - north
      - timed core reset from the top's distribution register
-   * - `scan_en`
+      * - `scan_en`
      - in
      - 1
      - north
      - scan shift enable
+   * - `test_mode`
+     - in
+     - 1
+     - north
+     - test mode, passes `rst_n` to every clear
    * - `scan_in`, `scan_out`
      - in, out
      - 4, 4
