@@ -5,6 +5,7 @@
     "rtl/bse_sram_2p256x32.sv",
     "rtl/bse_clock_gate.sv",
     "rtl/bse_sync.sv",
+    "rtl/bse_reset_mux.sv",
     "rtl/bse_sine_table.sv",
     "rtl/bse_lane_capture.sv",
     "rtl/bse_window_buffer.sv",
@@ -34,6 +35,7 @@
     "top": "bse_tb",
     "files": [
       "rtl/bse_reset_sync.sv",
+      "rtl/bse_normalizer.sv",
       "rtl/bse_sum_in.sv",
       "rtl/bse_result_out.sv",
       "rtl/bse_ahb_regs.sv",

@@ -15,7 +15,9 @@
     "rtl/bse_peak.sv",
     "rtl/bse_result_station.sv",
     "rtl/bse_lane.sv",
+    "rtl/bse_reset_mux.sv",
     "rtl/bse_reset_sync.sv",
+    "rtl/bse_normalizer.sv",
     "rtl/bse_sum_in.sv",
     "rtl/bse_result_out.sv",
     "rtl/bse_ahb_regs.sv",
@@ -24,24 +26,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.775, "target_ns": 9.775},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 9.775,
+      "target_ns": 9.775
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bse_tb",
-    "files": ["tb/bse_tb.sv"],
+    "files": [
+      "tb/bse_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*"],
+    "data": [
+      "tests/cases/*"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=normal"]
+    "plusargs": [
+      "+test=normal"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bse_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "bse_lane"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "bse_lane"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/bse_top.func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_cell_bin", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/bse_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_cell_bin",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

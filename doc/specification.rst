@@ -189,13 +189,14 @@ upper half is then dropped and the new beat's lower half is written.
 Window buffer
 ~~~~~~~~~~~~~
 
-One SRAM fills while the other can be searched. A search takes the filling buffer at
-the end of the cycle in which the marker is in the station, and the other buffer
-becomes the filling one from the next cycle. In every cycle the searched SRAM gets only
-reads and the filling SRAM only writes. A half-beat written after the swap (the upper
-half of the closing beat, or both halves of a closing beat that reached the lane just
-before the marker) therefore goes to the new filling buffer. Those words hold
-millisecond 119, which no hypothesis uses and which the next window writes again. A window that is not
+One SRAM fills while the other can be searched. A search takes the filling buffer in
+the cycle in which the marker is in the station (`search_start`), and the other buffer
+fills from the next beat on. The closing window's last writes can still follow in the
+next cycle (the upper half of the beat that carries the marker, or of a beat that
+reached the lane one cycle before it), and they go to the buffer of their own window.
+The search's first read comes two cycles after `search_start`, after those writes, so
+no SRAM is ever read and written in the same cycle. An assertion in the lane checks
+this. A window that is not
 searched (incomplete or overrun) leaves the filling buffer as it is, so the next window
 overwrites it. The buffer being searched is never written. The read data of the
 searched SRAM is taken by capture registers with no logic before them.
