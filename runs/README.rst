@@ -17,3 +17,48 @@ file named in the first column.
      - Overflow
      - DRC
      - Area (um2)
+   * - `lane_synthesis_count.rst`
+     - `bse_lane`
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 226,635 (cells only)
+   * - `lane_place_scan_enable.rst`
+     - `bse_lane`
+     - detailed placement
+     - -6.48
+     - -23.90
+     - -0.63
+     - not routed
+     - not run
+     - 992,607
+   * - `lane_place_lane_id.rst`
+     - `bse_lane`
+     - detailed placement
+     - -0.85
+     - -47.69
+     - -0.62
+     - not routed
+     - not run
+     - 995,454
+   * - `lane_place_lane_id.rst` (fix)
+     - `bse_lane`
+     - detailed placement
+     - +0.83
+     - 0.00
+     - -0.62
+     - not routed
+     - not run
+     - 995,432
+   * - `lane_place_capture.rst`
+     - `bse_lane`
+     - detailed placement
+     - +1.37
+     - 0.00
+     - -0.62
+     - not routed
+     - not run
+     - 996,203
