@@ -60,7 +60,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=normal"
+      "+test=normal +seed=1",
+      "+test=workload +seed=2",
+      "+test=withheld +seed=3",
+      "+test=beats +seed=4",
+      "+test=config +seed=5",
+      "+test=overrun +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_ahb +seed=8",
+      "+test=reset_sweep +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -164,7 +164,8 @@ Beats outside an open window are taken and checked, but do not enter the search.
 A complete window is searched if the engine has finished the previous search when the
 window closes. Otherwise it is an overrun and is not searched. An incomplete window is
 never searched. Clearing `CTRL.ENABLE` while a window is open closes it as incomplete.
-A search that has started always finishes.
+A search that has started always finishes. A write of `WINDOW` does not affect a
+window that is already open, which runs its 120 milliseconds.
 
 Result stream
 -------------
@@ -416,7 +417,7 @@ drop.
 
    * - Reset
      - Effect
-      * - `rst_n` alone
+   * - `rst_n` alone
      - The engine stops at once: the open window, the search and records still in the
        block are lost, and a window cut by the reset has no `res_last`. `res_valid`
        is 0 during the reset. The register file keeps its own registers (`CTRL`,
@@ -425,7 +426,7 @@ drop.
        is set, and `LAST_WINDOW`, `LIST_VALID`, `ENABLED`, `TOP_POWER` and `TOP_INFO`
        show the core's reset values (0) until the engine sets them again. The epoch count
        restarts from the first epoch after release.
-      * - `hresetn` alone
+   * - `hresetn` alone
      - The register file returns to its reset values and `hreadyout` is 1 with OKAY.
        `STATUS` and the list read 0 until the next status transfer brings the core's
        values back, and the W1C bits restart at 0. The next configuration transfer
@@ -433,7 +434,8 @@ drop.
        incomplete) and the committed bin set returns to its reset value. A running
        search finishes and its records are sent.
    * - Both
-     - Both sides return to their reset values.
+     - Both sides return to their reset values. `STATUS.CORE_RESET` stays 0, because it
+       reports a reset of the core domain alone.
 
 No port takes a transfer while the logic behind it is in reset: beats arriving during
 `rst_n` or before the core leaves reset are ignored and not counted, and no AHB-Lite

@@ -251,8 +251,8 @@ Cycles
      - 160
      - 80
    * - search of a window at `BIN_COUNT` 32
-     - 164,000 + pipeline
-     - 82,080 + pipeline
+     - 163,840, plus one slot of fill and the pipeline
+     - 81,920, plus one slot of fill and the pipeline
 
 The search starts on the marker of the window's last beat, not on the next epoch. At
 `BIN_COUNT` 32 a lane has 1,024 cell-bins and 204,600 cycles until the 2-ms deadline.
@@ -387,9 +387,10 @@ Lane
 
 The lane's SRAMs take 720,430 um2 (two of 784.48 x 336.46 um and two of
 702.83 x 136.97 um). The core is sized from the first synthesis at the chosen
-`PATTERNS_PER_CYCLE`. With about 300,000 um2 of cells (estimate before the first
-synthesis), 52% utilization gives a core of about 1,962,000 um2, about 1,280 um wide
-and 1,536 um tall at an aspect of 1.2.
+`PATTERNS_PER_CYCLE`. The plan's estimate of 300,000 um2 of cells gave about
+1,280 x 1,536 um. The first synthesis at 2 gave 226,635 um2, so 52% utilization gives
+a core of about 1,821,000 um2, and the lane is 1,240 um wide and 1,488 um tall at an
+aspect of 1.2 (the Lane synthesis count run).
 
 The SRAMs stand in a column near the west edge, behind a 20 um strip of rows for port
 buffers and antenna diodes. From the south: window SRAM 0 flipped so that its pins face
@@ -424,8 +425,9 @@ Buses
 The sum bus (150 bits) and the result chain (65 bits) run on Metal5 in bands kept free
 of Metal5 straps over the window SRAMs, away from the SRAMs' supply pins near their pin
 edge. Every
-partition output is driven straight from a register, and every input reaches its first
-register through at most the result station's 2:1 select. The `sin_*` budget is set by
+partition output is driven straight from a register, and every input
+reaches its first register through at most the result station's 2:1 select and the
+queue control that decides in the same cycle whether the lane's own record waits. The `sin_*` budget is set by
 lane 0, whose inputs come from the top's input register through the window timer and
 the normalizer, and it also covers the register-driven inputs of lanes 1 to 3, so the
 same port budget holds in all four positions. The bus plan lists every station,
@@ -470,7 +472,7 @@ Lane ports
      - 1
      - north
      - timed core reset from the top's distribution register
-      * - `scan_en`
+   * - `scan_en`
      - in
      - 1
      - north

@@ -1,0 +1,419 @@
+import argparse
+import math
+import os
+import random
+
+from . import bse_model
+from .stream import (Schedule, REG_CTRL, REG_STATUS, REG_NORM, REG_BIN_COUNT, REG_BIN_START,
+                     REG_BIN_STEP, REG_WINDOW, REG_ID, RESET_CORE, RESET_AHB, RESET_BOTH,
+                     STATUS_ENABLED, STATUS_CORE_RESET, BEATS_GAPS, BEATS_SWAP,
+                     BEATS_REPEAT, BEATS_DROP_MIDDLE, BEATS_DROP_LAST,
+                     BEATS_STRAY_EPOCH, BEATS_HEADLESS)
+
+GENERATOR = "python3 -m model.cases"
+
+NORM_UNITY = 0x0014
+NORM_HALF = 0x1B14
+NORM_NEGATE = 0x001C
+NORM_GAIN12 = 0x1617
+NORM_THREE_QUARTERS = 0x1213
+NORM_SEVENTEEN = 0x1014
+
+BINS_A = (2, 0x0100, 0x0300)
+BINS_B = (3, 0xFE00, 0x0280)
+BINS_C = (1, 0x0400, 0x0000)
+BINS_D = (2, 0x0300, 0x0100)
+BINS_E = (3, 0x0100, 0x0200)
+BINS_FULL = (40, 0x0100, 0x0040)
+
+SIGNAL_STEPS = (0x0100, 0x0400, 0x0080, 0x0300, 0xFE00, 0x0200, 0x0500, 0x0700)
+
+
+def clip8(value):
+    return max(-128, min(127, int(round(value))))
+
+
+def signal_cell(rng, amplitude, step, edge, noise):
+    bits = [rng.choice((1, -1)) for _ in range(8)]
+    phase0 = rng.random() * 2 * math.pi
+    samples = []
+    for ms in range(bse_model.WINDOW_MS):
+        bit = bits[(ms - edge) // 20 + 1]
+        angle = phase0 + 2 * math.pi * (ms * step % 65536) / 65536
+        i_value = bit * amplitude * math.cos(angle) + rng.uniform(-noise, noise)
+        q_value = bit * amplitude * math.sin(angle) + rng.uniform(-noise, noise)
+        samples.append((clip8(i_value), clip8(q_value)))
+    return samples
+
+
+def noise_cell(rng, amplitude):
+    return [(clip8(rng.uniform(-amplitude, amplitude)), clip8(rng.uniform(-amplitude, amplitude)))
+            for _ in range(bse_model.WINDOW_MS)]
+
+
+def data_set(seed, saturating=False):
+    rng = random.Random(seed)
+    cells = []
+    for cell in range(bse_model.CELLS):
+        kind = cell % 8
+        if kind in (0, 3, 6):
+            amplitude = rng.uniform(90, 140) if saturating else rng.uniform(25, 70)
+            cells.append(signal_cell(rng, amplitude, rng.choice(SIGNAL_STEPS),
+                                     rng.randrange(20), rng.uniform(3, 15)))
+        elif kind == 5:
+            cells.append(signal_cell(rng, 127 if saturating else 90, rng.choice(SIGNAL_STEPS[:5]),
+                                     rng.randrange(20), 4))
+        else:
+            cells.append(noise_cell(rng, 128 if saturating else rng.uniform(4, 40)))
+
+    # all-zero cell: every hypothesis ties at power 0
+    cells[1] = [(0, 0)] * bse_model.WINDOW_MS
+    # full-scale negative inputs saturate the normalizer
+    cells[2] = [(-128, -128)] * bse_model.WINDOW_MS
+    # constant cell: edges and patterns tie in every bin
+    cells[9] = [(50, -50)] * bse_model.WINDOW_MS
+    # copies of the strongest cell tie in the eight-strongest list
+    strongest = signal_cell(rng, 127, SIGNAL_STEPS[seed % 4], 7, 2)
+    for cell in (21, 40, 41, 99):
+        cells[cell] = strongest
+    if saturating:
+        cells[17] = [(-128 if ms % 2 else 127, 127 if ms % 3 else -128) for ms in range(120)]
+
+    words = []
+    for ms in range(bse_model.WINDOW_MS):
+        for beat in range(16):
+            words.append(bse_model.beat_word([cells[8 * beat + i][ms] for i in range(8)]))
+    return words
+
+
+def normal(s):
+    s.configure(norm=NORM_UNITY, bins=BINS_A)
+    s.window_of(0)
+    s.drain()
+    s.read_status()
+    s.read_top()
+
+    s.configure(norm=NORM_HALF, bins=BINS_B)
+    for index in range(120):
+        s.ms(2, index, BEATS_GAPS if index % 7 == 3 else 0, gap=index % 4)
+
+    # the list and LAST_WINDOW change only with the 128th record
+    s.wait(3000)
+    s.read_status(during_search=True)
+    s.read_top(during_search=True)
+    s.drain()
+    s.read_status()
+    s.read_top()
+
+    s.configure(norm=NORM_GAIN12, bins=BINS_C)
+    s.window_of(1)
+    s.drain()
+    s.read_status()
+    s.read_top()
+
+    s.configure(norm=NORM_NEGATE, bins=BINS_D)
+    s.window_of(3)
+    s.drain()
+    s.read_status()
+    s.read_top()
+    for register in (REG_ID, REG_CTRL, REG_NORM, REG_BIN_COUNT, REG_BIN_START, REG_BIN_STEP,
+                     REG_WINDOW):
+        s.read_register(register)
+
+
+def workload(s):
+    # millisecond spacing keeps each window longer than the slowest search at BIN_COUNT 3
+    s.configure(norm=NORM_SEVENTEEN, bins=BINS_E)
+    for data in (0, 2, 3):
+        s.window_of(data, gap=150, last=118)
+        s.figure(BINS_E[0])
+        s.ms(data, 119, gap=150)
+    s.drain()
+    s.read_status()
+    s.read_top()
+
+
+def withheld(s):
+    # BIN_COUNT 40 is taken as 32, the full search that the 2-ms bound is written for
+    s.configure(norm=NORM_THREE_QUARTERS, bins=BINS_FULL)
+    s.window_of(1, last=118)
+    s.figure(32)
+    s.ms(1, 119, gap=0)
+    s.drain()
+    s.read_status()
+    s.read_top()
+
+
+def beats(s):
+    s.configure(norm=NORM_UNITY, bins=BINS_C)
+
+    # beats before the first epoch
+    s.ms(1, 5, BEATS_HEADLESS, gap=20)
+    s.read_status()
+    s.clear_status()
+    s.read_status()
+
+    # out of order
+    for index in range(120):
+        s.ms(0, index, BEATS_SWAP if index == 33 else 0)
+    s.wait(200)
+    s.read_status()
+    s.clear_status()
+
+    # a beat dropped in an open window makes it incomplete
+    for index in range(120):
+        s.ms(2, index, BEATS_REPEAT if index == 50 else 0)
+    s.wait(200)
+    s.read_status()
+    s.clear_status()
+    for index in range(120):
+        s.ms(1, index, BEATS_STRAY_EPOCH if index == 70 else 0)
+    s.wait(200)
+    s.read_status()
+    s.clear_status()
+
+    # a complete window after the errors is searched
+    s.window_of(2)
+    s.drain()
+    s.read_status()
+    s.clear_status()
+
+    # missing beats
+    for index in range(120):
+        s.ms(3, index, BEATS_DROP_MIDDLE if index == 0 else 0)
+    for index in range(120):
+        s.ms(0, index, BEATS_DROP_LAST if index == 64 else 0)
+    s.wait(200)
+    s.read_status()
+    s.clear_status()
+
+    # beat 15 of millisecond 119 missing: the next epoch closes it and opens the next window
+    for index in range(120):
+        s.ms(2, index, BEATS_DROP_LAST if index == 119 else 0)
+    for index in range(120):
+        s.ms(3, index)
+    s.drain()
+    s.read_status()
+    s.read_top()
+    s.clear_status()
+
+    # beats without an epoch between windows are dropped and leave the next window whole
+    s.ms(1, 17, BEATS_HEADLESS)
+    s.window_of(0)
+    s.drain()
+    s.read_status()
+
+
+def config(s):
+    s.configure(norm=NORM_UNITY, bins=BINS_A)
+    s.window_of(0)
+    s.drain()
+
+    # held until committed
+    s.write(REG_BIN_COUNT, BINS_B[0], settle=False)
+    s.write(REG_BIN_START, BINS_B[1], settle=False)
+    s.write(REG_BIN_STEP, BINS_B[2])
+    for register in (REG_BIN_COUNT, REG_BIN_START, REG_BIN_STEP):
+        s.read_register(register)
+    s.window_of(2)
+    s.drain()
+    s.read_status()
+
+    # commit in mid-window
+    s.window_of(3, last=59)
+    s.write(REG_CTRL, 3)
+    s.window_of(3, first=60)
+    s.drain()
+    s.read_status()
+    s.read_top()
+
+    # WINDOW moved in mid-window
+    s.window_of(1, last=39)
+    s.write(REG_WINDOW, 30)
+    s.window_of(1, first=40)
+    s.drain()
+    s.window_of(2, last=29)
+    s.window_of(0)
+    s.drain()
+    s.read_status()
+
+    # disabled in mid-window, enabled again before the aligned epoch
+    s.window_of(3, last=49)
+    s.write(REG_CTRL, 0)
+    s.read_status()
+    s.window_of(3, first=50, last=99)
+    s.write(REG_CTRL, 1)
+    s.window_of(3, first=100)
+    s.window_of(2, last=29)
+    s.read_status()
+    s.clear_status()
+    s.window_of(2)
+    s.drain()
+    s.read_status()
+
+    # register values are clamped by the engine only
+    s.write(REG_WINDOW, 125)
+    s.write(REG_BIN_COUNT, 0, settle=False)
+    s.write(REG_CTRL, 3)
+    for register in (REG_WINDOW, REG_BIN_COUNT):
+        s.read_register(register)
+    s.window_of(0, last=118)
+    s.window_of(1)
+    s.drain()
+    s.read_status()
+    s.read_top()
+
+
+def overrun(s):
+    s.configure(norm=NORM_UNITY, bins=BINS_A)
+    s.window_of(0)
+    s.window_of(2)
+    s.drain()
+    s.read_status()
+    s.window_of(3)
+    s.drain()
+    s.read_status()
+    s.clear_status()
+    s.read_status()
+    s.read_top()
+
+
+def reset_core(s):
+    s.configure(norm=NORM_UNITY, bins=BINS_A, window=1)
+    s.ms(1, 0)
+    s.window_of(0)
+    s.wait(3000)
+    s.window_of(2, last=30)
+    s.reset(RESET_CORE)
+
+    # epoch in the first cycle after the core leaves reset has count 0
+    s.ms(1, 0, gap=100)
+    s.read_status()
+    s.read_top()
+    s.window_of(3)
+    s.drain()
+    s.read_status()
+    s.read_top()
+    s.clear_status()
+    s.read_status()
+    for register in (REG_CTRL, REG_NORM, REG_BIN_COUNT, REG_BIN_START, REG_BIN_STEP, REG_WINDOW):
+        s.read_register(register)
+
+    # test mode takes rst_n past the synchronizer
+    s.test_mode(1)
+    s.reset(RESET_CORE)
+    s.wait(120)
+    s.read_status(STATUS_ENABLED | STATUS_CORE_RESET)
+    s.test_mode(0)
+
+
+def reset_ahb(s):
+    s.configure(norm=NORM_HALF, bins=BINS_B, window=5)
+    s.ms(1, 0)
+    s.align(5)
+    s.window_of(3)
+    s.drain()
+    s.align(5)
+    s.window_of(0)
+    s.wait(3000)
+    s.window_of(2, last=30)
+    s.reset(RESET_AHB, hold_hready=True)
+
+    # write in the first cycle after the release, with hready held by the fabric
+    s.write(REG_NORM, NORM_UNITY)
+    for register in (REG_CTRL, REG_NORM, REG_BIN_COUNT, REG_BIN_START, REG_BIN_STEP, REG_WINDOW):
+        s.read_register(register)
+    s.read_status(during_search=True)
+    s.read_top(during_search=True)
+    s.window_of(2, first=31, last=60)
+    s.drain()
+    s.read_status()
+    s.read_top()
+    s.configure(norm=NORM_UNITY, bins=BINS_A, window=80)
+    s.align(80)
+    s.window_of(1)
+    s.drain()
+    s.read_status()
+    s.read_top()
+
+
+def reset_sweep(s):
+    s.configure(norm=NORM_UNITY, bins=BINS_A)
+    sets = (BINS_A, BINS_D)
+    iteration = 0
+    for kind in (RESET_CORE, RESET_AHB, RESET_BOTH):
+        for offset in range(0, 260, 10):
+            bins = sets[iteration % 2]
+            iteration += 1
+            s.write(REG_BIN_COUNT, bins[0], settle=False)
+            s.write(REG_BIN_START, bins[1], settle=False)
+            s.write(REG_BIN_STEP, bins[2], settle=False)
+            s.write(REG_CTRL, 3, settle=False)
+            s.wait_ns(offset)
+            s.reset(kind)
+            s.wait(120)
+            if kind & RESET_AHB:
+                for register in (REG_CTRL, REG_BIN_COUNT, REG_BIN_START, REG_BIN_STEP):
+                    s.read_register(register)
+                s.read_status(STATUS_ENABLED)
+                s.configure(norm=NORM_UNITY, bins=bins)
+            s.read_status(STATUS_ENABLED | (STATUS_CORE_RESET if kind == RESET_CORE else 0))
+            if kind == RESET_CORE:
+                s.clear_status()
+            if offset in (120, 250):
+                s.window_of(0 if offset == 120 else 3)
+                s.drain()
+                s.read_status()
+
+
+TESTS = {
+    "normal": normal,
+    "workload": workload,
+    "withheld": withheld,
+    "beats": beats,
+    "config": config,
+    "overrun": overrun,
+    "reset_core": reset_core,
+    "reset_ahb": reset_ahb,
+    "reset_sweep": reset_sweep,
+}
+
+DATA_SEEDS = ((11, False), (12, True), (13, False), (14, False))
+
+
+def write_hex(path, values, digits, comment):
+    with open(path, "w") as handle:
+        handle.write(f"// {comment}\n")
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("tests", nargs="*", default=sorted(TESTS))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    sets = [data_set(seed, saturating) for seed, saturating in DATA_SEEDS]
+    for index, words in enumerate(sets):
+        write_hex(os.path.join(arguments.out, f"sums{index}.hex"), words, 32,
+                  f"generated by {GENERATOR}: raw sums of data set {index}")
+
+    for name in arguments.tests:
+        schedule = Schedule(name, sets)
+        TESTS[name](schedule)
+        schedule.end()
+        records = []
+        for block in range(len(schedule.blocks)):
+            records.extend(schedule.records(block))
+        write_hex(os.path.join(arguments.out, f"{name}_schedule.hex"), schedule.words, 8,
+                  f"generated by {GENERATOR}: bench schedule of test {name}")
+        write_hex(os.path.join(arguments.out, f"{name}_records.hex"), records or [0], 16,
+                  f"generated by {GENERATOR}: expected records of test {name}, cell order")
+        print(f"{name}: {len(schedule.words)} words, {len(schedule.blocks)} searched windows, "
+              f"about {schedule.time[1]} cycles")
+
+
+if __name__ == "__main__":
+    main()

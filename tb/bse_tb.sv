@@ -1,0 +1,598 @@
+`timescale 1ns/1ps
+
+module bse_tb;
+
+  localparam int DATA_WORDS = 1920;
+  localparam int SCHEDULE_WORDS = 8192;
+  localparam int RECORD_WORDS = 4096;
+  localparam int FIGURE_BOUND = 190;
+  localparam int ERROR_LIMIT = 10;
+
+  localparam logic [3:0] OP_END = 4'h0;
+  localparam logic [3:0] OP_MS = 4'h1;
+  localparam logic [3:0] OP_WAIT = 4'h2;
+  localparam logic [3:0] OP_WRITE = 4'h3;
+  localparam logic [3:0] OP_READ = 4'h4;
+  localparam logic [3:0] OP_DRAIN = 4'h5;
+  localparam logic [3:0] OP_FIGURE = 4'h6;
+  localparam logic [3:0] OP_EXPECT = 4'h7;
+  localparam logic [3:0] OP_RESET = 4'h8;
+  localparam logic [3:0] OP_TEST_MODE = 4'h9;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_NORM = 12'h00C;
+  localparam logic [11:0] REG_BIN_COUNT = 12'h010;
+  localparam logic [11:0] REG_WINDOW = 12'h01C;
+  localparam logic [11:0] REG_TOP_POWER = 12'h040;
+  localparam logic [11:0] REG_TOP_INFO = 12'h060;
+
+  // clocks
+  real clk_period;
+  real hclk_period;
+  logic clk;
+  logic hclk;
+
+  initial begin
+    string text;
+    clk_period = 9.775;
+    hclk_period = 20.0;
+    if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // hclk starts off the clk edges so that the two never coincide at time 0
+  initial begin
+    hclk = 1'b0;
+    #3.3;
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  // ports
+  logic         rst_n;
+  logic         sum_valid;
+  logic         sum_epoch;
+  logic [3:0]   sum_beat;
+  logic [127:0] sum_data;
+  logic         res_valid;
+  logic         res_last;
+  logic [63:0]  res_data;
+  logic         hresetn;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         test_mode;
+  logic         scan_en;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+  logic         hready_hold;
+
+  // a fabric with other slaves can hold hready high on its own
+  assign hready = hready_hold | hreadyout;
+
+  bse_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .sum_valid (sum_valid),
+    .sum_epoch (sum_epoch),
+    .sum_beat  (sum_beat),
+    .sum_data  (sum_data),
+    .res_valid (res_valid),
+    .res_last  (res_last),
+    .res_data  (res_data),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // failures
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish(0);
+    end
+  endtask
+
+  // test data
+  string test_name;
+  logic [127:0] sums [0:4*DATA_WORDS-1];
+  logic [31:0] schedule [0:SCHEDULE_WORDS-1];
+  logic [63:0] records [0:RECORD_WORDS-1];
+
+  task automatic load_cases();
+    for (int index = 0; index < 4; index++)
+      $readmemh($sformatf("tests/cases/sums%0d.hex", index), sums,
+                index * DATA_WORDS, index * DATA_WORDS + DATA_WORDS - 1);
+    for (int index = 0; index < SCHEDULE_WORDS; index++) schedule[index] = 32'd0;
+    $readmemh($sformatf("tests/cases/%s_schedule.hex", test_name), schedule);
+    $readmemh($sformatf("tests/cases/%s_records.hex", test_name), records);
+    if (schedule[0] === 32'd0) begin
+      $display("BENCH FAIL no schedule for test %s", test_name);
+      $finish(0);
+    end
+  endtask
+
+  // core cycle count
+  longint cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // result stream checker
+  int pushed_blocks = 0;
+  int done_blocks = 0;
+  int block_count = 0;
+  logic [127:0] block_seen = '0;
+  longint figure_start [0:31];
+  int figure_bins [0:31];
+  int figure_worst = 0;
+  bit core_checks = 1'b0;
+  int core_reset_edges = 0;
+
+  initial begin
+    for (int index = 0; index < 32; index++) begin
+      figure_start[index] = -1;
+      figure_bins[index] = 0;
+    end
+  end
+
+  task automatic close_figure(input int block);
+    longint span;
+    int per_cell_bin;
+    if (figure_start[block] < 0) return;
+    span = cycle + 2 - figure_start[block];
+    per_cell_bin = int'((span + 32 * figure_bins[block] - 1) / (32 * figure_bins[block]));
+    $display("window block %0d: %0d cycles from last beat to last record, %0d per cell-bin",
+             block, span, per_cell_bin);
+    if (per_cell_bin > figure_worst) figure_worst = per_cell_bin;
+    if (per_cell_bin > FIGURE_BOUND)
+      fail($sformatf("%0d cycles per cell-bin, bound %0d", per_cell_bin, FIGURE_BOUND));
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_reset_edges < 2) core_reset_edges <= core_reset_edges + 1;
+      else core_checks <= 1'b1;
+    end
+    if (core_checks) begin
+      if (!rst_n) begin
+        if (res_valid) fail("res_valid during rst_n");
+        if (block_count != 0 || pushed_blocks != done_blocks)
+          $display("records of %0d windows lost to rst_n (%0d of the first received)",
+                   pushed_blocks - done_blocks, block_count);
+        done_blocks <= pushed_blocks;
+        block_count <= 0;
+        block_seen <= '0;
+      end
+      if (!res_valid) begin
+        if (res_last !== 1'b0 || res_data !== 64'd0)
+          fail($sformatf("res_last %b res_data %h while res_valid is 0", res_last, res_data));
+      end else if (rst_n) begin
+        if (done_blocks >= pushed_blocks) begin
+          fail($sformatf("record %h with no window due", res_data));
+        end else begin
+          automatic int cell_index = int'(res_data[23:17]);
+          automatic logic [63:0] expected = records[done_blocks * 128 + cell_index];
+          automatic bit last = (block_count == 127);
+          if (block_seen[cell_index])
+            fail($sformatf("block %0d: second record of cell %0d: %h", done_blocks, cell_index,
+                           res_data));
+          else if (res_data !== expected)
+            fail($sformatf("block %0d cell %0d: res_data expected %h got %h",
+                           done_blocks, cell_index, expected, res_data));
+          if (res_last !== last)
+            fail($sformatf("block %0d: res_last %b on record %0d", done_blocks, res_last,
+                           block_count + 1));
+          block_seen[cell_index] <= 1'b1;
+          if (last) begin
+            $display("window %0d: 128 records, block %0d", res_data[31:24], done_blocks);
+            close_figure(done_blocks);
+            done_blocks <= done_blocks + 1;
+            block_count <= 0;
+            block_seen <= '0;
+          end else begin
+            block_count <= block_count + 1;
+          end
+        end
+      end
+    end
+  end
+
+  // AHB-Lite response checker
+  typedef enum logic [2:0] {PHASE_IDLE, PHASE_WRITE, PHASE_READ, PHASE_ERROR1, PHASE_ERROR2} phase_t;
+  phase_t ahb_phase = PHASE_IDLE;
+  bit ahb_checks = 1'b0;
+
+  always @(posedge hclk) begin
+    automatic phase_t phase = hresetn ? ahb_phase : PHASE_IDLE;
+    if (!hresetn) ahb_checks <= 1'b1;
+    if (ahb_checks) begin
+      case (phase)
+        PHASE_ERROR1: begin
+          if (hreadyout !== 1'b0 || hresp !== 1'b1)
+            fail($sformatf("first ERROR cycle: hreadyout %b hresp %b", hreadyout, hresp));
+        end
+        PHASE_ERROR2: begin
+          if (hreadyout !== 1'b1 || hresp !== 1'b1)
+            fail($sformatf("second ERROR cycle: hreadyout %b hresp %b", hreadyout, hresp));
+        end
+        default: begin
+          if (hreadyout !== 1'b1 || hresp !== 1'b0)
+            fail($sformatf("hreadyout %b hresp %b outside an ERROR response", hreadyout, hresp));
+        end
+      endcase
+      if (phase != PHASE_READ && hrdata !== 32'd0)
+        fail($sformatf("hrdata %h outside a read data phase", hrdata));
+    end
+    if (phase == PHASE_ERROR1)
+      ahb_phase <= PHASE_ERROR2;
+    else if (hresetn && hsel && htrans[1] && hready)
+      ahb_phase <= (hsize != 3'd2 || haddr[1:0] != 2'd0) ? PHASE_ERROR1
+                   : hwrite ? PHASE_WRITE : PHASE_READ;
+    else
+      ahb_phase <= PHASE_IDLE;
+  end
+
+  // AHB-Lite master
+  // Inputs are driven and outputs read at the falling edge, half a cycle from the block's
+  // sampling edge, so that no bench assignment races the registers that take it.
+  realtime aligned_time = -1.0;
+
+  task automatic ahb_transfer(input logic write, input logic [11:0] address,
+                              input logic [2:0] size, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error);
+    if ($realtime != aligned_time) @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = write;
+    haddr = address;
+    hsize = size;
+    hwdata = 32'd0;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    haddr = 12'd0;
+    hsize = 3'd0;
+    hwdata = write ? data : 32'd0;
+    hready_hold = 1'b0;
+    error = hresp;
+    while (!hreadyout) @(negedge hclk);
+    read_data = hrdata;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    ahb_transfer(1'b1, address, 3'd2, data, unused, error);
+    if (error) fail($sformatf("write of %h to %h: ERROR response", data, address));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    ahb_transfer(1'b0, address, 3'd2, 32'd0, data, error);
+    if (error) fail($sformatf("read of %h: ERROR response", address));
+  endtask
+
+  task automatic ahb_check(input logic [11:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("hrdata of %h: expected %h (mask %h) got %h", address, expected, mask, data));
+  endtask
+
+  task automatic ahb_expect_error(input logic write, input logic [11:0] address,
+                                  input logic [2:0] size);
+    logic [31:0] data;
+    logic error;
+    ahb_transfer(write, address, size, 32'hFFFF_FFFF, data, error);
+    if (!error) fail($sformatf("%s at %h size %0d: no ERROR response", write ? "write" : "read",
+                               address, size));
+  endtask
+
+  // write and read of one register in consecutive address phases
+  task automatic ahb_write_read(input logic [11:0] address, input logic [31:0] data,
+                                input logic [31:0] expected);
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = address;
+    hsize = 3'd2;
+    @(negedge hclk);
+    hwrite = 1'b0;
+    hwdata = data;
+    if (!hreadyout || hresp) fail("write of a write-read pair: no OKAY response");
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = 12'd0;
+    hsize = 3'd0;
+    hwdata = 32'd0;
+    if (hrdata !== expected)
+      fail($sformatf("read after write of %h: expected %h got %h", address, expected, hrdata));
+  endtask
+
+  // sum stream
+  longint last_beat_cycle = 0;
+
+  task automatic idle_sums();
+    sum_valid = 1'b0;
+    sum_epoch = 1'b0;
+    sum_beat = 4'd0;
+    sum_data = '0;
+  endtask
+
+  task automatic send_beat(input logic epoch, input logic [3:0] beat, input logic [127:0] data);
+    sum_valid = 1'b1;
+    sum_epoch = epoch;
+    sum_beat = beat;
+    sum_data = data;
+    last_beat_cycle = cycle + 1;
+    @(negedge clk);
+    idle_sums();
+  endtask
+
+  task automatic send_ms(input logic [31:0] command);
+    int base;
+    int beats_kind;
+    int gap;
+    base = (int'(command[27:26]) * DATA_WORDS) + int'(command[25:19]) * 16;
+    beats_kind = int'(command[18:15]);
+    gap = int'(command[14:0]);
+    if ($realtime != sums_aligned_time) @(negedge clk);
+    case (beats_kind)
+      2: begin
+        for (int beat = 0; beat < 16; beat++) begin
+          automatic int sent = beat == 5 ? 6 : beat == 6 ? 5 : beat;
+          send_beat(sent == 0, 4'(sent), sums[base + sent]);
+        end
+      end
+      3: begin
+        for (int beat = 0; beat < 8; beat++) send_beat(beat == 0, 4'(beat), sums[base + beat]);
+        send_beat(1'b0, 4'd7, ~sums[base + 7]);
+        for (int beat = 8; beat < 16; beat++) send_beat(1'b0, 4'(beat), sums[base + beat]);
+      end
+      4: begin
+        for (int beat = 0; beat < 16; beat++)
+          if (beat != 9) send_beat(beat == 0, 4'(beat), sums[base + beat]);
+      end
+      5: begin
+        for (int beat = 0; beat < 15; beat++) send_beat(beat == 0, 4'(beat), sums[base + beat]);
+      end
+      6: begin
+        for (int beat = 0; beat < 9; beat++) send_beat(beat == 0, 4'(beat), sums[base + beat]);
+        send_beat(1'b1, 4'd3, ~sums[base + 3]);
+        for (int beat = 9; beat < 16; beat++) send_beat(1'b0, 4'(beat), sums[base + beat]);
+      end
+      7: begin
+        for (int beat = 1; beat < 16; beat++) send_beat(1'b0, 4'(beat), sums[base + beat]);
+      end
+      default: begin
+        for (int beat = 0; beat < 16; beat++) begin
+          send_beat(beat == 0, 4'(beat), sums[base + beat]);
+          if (beats_kind == 1 && beat != 15) @(negedge clk);
+        end
+      end
+    endcase
+    repeat (gap) @(negedge clk);
+  endtask
+
+  // resets
+  realtime sums_aligned_time = -1.0;
+
+  task automatic stray_epoch();
+    sum_valid = 1'b1;
+    sum_epoch = 1'b1;
+    sum_beat = 4'd0;
+    sum_data = {8{16'h8181}};
+  endtask
+
+  // Epoch beats are driven while the core is in reset and until it leaves reset on the
+  // fourth rising edge, because none of them may be taken or counted.
+  task automatic pulse_reset(input int kind, input int length_ns, input bit hold);
+    realtime release_time;
+    #($urandom_range(0, 9) * 1.0 + $urandom_range(0, 9) * 0.1);
+    if (kind[0]) rst_n = 1'b0;
+    if (kind[1]) hresetn = 1'b0;
+    release_time = $realtime + length_ns;
+    while (kind[0] && $realtime + clk_period < release_time) begin
+      @(negedge clk);
+      stray_epoch();
+    end
+    if ($realtime < release_time) #(release_time - $realtime);
+    if (kind[1]) begin
+      @(negedge hclk);
+      hresetn = 1'b1;
+      hready_hold = hold;
+      aligned_time = $realtime;
+    end
+    if (kind[0]) begin
+      @(negedge clk);
+      rst_n = 1'b1;
+      stray_epoch();
+      repeat (3) @(negedge clk);
+      @(negedge clk);
+      idle_sums();
+      sums_aligned_time = $realtime;
+    end else begin
+      idle_sums();
+    end
+  endtask
+
+  // schedule player
+  bit figure_armed = 1'b0;
+  int figure_bin_count = 0;
+
+  task automatic play();
+    int pointer;
+    logic [31:0] command;
+    pointer = 0;
+    forever begin
+      command = schedule[pointer];
+      pointer++;
+      case (command[31:28])
+        OP_END: return;
+        OP_MS: send_ms(command);
+        OP_WAIT: repeat (int'(command[27:0]) + 1) @(negedge clk);
+        OP_WRITE: begin
+          ahb_write(command[11:0], schedule[pointer]);
+          pointer++;
+        end
+        OP_READ: begin
+          ahb_check(command[11:0], schedule[pointer], schedule[pointer + 1]);
+          pointer += 2;
+        end
+        OP_DRAIN: begin
+          automatic longint deadline = cycle + longint'(command[27:0]);
+          while (done_blocks < pushed_blocks && cycle < deadline) @(negedge clk);
+          if (done_blocks < pushed_blocks)
+            fail($sformatf("records of window block %0d not complete after %0d cycles (%0d of 128)",
+                           done_blocks, command[27:0], block_count));
+          done_blocks = pushed_blocks;
+          repeat (200) @(negedge clk);
+        end
+        OP_FIGURE: begin
+          figure_armed = 1'b1;
+          figure_bin_count = int'(command[5:0]);
+        end
+        OP_EXPECT: begin
+          if (figure_armed && pushed_blocks < 32) begin
+            figure_start[pushed_blocks] = last_beat_cycle;
+            figure_bins[pushed_blocks] = figure_bin_count;
+            figure_armed = 1'b0;
+          end
+          pushed_blocks++;
+        end
+        OP_RESET: pulse_reset(int'(command[1:0]), int'(command[23:8]), command[2]);
+        OP_TEST_MODE: begin
+          @(negedge clk);
+          test_mode = command[0];
+        end
+        default: begin
+          fail($sformatf("schedule word %0d: unknown command %h", pointer - 1, command));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // register checks beyond the schedule
+  task automatic register_checks();
+    logic [31:0] data;
+
+    ahb_check(REG_ID, 32'h4253_4501);
+    ahb_write(REG_ID, 32'h0);
+    ahb_check(REG_ID, 32'h4253_4501);
+
+    ahb_write(REG_NORM, 32'h0000_1B14);
+    ahb_expect_error(1'b1, REG_NORM, 3'd1);
+    ahb_expect_error(1'b1, REG_NORM, 3'd0);
+    ahb_expect_error(1'b1, REG_NORM + 12'd1, 3'd2);
+    ahb_expect_error(1'b1, REG_NORM + 12'd2, 3'd2);
+    ahb_expect_error(1'b1, REG_NORM, 3'd3);
+    ahb_check(REG_NORM, 32'h0000_1B14);
+    ahb_expect_error(1'b0, REG_ID, 3'd0);
+    ahb_expect_error(1'b0, REG_ID + 12'd3, 3'd2);
+    ahb_expect_error(1'b0, REG_STATUS, 3'd1);
+
+    for (int address = 12'h020; address < 12'h040; address += 4) begin
+      ahb_write(12'(address), 32'hFFFF_FFFF);
+      ahb_check(12'(address), 32'd0);
+    end
+    ahb_check(12'h080, 32'd0);
+    ahb_check(12'h7FC, 32'd0);
+    ahb_check(12'hFFC, 32'd0);
+
+    ahb_read(REG_TOP_POWER, data);
+    ahb_write(REG_TOP_POWER, ~data);
+    ahb_check(REG_TOP_POWER, data);
+    ahb_read(REG_TOP_INFO + 12'd28, data);
+    ahb_write(REG_TOP_INFO + 12'd28, ~data);
+    ahb_check(REG_TOP_INFO + 12'd28, data);
+
+    ahb_write_read(REG_NORM, 32'hFFFF_FFFF, 32'h0000_1F1F);
+    ahb_write_read(REG_WINDOW, 32'hFFFF_FF85, 32'h0000_0005);
+    ahb_write_read(REG_BIN_COUNT, 32'hFFFF_FFC3, 32'h0000_0003);
+    ahb_write_read(REG_CTRL, 32'h0000_0002, 32'h0000_0000);
+    ahb_write_read(REG_CTRL, 32'hFFFF_FFFD, 32'h0000_0001);
+  endtask
+
+  // sequence
+  initial begin
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    hready_hold = 1'b0;
+    sum_valid = 1'b0;
+    sum_epoch = 1'b0;
+    sum_beat = 4'd0;
+    sum_data = '0;
+    hsel = 1'b0;
+    haddr = 12'd0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd0;
+    hwdata = 32'd0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 20'd0;
+
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "normal";
+    load_cases();
+    $display("test %s, clk %0.3f ns, hclk %0.3f ns", test_name, clk_period, hclk_period);
+
+    #200;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+
+    play();
+    if (test_name == "overrun") register_checks();
+
+    repeat (20) @(negedge clk);
+    if (pushed_blocks != done_blocks) fail("records still due at the end");
+    if (test_name == "workload") $display("FIGURE cycles_per_cell_bin %0d", figure_worst);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", errors);
+    $finish(0);
+  end
+
+  // watchdog
+  initial begin
+    #10ms;
+    $display("BENCH FAIL watchdog at %0.1f ns", $realtime);
+    $finish(0);
+  end
+
+endmodule
