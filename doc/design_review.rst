@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed three times by reviewers who had only the requirements and the
+plan of the time. Each finding below was shown by a failing case. The test or run that
+covers it is named by its bench run (`+test=...`), its make target or its run record.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. The search started at the next epoch, about 102,300 cycles after the last
+       beat, so a window at `BIN_COUNT` 32 finished after the 2-ms deadline.
+     - serious
+     - The window timer marks the end on the last beat of millisecond 119, and the
+       lanes start on that marker.
+     - `+test=withheld` (next epoch withheld, 164,020 cycles at 32 bins);
+       `make latency` (marker to search start in every lane)
+   * - R2. Beats in any order gave lane 3 eight writes in four cycles, and a beat before
+       its epoch was stamped with the previous millisecond.
+     - serious
+     - Beats come in ascending order, beat 0 first with the epoch. Others are dropped
+       and flagged, and their window is not searched.
+     - `+test=beats`; `make latency` (beats on consecutive cycles, every lane)
+   * - R3. The result station's select stood between `rin_*` and its register, and an
+       extra register made lane 0's survivor take 9 cycles.
+     - moderate
+     - Inputs may pass the station's select. The top's result register drives `res_*`.
+     - `make latency` (records of all lanes colliding)
+   * - R4. With two bins a pass, both bins wrote one two-port SRAM in the same cycle,
+       and an edge needed 10 reads in 8 cycles.
+     - moderate
+     - The second bin runs one cycle behind, and the back end fetches one parity while
+       it combines the other.
+     - `+test=workload` at the chosen `PATTERNS_PER_CYCLE` of 2 (162 cycles per
+       cell-bin). The value 4 is not the design's and has no committed test.
+   * - R5. A reset of one side during a transfer let the receiver load torn data.
+     - moderate
+     - Held data without reset, a receiver that loads only on a synchronized request
+       and clamps each field.
+     - `+test=reset_sweep` (resets at 26 offsets of a transfer)
+   * - R6. The west port took a beat while lane 0 was still in reset.
+     - moderate
+     - Every core register leaves reset on the same edge.
+     - `+test=reset_core` (beat in the first cycle after release); `make xcheck`
+   * - R7. A change of `WINDOW` made a window half stale, and it was searched.
+     - moderate
+     - Windows open only at an aligned epoch. Only complete windows are searched.
+     - `+test=config` (`WINDOW` and `ENABLE` changed mid-window)
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1. After `rst_n` alone the engine's configuration depended on the phase of the
+       last transfer, and after `hresetn` alone the register file and the engine
+       disagreed.
+     - moderate
+     - The register file sends its whole configuration again and again, so both sides
+       agree within two transfers after either reset.
+     - `+test=reset_core`; `+test=reset_ahb`; `+test=reset_sweep`
+   * - S2. The first AHB-Lite write after `hresetn` was lost behind the reset
+       synchronizer when `hready` came from another slave.
+     - moderate
+     - `hresetn` clears the register file directly, as AHB-Lite releases it
+       synchronously.
+     - `+test=reset_ahb` (write in the first cycle with `hready` held high)
+   * - S3. A window could be searched with `BIN_START` new and `BIN_STEP` old.
+     - moderate
+     - `BIN_*` are held until `CTRL.BIN_COMMIT`, so the set changes as a whole.
+     - `+test=config` (writes without commit, commit mid-window)
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1. An overrun or incomplete marker during a search copied a new bin set into
+       the lanes, and a disable two cycles after a complete marker gave lanes 0 and 3
+       different sets.
+     - serious
+     - The active set is copied only on a complete marker, and a lane takes it only
+       when it starts a search.
+     - `+test=config` and `+test=overrun`. A disable within four cycles of a complete
+       marker has no directed test.
+   * - D2. Lanes 2 and 3 wrote the closing beat after their search started, on a
+       single-port SRAM.
+     - moderate
+     - Those writes go to their own buffer before the first read, two cycles after
+       `search_start`.
+     - assertion in `bse_window_buffer` in every bench run; `make latency`
+   * - D3. The two documents named different bin sets for a window.
+     - moderate
+     - The set committed before the window closed, with a stated uncertainty of two
+       transfers.
+     - `+test=config`
+   * - D4. Lane 0's `sin_*` come through the timer and the normalizer, so a budget
+       taken from register-driven neighbours fails in position 0.
+     - moderate
+     - The budget is set by lane 0 (Lane port budgets).
+     - top placement run; flat timing across both levels is still to run
+   * - D5. The held-data registers could reload during the sender's reset.
+     - moderate
+     - Their load enable comes from a state register that the reset clears.
+     - `+test=reset_sweep`
+   * - D6. `STATUS` and the list after a reset of one domain were described wrongly,
+       and the W1C path was missing.
+     - moderate
+     - The reset table and the status transfer are stated for each register group.
+     - `+test=reset_core`; `+test=reset_ahb`; `+test=overrun` (W1C)
+   * - D7. In test mode the lanes' clears still came from a clocked reset register.
+     - moderate
+     - `test_mode` reaches every consumer, and a multiplexer after each reset register
+       passes `rst_n`.
+     - `+test=reset_core` (test-mode reset); the scan shift simulation is still to run
+   * - D8. With two bins a pass and an odd `BIN_COUNT`, the unused bin reached the peak.
+     - moderate
+     - The second bin of the last pass is masked.
+     - no committed test, since the design's value is 2
+   * - D9. The opening beat was normalized with the old `NORM`.
+     - moderate
+     - The gain of the next beat is chosen a cycle ahead from the pending value.
+     - `+test=normal` (four `NORM` values)
+   * - D10. Whether the epoch that closes a window also opens the next was unstated.
+     - moderate
+     - It does, in the same cycle.
+     - `+test=beats` (millisecond 119 without beat 15)
+   * - D11. The stated status latency was shorter than a transfer allows.
+     - minor
+     - Two transfers are stated.
+     - the bench reads `STATUS` after that time
+   * - D12. An `ENABLE` clear shorter than a transfer could be missed.
+     - minor
+     - A value must be held for two transfers, and the outcome at the closing beat is
+       free.
+     - no test, since the outcome is free
+   * - D13. A missing epoch flag shifted a window by one millisecond and it was still
+       searched.
+     - minor
+     - A beat dropped inside an open window makes the window incomplete.
+     - `+test=beats` (stray and missing epochs)
+   * - D14. The survivor latency was counted by another rule than the west path.
+     - minor
+     - Both count to the capturing register's edge.
+     - `make latency`
+   * - D15. The eight-strongest list had no published copy, so reads showed a partial
+       list.
+     - minor
+     - The list is copied when the 128th record has been sent.
+     - `+test=normal` (list read during and after a search)
+   * - D16. The lane floorplan was sized for one parameter value only.
+     - minor
+     - The core is sized from the first synthesis at the chosen value.
+     - Lane synthesis count run
