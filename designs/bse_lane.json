@@ -34,6 +34,7 @@
   "bench": {
     "top": "bse_tb",
     "files": [
+      "rtl/bse_reset_register.sv",
       "rtl/bse_reset_sync.sv",
       "rtl/bse_normalizer.sv",
       "rtl/bse_sum_in.sv",

@@ -15,6 +15,7 @@
     "rtl/bse_peak.sv",
     "rtl/bse_result_station.sv",
     "rtl/bse_lane.sv",
+    "rtl/bse_reset_register.sv",
     "rtl/bse_reset_mux.sv",
     "rtl/bse_reset_sync.sv",
     "rtl/bse_normalizer.sv",

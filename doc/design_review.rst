@@ -117,8 +117,11 @@ Review of the changed plan
    * - D4. Lane 0's `sin_*` come through the timer and the normalizer, so a budget
        taken from register-driven neighbours fails in position 0.
      - moderate
-     - The budget is set by lane 0 (Lane port budgets).
-     - top placement run; flat timing across both levels is still to run
+     - The top registers the stamped beat once more (the bus register), so lane 0's
+       inputs come from a register too. Lane 3's west-port-to-SRAM latency becomes 8,
+       at its bound.
+     - `make latency` (5 + k cycles in lane k); top placement run; flat timing across
+       both levels is still to run
    * - D5. The held-data registers could reload during the sender's reset.
      - moderate
      - Their load enable comes from a state register that the reset clears.

@@ -53,7 +53,7 @@ Data flow
    * - `bse_sum_in` (`u_sum_in`)
      - top
      - west column
-     - input register, window timer, normalizer, active bin set, drives the sum bus into lane 0
+     - input register, window timer, normalizer, active bin set, bus register driving lane 0
    * - `bse_lane` (`u_lane0` to `u_lane3`)
      - lane
      - row
@@ -77,8 +77,11 @@ Data flow
 
 Beats enter the top's input register in `bse_sum_in`. The window timer checks their
 order, counts epochs and stamps each beat of an open window with its millisecond
-(0 to 119) and window number. The normalizer scales the sums, and the stamped beat
-goes to lane 0's sum-bus station. Each lane's station register drives the next lane's
+(0 to 119) and window number. The normalizer scales the sums, and the stamped beat is
+registered once more (the bus register) and goes to lane 0's sum-bus station. The
+timer and the normalizer take most of a cycle, and the bus register leaves every lane,
+lane 0 included, a register-driven `sum` input, at the cost of one cycle of the
+latency bound (8 cycles in lane 3). Each lane's station register drives the next lane's
 station, so the internal sum bus passes through every lane. Lane `k` writes the beats
 with `beat[1:0] == k` into its filling window buffer.
 
@@ -293,7 +296,7 @@ Latency
 -------
 
 Latencies are counted in cycles, inclusive. A beat at the west port in cycle 0 whose
-upper half the SRAM takes at the end of cycle 6 takes 7 cycles.
+upper half the SRAM takes at the end of cycle 7 takes 8 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -303,12 +306,12 @@ upper half the SRAM takes at the end of cycle 6 takes 7 cycles.
      - Cycles
      - Bound
    * - west port to SRAM write, lane 3
-     - top input register, lane 0 to 3 stations, lower half, upper half
-     - 7
+     - top input register, top bus register, lane 0 to 3 stations, lower half, upper half
+     - 8
      - 8
    * - west port to SRAM write, lane `k`
-     - top input register, lane 0 to `k` stations, two halves
-     - 4 + `k`
+     - top input register, top bus register, lane 0 to `k` stations, two halves
+     - 5 + `k`
      - 8
    * - survivor to east port, lane 0
      - lane 0 to 3 result stations, top result register
@@ -413,9 +416,11 @@ Top
 ~~~
 
 The lanes stand in a row, west to east, 20 um apart. The top has a west column for
-`bse_sum_in`, an east column for `bse_result_out` and a north band for the register
-file, the synchronizers, the clock root and the configuration fan-out. Each region is
-sized so that the top's own cells fill 52% of it. Top-level nets cross a lane only
+`bse_sum_in`, an east column for `bse_result_out` and a north band for the
+synchronizers, the clock root and the configuration fan-out. The register file and
+`bse_cfg_sync` stand in a region of their own at the east end of the band, so that the
+432 bits of the published list do not spread along the 5 mm band (the Top placement
+regions run). Each region is sized so that the top's own cells fill 52% of it. Top-level nets cross a lane only
 through its feedthroughs, so clock, resets, scan and configuration reach the lanes from
 the north band.
 
@@ -427,10 +432,9 @@ of Metal5 straps over the window SRAMs, away from the SRAMs' supply pins near th
 edge. Every
 partition output is driven straight from a register, and every input
 reaches its first register through at most the result station's 2:1 select and the
-queue control that decides in the same cycle whether the lane's own record waits. The `sin_*` budget is set by
-lane 0, whose inputs come from the top's input register through the window timer and
-the normalizer, and it also covers the register-driven inputs of lanes 1 to 3, so the
-same port budget holds in all four positions. The bus plan lists every station,
+queue control that decides in the same cycle whether the lane's own record waits. Every lane's `sin_*` come from a register (the top's bus register for lane 0, the
+previous station for the others), so the same port budget holds in all four
+positions. The bus plan lists every station,
 repeater chain, layer and feedthrough pin, and a script holds the routed top to it.
 
 Power

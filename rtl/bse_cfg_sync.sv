@@ -43,13 +43,11 @@ module bse_cfg_sync (
   logic local_rst_q;
   logic local_rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      local_rst_q <= 1'b0;
-    end else begin
-      local_rst_q <= 1'b1;
-    end
-  end
+  bse_reset_register u_local_reset (
+    .clk     (clk),
+    .clear_n (rst_n),
+    .rst_n   (local_rst_q)
+  );
 
   // the port reset drives every clear in test
   bse_reset_mux u_local_reset_mux (

@@ -25,8 +25,8 @@ module bse_reset_sync (
     .rst_n        (distribution_clear_n)
   );
 
-  // one register per consumer, placed near it. they are equal, so synthesis must be told to keep
-  // them apart, as it must for the local reset registers that they clear.
+  // one register per consumer, placed near it. they are equal, so each is a module of its own that
+  // synthesis keeps, to avoid one register serving every consumer.
   logic sum_in_distribution;
   logic result_out_distribution;
   logic cfg_sync_distribution;
@@ -35,25 +35,47 @@ module bse_reset_sync (
   logic lane2_distribution;
   logic lane3_distribution;
 
-  always_ff @(posedge clk or negedge distribution_clear_n) begin
-    if (!distribution_clear_n) begin
-      sum_in_distribution <= 1'b0;
-      result_out_distribution <= 1'b0;
-      cfg_sync_distribution <= 1'b0;
-      lane0_distribution <= 1'b0;
-      lane1_distribution <= 1'b0;
-      lane2_distribution <= 1'b0;
-      lane3_distribution <= 1'b0;
-    end else begin
-      sum_in_distribution <= 1'b1;
-      result_out_distribution <= 1'b1;
-      cfg_sync_distribution <= 1'b1;
-      lane0_distribution <= 1'b1;
-      lane1_distribution <= 1'b1;
-      lane2_distribution <= 1'b1;
-      lane3_distribution <= 1'b1;
-    end
-  end
+  bse_reset_register u_sum_in_distribution (
+    .clk     (clk),
+    .clear_n (distribution_clear_n),
+    .rst_n   (sum_in_distribution)
+  );
+
+  bse_reset_register u_result_out_distribution (
+    .clk     (clk),
+    .clear_n (distribution_clear_n),
+    .rst_n   (result_out_distribution)
+  );
+
+  bse_reset_register u_cfg_sync_distribution (
+    .clk     (clk),
+    .clear_n (distribution_clear_n),
+    .rst_n   (cfg_sync_distribution)
+  );
+
+  bse_reset_register u_lane0_distribution (
+    .clk     (clk),
+    .clear_n (distribution_clear_n),
+    .rst_n   (lane0_distribution)
+  );
+
+  bse_reset_register u_lane1_distribution (
+    .clk     (clk),
+    .clear_n (distribution_clear_n),
+    .rst_n   (lane1_distribution)
+  );
+
+  bse_reset_register u_lane2_distribution (
+    .clk     (clk),
+    .clear_n (distribution_clear_n),
+    .rst_n   (lane2_distribution)
+  );
+
+  bse_reset_register u_lane3_distribution (
+    .clk     (clk),
+    .clear_n (distribution_clear_n),
+    .rst_n   (lane3_distribution)
+  );
 
   // the port reset drives every consumer in test
   logic [6:0] distribution;

@@ -2,6 +2,7 @@ module bse_sum_in (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         sum_valid,
   input  logic         sum_epoch,
@@ -31,17 +32,24 @@ module bse_sum_in (
   output logic         window_incomplete
 );
 
+  // stamped and normalized beat, before the bus register
+  logic stamp_valid;
+  logic [3:0] stamp_beat;
+  logic [6:0] stamp_ms;
+  logic [7:0] stamp_window;
+  logic stamp_mark;
+  logic stamp_complete;
+  logic [127:0] stamp_data;
+
   // local reset
   logic local_rst_q;
   logic local_rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      local_rst_q <= 1'b0;
-    end else begin
-      local_rst_q <= 1'b1;
-    end
-  end
+  bse_reset_register u_local_reset (
+    .clk     (clk),
+    .clear_n (rst_n),
+    .rst_n   (local_rst_q)
+  );
 
   // the port reset drives every clear in test
   bse_reset_mux u_local_reset_mux (
@@ -111,23 +119,23 @@ module bse_sum_in (
   assign window_continues = window_open & cfg_enable & ~epoch_close & (epoch_taken | beat_taken);
 
   // sum bus toward lane 0
-  assign bus_valid = window_opens | window_continues;
-  assign bus_beat = in_beat;
-  assign bus_mark = window_closes;
-  assign bus_complete = final_beat & window_whole & beat_in_order;
-  assign bus_window = window_opens ? window_number + 8'd1 : window_number;
+  assign stamp_valid = window_opens | window_continues;
+  assign stamp_beat = in_beat;
+  assign stamp_mark = window_closes;
+  assign stamp_complete = final_beat & window_whole & beat_in_order;
+  assign stamp_window = window_opens ? window_number + 8'd1 : window_number;
 
   always_comb begin
     if (window_opens) begin
-      bus_ms = 7'd0;
+      stamp_ms = 7'd0;
     end else if (epoch_taken) begin
-      bus_ms = window_ms + 7'd1;
+      stamp_ms = window_ms + 7'd1;
     end else begin
-      bus_ms = window_ms;
+      stamp_ms = window_ms;
     end
   end
 
-  assign window_incomplete = window_closes & ~bus_complete;
+  assign window_incomplete = window_closes & ~stamp_complete;
 
   // normalizer
   // the gain is held decoded as one-hot shift selects (zero for a disabled term) and negate flags
@@ -140,7 +148,7 @@ module bse_sum_in (
       .a_negate (gain[8]),
       .b_select (gain[16:9]),
       .b_negate (gain[17]),
-      .scaled   (bus_data[8*value +: 8])
+      .scaled   (stamp_data[8*value +: 8])
     );
   end
 
@@ -222,11 +230,43 @@ module bse_sum_in (
       active_bin_count <= 6'd32;
       active_bin_start <= 16'd0;
       active_bin_step <= 16'd0;
-    end else if (bus_mark & bus_complete) begin
+    end else if (stamp_mark & stamp_complete) begin
       active_bin_count <= cfg_bin_count;
       active_bin_start <= cfg_bin_start;
       active_bin_step <= cfg_bin_step;
     end
+  end
+
+  // bus register
+  // the stamped beat is registered once more before lane 0, because the timer and the
+  // normalizer together take most of a cycle and the lane's input budget is shared by all
+  // four positions.
+  logic bus_data_clk;
+
+  bse_clock_gate u_bus_data_gate (
+    .clk         (clk),
+    .enable      (stamp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bus_data_clk)
+  );
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      bus_valid <= 1'b0;
+      bus_mark <= 1'b0;
+      bus_complete <= 1'b0;
+    end else begin
+      bus_valid <= stamp_valid;
+      bus_mark <= stamp_mark;
+      bus_complete <= stamp_complete;
+    end
+  end
+
+  always_ff @(posedge bus_data_clk) begin
+    bus_beat <= stamp_beat;
+    bus_ms <= stamp_ms;
+    bus_window <= stamp_window;
+    bus_data <= stamp_data;
   end
 
 endmodule

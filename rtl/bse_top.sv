@@ -160,6 +160,7 @@ module bse_top (
     .clk               (clk),
     .rst_n             (sum_in_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .sum_valid         (sum_valid),
     .sum_epoch         (sum_epoch),
     .sum_beat          (sum_beat),

@@ -62,3 +62,39 @@ file named in the first column.
      - not routed
      - not run
      - 996,203
+   * - `top_place_regions.rst`
+     - `bse_top`
+     - detailed placement (failed)
+     - not placed
+     - not placed
+     - not run
+     - not routed
+     - not run
+     - not placed
+   * - `top_place_regions.rst` (fix)
+     - `bse_top`
+     - detailed placement
+     - -0.556
+     - -19.153
+     - not run
+     - not routed
+     - not run
+     - 245,523 (cells only)
+   * - `top_place_density.rst`
+     - `bse_top`
+     - detailed placement
+     - +0.114
+     - 0.00
+     - not run
+     - not routed
+     - not run
+     - 238,283 (cells only)
+   * - `top_place_density.rst` (lane views)
+     - `bse_top`
+     - detailed placement
+     - +0.199
+     - 0.00
+     - +0.072
+     - not routed
+     - not run
+     - 247,433 (cells only)

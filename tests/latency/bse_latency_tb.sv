@@ -346,8 +346,8 @@ module bse_latency_tb;
             if (lower_half_edge[k] != edge_number - 1)
               fail($sformatf("lane %0d upper half written %0d cycles after the lower half",
                              k, edge_number - lower_half_edge[k]));
-            if (latency != 4 + k)
-              fail($sformatf("lane %0d west-to-SRAM latency %0d, specified %0d", k, latency, 4 + k));
+            if (latency != 5 + k)
+              fail($sformatf("lane %0d west-to-SRAM latency %0d, specified %0d", k, latency, 5 + k));
           end
         end
       end
@@ -528,7 +528,7 @@ module bse_latency_tb;
     for (int k = 0; k < LANES; k++) begin
       $display("%4d  %5d  %5s  %5s  %4d   %7d  %3s  %4d  %6d  %8d  %9d   %10s  %12s",
                k, beats_sent[k], span(lower_min[k], lower_max[k]), span(upper_min[k], upper_max[k]),
-               4 + k, survivors[k], span(net_latency_min[k], net_latency_max[k]), 5 - k,
+               5 + k, survivors[k], span(net_latency_min[k], net_latency_max[k]), 5 - k,
                waited[k], wait_max[k], latency_max[k],
                span(start_edge[k][0] - last_beat_edge[0], start_edge[k][1] - last_beat_edge[1]),
                span(start_edge[k][0] - start_edge[0][0], start_edge[k][1] - start_edge[0][1]));

@@ -1,0 +1,25 @@
+import os
+import pya
+
+platform = os.environ["PLATFORM_DIR"]
+options = pya.LoadLayoutOptions()
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.lef_files = [
+    f"{platform}/lef/sg13g2_tech.lef",
+    f"{platform}/lef/sg13g2_stdcell.lef",
+    os.path.join(os.environ["LANE_VIEWS"], "bse_lane.lef"),
+]
+
+view = pya.LayoutView()
+view.load_layout(os.path.join(os.environ["TOP_BUILD"], "5_place.def"), options, True)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.max_hier()
+view.zoom_fit()
+
+# supply straps hide the cells, so only the signal and pin layers and the outlines are shown
+for layer in view.each_layer():
+    name = layer.source
+    layer.visible = not any(word in name for word in ("TopMetal", "TopVia"))
+view.save_image(os.environ["TOP_IMAGE"], 2400, 760)

@@ -1,0 +1,13 @@
+.PHONY: ci ci-lane-function ci-top-function
+
+# each step logs to build/ci/STEP.log; the runner prints the pass and fail count
+CI_STEPS := ci-lane-function ci-top-function latency xcheck lane-ci-place lane-early top-early
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+ci-lane-function:
+	signoff run signoff/bse_lane.toml --only lock,design,bench,mutants -j 6 --out build/signoff/bse_lane.function
+
+ci-top-function:
+	signoff run signoff/bse_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bse_top.function

@@ -1,0 +1,59 @@
+include = "signoff/bse_top.limits.toml"
+design = "designs/bse_top.json"
+
+[vars]
+lane_views = "build/lane/abstract"
+
+[files]
+synth = "build/top/orfs/results/ihp-sg13g2/bse_top/base/1_2_yosys.v"
+odb = "build/top/6_final.odb"
+gds = "build/top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bse_top.shift.sdc"]
+
+# memories inside the hardened lane
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "bse_lane"
+lef = "$lane_views/bse_lane.lef"
+gds = "$lane_views/bse_lane.gds"
+lib = { slow = "$lane_views/bse_lane_slow.lib", typical = "$lane_views/bse_lane_typ.lib", fast = "$lane_views/bse_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the top's own flops become scan flops after synthesis, and chains 0 to 3 are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset port is asynchronous and reaches only the synchronizer in u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode routes rst_n around the synchronizer to the clear of the distribution registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.config_request", "u_cfg_sync.config_acknowledge", "u_cfg_sync.status_request", "u_cfg_sync.status_acknowledge"]
+reason = "request and acknowledge of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.held_*"]
+reason = "held words that are loaded only on a synchronized request and stay stable until its acknowledge returns"
