@@ -1,7 +1,7 @@
 .PHONY: ci ci-lane-function ci-top-function
 
 # each step logs to build/ci/STEP.log; the runner prints the pass and fail count
-CI_STEPS := ci-lane-function ci-top-function latency xcheck lane-ci-place lane-early top-early
+CI_STEPS := ci-lane-function ci-top-function latency xcheck lane-ci-place lane-early lane-abstract top-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
