@@ -108,3 +108,91 @@ lane-picture: $(LANE_BUILD)/5_2_detail_place.odb
 	DEF_SOURCE=$< DEF_OUTPUT=$(LANE_BUILD)/5_2_detail_place.def openroad -exit -no_init flow/common/write_def.tcl > /dev/null
 	klayout -zz -r flow/common/layout_picture.py -rd layout=$(LANE_BUILD)/5_2_detail_place.def \
 	  -rd lefs="$(LANE_LEFS)" -rd output=runs/bse_lane_placed.png -rd size=600 -rd aspect=1.2
+
+# clock tree, routing and sign-off views
+LANE_ROUTE_OPENROAD := env $(LANE_SETTINGS) LANE_BUILD=$(LANE_BUILD) openroad -exit -threads 6 -no_init
+LANE_SRAM_NAMES := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+LANE_SRAM_GDS := $(foreach sram,$(LANE_SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds)
+LANE_SRAM_LEFS := $(foreach sram,$(LANE_SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+LANE_GDS_DIR := $(LANE_BUILD)/gds
+
+.PHONY: lane-cts lane-route lane-eco lane-final lane-views lane-clock-report lane-scan-shift lane-signoff lane-routed-picture
+
+$(LANE_BUILD)/hash/cts: $(LANE_BUILD)/5_2_detail_place.odb lane-force
+	$(call lane_hash,$(LANE_BUILD)/5_2_detail_place.odb flow/lane/cts.tcl flow/lane/scan_order.tcl $(LANE_COMMON) constraints/bse_lane.func.sdc)
+
+$(LANE_BUILD)/6_1_cts.odb: $(LANE_BUILD)/hash/cts
+	$(LANE_ROUTE_OPENROAD) flow/lane/cts.tcl > $(LANE_BUILD)/6_1_cts.log 2>&1 || (tail -20 $(LANE_BUILD)/6_1_cts.log; exit 1)
+	@grep -E "^worst slack|^tns" $(LANE_BUILD)/6_1_cts.log
+
+lane-cts: $(LANE_BUILD)/6_1_cts.odb
+
+$(LANE_BUILD)/hash/route: $(LANE_BUILD)/6_1_cts.odb lane-force
+	$(call lane_hash,$(LANE_BUILD)/6_1_cts.odb flow/lane/route.tcl $(LANE_COMMON) constraints/bse_lane.func.sdc)
+
+$(LANE_BUILD)/6_2_route.odb: $(LANE_BUILD)/hash/route
+	$(LANE_ROUTE_OPENROAD) flow/lane/route.tcl > $(LANE_BUILD)/6_2_route.log 2>&1 || (tail -20 $(LANE_BUILD)/6_2_route.log; exit 1)
+	@grep -E "^worst slack|^tns|violations" $(LANE_BUILD)/6_2_route.log | tail -6
+
+lane-route: $(LANE_BUILD)/6_2_route.odb
+
+# the ECO round runs only where the routed database still has violations
+$(LANE_BUILD)/hash/eco: $(LANE_BUILD)/6_2_route.odb lane-force
+	$(call lane_hash,$(LANE_BUILD)/6_2_route.odb flow/lane/eco.tcl $(LANE_COMMON) constraints/bse_lane.func.sdc)
+
+$(LANE_BUILD)/6_3_eco.odb: $(LANE_BUILD)/hash/eco
+	$(LANE_ROUTE_OPENROAD) flow/lane/eco.tcl > $(LANE_BUILD)/6_3_eco.log 2>&1 || (tail -20 $(LANE_BUILD)/6_3_eco.log; exit 1)
+	@grep -E "^eco" $(LANE_BUILD)/6_3_eco.log
+
+lane-eco: $(LANE_BUILD)/6_3_eco.odb
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_3_eco.odb flow/lane/final.tcl
+	$(LANE_ROUTE_OPENROAD) flow/lane/final.tcl > $(LANE_BUILD)/6_final.log 2>&1 || (tail -20 $(LANE_BUILD)/6_final.log; exit 1)
+
+# The technology file lists its LEFs relative to the DEF's folder, or the stream loses
+# its vias with only a warning.
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb
+	mkdir -p $(LANE_GDS_DIR)
+	cp $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(LANE_GDS_DIR)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  --output $(LANE_GDS_DIR)/klayout.lyt --reference-dir $(LANE_BUILD) \
+	  --lef-files $(LANE_GDS_DIR)/klayout_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(LANE_SRAM_LEFS) \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=bse_lane -rd in_def=$(LANE_BUILD)/6_final.def \
+	  -rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(LANE_SRAM_GDS)" \
+	  -rd seal_file= -rd out_file=$(LANE_BUILD)/6_final.gds -rd tech_file=$(LANE_GDS_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LANE_BUILD)/6_final_gds.log 2>&1 \
+	  || (tail -20 $(LANE_BUILD)/6_final_gds.log; rm -f $(LANE_BUILD)/6_final.gds; exit 1)
+	@if grep -q "ERROR\|Error" $(LANE_BUILD)/6_final_gds.log; then grep "ERROR\|Error" $(LANE_BUILD)/6_final_gds.log | head; rm -f $@; exit 1; fi
+
+lane-final: $(LANE_BUILD)/6_final.gds
+
+# views for the top, one session a corner
+lane-views: $(LANE_BUILD)/6_final.odb
+	for corner in typ slow fast; do \
+	  LANE_CORNER=$$corner $(LANE_OPENROAD) flow/lane/views.tcl > $(LANE_BUILD)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(LANE_BUILD)/6_final.sdc $(LANE_BUILD)/views/bse_lane.sdc
+	ls $(LANE_BUILD)/views
+
+lane-clock-report: $(LANE_BUILD)/6_final.odb
+	mkdir -p $(LANE_BUILD)/clock
+	for mode in func shift; do for corner in slow typ fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_ODB=$(LANE_BUILD)/6_final.odb CLOCK_REPORT_DIR=$(LANE_BUILD)/clock \
+	    openroad -exit -threads 2 -no_init scripts/clock_report.tcl > $(LANE_BUILD)/clock/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(LANE_BUILD)/clock/$${mode}_$$corner.log; exit 1; }; \
+	  grep "^clock" $(LANE_BUILD)/clock/$${mode}_$$corner.log; \
+	done; done
+
+lane-scan-shift: $(LANE_BUILD)/6_final.odb
+	python3 scripts/scan_shift.py --netlist $(LANE_BUILD)/6_final.v --chains $(LANE_BUILD)/scan_chains.txt \
+	  --work $(LANE_BUILD)/scan_shift
+
+lane-signoff: lane-final lane-clock-report lane-scan-shift
+	signoff run signoff/bse_lane.toml -j 6 --out build/signoff/bse_lane
+
+lane-routed-picture: $(LANE_BUILD)/6_final.odb
+	klayout -zz -r flow/common/layout_picture.py -rd layout=$(LANE_BUILD)/6_final.def \
+	  -rd lefs="$(LANE_LEFS)" -rd output=runs/bse_lane_routed.png -rd size=600 -rd aspect=1.2

@@ -98,3 +98,21 @@ file named in the first column.
      - not routed
      - not run
      - 247,433 (cells only)
+   * - `lane_cts_tree.rst`
+     - `bse_lane`
+     - clock tree
+     - +0.72
+     - 0.00
+     - +0.09
+     - not routed
+     - not run
+     - 1,055,079
+   * - `lane_route_congestion.rst`
+     - `bse_lane`
+     - global route (failed)
+     -
+     -
+     -
+     - 33,110
+     - not run
+     - 1,055,079

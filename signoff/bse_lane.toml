@@ -18,6 +18,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [files]
 synth = "build/lane/orfs/results/ihp-sg13g2/bse_lane/base/1_2_yosys.v"
 odb = "build/lane/6_final.odb"
+def = "build/lane/6_final.def"
 gds = "build/lane/6_final.gds"
 
 [[inserted]]

@@ -1,0 +1,26 @@
+source flow/common/libraries.tcl
+source flow/common/stage.tcl
+set corner $::env(LANE_CORNER)
+set views $build/views
+file mkdir $views
+read_corner_libraries $corner
+read_db $build/6_final.odb
+
+# no driving cell here, or every arc carries the clock port's driver
+set ::clock_tree_built 1
+read_sdc flow/lane/abstract.sdc
+set_propagated_clock [all_clocks]
+source flow/common/timing_setup.tcl
+
+set rc_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
+write_spef $views/bse_lane_$corner.spef
+read_spef $views/bse_lane_$corner.spef
+
+write_timing_model -library_name bse_lane_$corner $views/bse_lane_$corner.lib
+if {$corner eq "typ"} {
+  write_abstract_lef -bloat_occupied_layers $views/bse_lane.lef
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/bse_lane.v
+}
