@@ -49,7 +49,8 @@ First review of the plan
    * - R6. The west port took a beat while lane 0 was still in reset.
      - moderate
      - Every core register leaves reset on the same edge.
-     - `+test=reset_core` (beat in the first cycle after release); `make xcheck`
+     - `+test=reset_core` (beat in the first cycle after release, an epoch there with
+       `WINDOW` 0); `make xcheck`
    * - R7. A change of `WINDOW` made a window half stale, and it was searched.
      - moderate
      - Windows open only at an aligned epoch. Only complete windows are searched.
@@ -72,7 +73,8 @@ Second review of the plan
      - moderate
      - The register file sends its whole configuration again and again, so both sides
        agree within two transfers after either reset.
-     - `+test=reset_core`; `+test=reset_ahb`; `+test=reset_sweep`
+     - `+test=reset_core`; `+test=reset_ahb` (a search after `hresetn` uses the reset
+       set); `+test=reset_sweep`
    * - S2. The first AHB-Lite write after `hresetn` was lost behind the reset
        synchronizer when `hready` came from another slave.
      - moderate
@@ -101,8 +103,8 @@ Review of the changed plan
      - serious
      - The active set is copied only on a complete marker, and a lane takes it only
        when it starts a search.
-     - `+test=config` and `+test=overrun`. A disable within four cycles of a complete
-       marker has no directed test.
+     - `+test=config` (20 trials of a disable meeting the closing beat, each searched
+       window with one whole set); `+test=overrun`
    * - D2. Lanes 2 and 3 wrote the closing beat after their search started, on a
        single-port SRAM.
      - moderate
@@ -135,7 +137,8 @@ Review of the changed plan
      - moderate
      - `test_mode` reaches every consumer, and a multiplexer after each reset register
        passes `rst_n`.
-     - `+test=reset_core` (test-mode reset); the scan shift simulation is still to run
+     - `+test=reset_core` (test-mode reset, a window searched with `test_mode` 1);
+       `make lane-scan-shift`
    * - D8. With two bins a pass and an odd `BIN_COUNT`, the unused bin reached the peak.
      - moderate
      - The second bin of the last pass is masked.

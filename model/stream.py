@@ -52,6 +52,7 @@ BEAT_LISTS = {
     6: [(b == 0, b, False) for b in range(9)] + [(True, 3, True)]
        + [(False, b, False) for b in range(9, 16)],
     7: [(False, b, False) for b in range(1, 16)],
+    8: [(False, 15, False)],
 }
 BEATS_NORMAL = 0
 BEATS_GAPS = 1
@@ -61,6 +62,7 @@ BEATS_DROP_MIDDLE = 4
 BEATS_DROP_LAST = 5
 BEATS_STRAY_EPOCH = 6
 BEATS_HEADLESS = 7
+BEATS_LAST_ONLY = 8
 
 # clk cycles taken by one bench AHB transfer, lower and upper bound
 AHB_CYCLES = (4, 9)
@@ -84,7 +86,7 @@ class Schedule:
         self.expect_after_ms = False
         self._reset_register_file()
         self._reset_core()
-        self.status_known = {STATUS_CORE_RESET: False}
+        self.status_known = {STATUS_CORE_RESET: False, STATUS_INCOMPLETE: True}
 
     # register file and engine state
 
@@ -111,6 +113,7 @@ class Schedule:
         self.window = None
         self.next_window_number = 0
         self.busy = (0, 0)
+        self.busy_optional = False
         self.outstanding = []
         self.enable_after = None
 
@@ -129,26 +132,33 @@ class Schedule:
 
     # windows
 
-    def _close(self, complete):
+    def _close(self, complete, sets=None):
         window = self.window
         self.window = None
         if not complete:
             self.incomplete = True
             return
+        optional = sets is not None
+        sets = sets or [self.pending_set]
         lo, hi = self.time
         if lo >= self.busy[1]:
-            count, start, step = self.pending_set
-            passes_fast = -(-count // 2)
-            self.busy = (lo + 32 * passes_fast * 160, hi + 32 * count * 190 + 1500)
+            shortest = min(-(-count // 2) for count, _, _ in sets)
+            longest = max(count for count, _, _ in sets)
+            self.busy = (lo + 32 * shortest * 160, hi + 32 * longest * 190 + 1500)
+            self.busy_optional = optional
             self.blocks.append({"window": window["number"], "data": window["data"],
-                                "norm": window["norm"], "set": self.pending_set})
+                                "norm": window["norm"], "sets": sets, "optional": optional})
             self.outstanding.append(len(self.blocks) - 1)
             self.expect_after_ms = True
-        elif hi < self.busy[0]:
+        elif hi < self.busy[0] and not self.busy_optional and not optional:
             self.overrun = True
         else:
             raise ScheduleError(f"{self.name}: window {window['number']} closes "
                                 "while the previous search may or may not run")
+
+    def _expect_word(self, block):
+        return (OP_EXPECT << 28 | (0x400 if block["optional"] else 0)
+                | (len(block["sets"]) - 1) << 8 | block["window"])
 
     def _settle(self):
         if self.enable_after is not None and self.time[0] >= self.enable_after:
@@ -212,7 +222,7 @@ class Schedule:
                 self._advance(1)
         self._advance(gap)
         if self.expect_after_ms:
-            self._emit(OP_EXPECT << 28)
+            self._emit(self._expect_word(self.blocks[-1]))
 
     def window_of(self, data_set, gap=2, first=0, last=119):
         for index in range(first, last + 1):
@@ -230,6 +240,41 @@ class Schedule:
     def wait_ns(self, nanoseconds):
         self.wait(int(nanoseconds / 9.775))
 
+    def racing_disable(self, data_set, delay, gap=2):
+        """Ends the open window with a commit, a disable and, `delay` cycles later, its last
+        beat. Depending on when the two arrive, the window is not searched or is searched with
+        the old or the new set."""
+        self.ms(data_set, 119, BEATS_DROP_LAST, gap=0)
+        if self.window is None or self.window["ms"] != 119 or self.enable_after is not None:
+            raise ScheduleError(f"{self.name}: no window to close with a racing disable")
+        previous = self.pending_set
+        self._emit(OP_WRITE << 28 | REG_CTRL, 3)
+        self._advance(*AHB_CYCLES)
+        self.committed = (self.regs[REG_BIN_COUNT], self.regs[REG_BIN_START],
+                          self.regs[REG_BIN_STEP])
+        self._emit(OP_WRITE << 28 | REG_CTRL, 0)
+        self._advance(*AHB_CYCLES)
+        self.regs[REG_CTRL] = 0
+        self.wait(delay)
+
+        count, start, step = self.committed
+        committed = (bse_model.clamp_bin_count(count), start & 0xFFFF, step & 0xFFFF)
+        sets = [previous] + ([committed] if committed != previous else [])
+        self.expect_after_ms = False
+        self._emit(OP_MS << 28 | data_set << 26 | 119 << 19 | BEATS_LAST_ONLY << 15 | gap)
+        word = self.data_sets[data_set][119 * 16 + 15]
+        if not (self.ms_open and self.last_beat == 14):
+            raise ScheduleError(f"{self.name}: the racing beat is not the next in order")
+        self.last_beat = 15
+        self.window["data"][(119, 15)] = word
+        self._close(self.window["complete"], sets)
+        self._advance(1 + gap)
+        if self.expect_after_ms:
+            self._emit(self._expect_word(self.blocks[-1]))
+        self.engine_enable = False
+        self.pending_set = committed
+        self.status_known[STATUS_INCOMPLETE] = False
+
     def write(self, address, value, settle=True):
         self._emit(OP_WRITE << 28 | address, value)
         self._advance(*AHB_CYCLES)
@@ -243,6 +288,7 @@ class Schedule:
                 self.overrun = False
             if value & STATUS_INCOMPLETE:
                 self.incomplete = False
+                self.status_known[STATUS_INCOMPLETE] = True
             if value & STATUS_BEAT_ERROR:
                 self.beat_error = False
             if value & STATUS_CORE_RESET:
@@ -314,15 +360,21 @@ class Schedule:
         self._emit(OP_DRAIN << 28 | timeout)
         self.time = [max(lo, self.busy[0]), max(hi, self.busy[1])]
         if self.outstanding:
+            # the bench has waited for the records, so the engine is idle whatever the clocks did
             self.busy = (0, 0)
+            self.time[1] = self.time[0]
         for block_index in self.outstanding:
             block = self.blocks[block_index]
-            records = self.records(block_index)
+            if block["optional"]:
+                self.list_known = False
+                continue
+            records = self.records(block_index)[0]
             self.top = bse_model.strongest(records)
             self.last_window = block["window"]
             self.list_valid = True
             self.list_known = True
         self.outstanding = []
+        self.busy_optional = False
 
     def figure(self, bin_count):
         self._emit(OP_FIGURE << 28 | bin_count)
@@ -334,6 +386,7 @@ class Schedule:
             # the list and LAST_WINDOW follow the core again after one status transfer
             kept = (self.list_known, self.list_valid, self.last_window, self.top)
             self._reset_register_file()
+            self.status_known[STATUS_INCOMPLETE] = True
             if kind == RESET_AHB:
                 self.list_known, self.list_valid, self.last_window, self.top = kept
         if kind == RESET_CORE:
@@ -364,13 +417,14 @@ class Schedule:
     # expected records
 
     def records(self, block_index):
+        """one list of 128 records for each bin set that the window may use"""
         block = self.blocks[block_index]
         if "records" not in block:
             raw = [[None] * bse_model.CELLS for _ in range(bse_model.WINDOW_MS)]
             for (ms, beat), word in block["data"].items():
                 for index, cell in enumerate(bse_model.beat_cells(word)):
                     raw[ms][8 * beat + index] = cell
-            count, start, step = block["set"]
-            block["records"] = bse_model.search_window(raw, block["norm"], count, start, step,
-                                                    block["window"])
+            block["records"] = [bse_model.search_window(raw, block["norm"], count, start, step,
+                                                     block["window"])
+                                for count, start, step in block["sets"]]
         return block["records"]

@@ -4,8 +4,10 @@ module bse_tb;
 
   localparam int DATA_WORDS = 1920;
   localparam int SCHEDULE_WORDS = 8192;
-  localparam int RECORD_WORDS = 4096;
+  localparam int RECORD_WORDS = 8192;
+  localparam int BLOCK_LIMIT = 64;
   localparam int FIGURE_BOUND = 190;
+  localparam int PASS_CYCLES = 160;
   localparam int ERROR_LIMIT = 10;
 
   localparam logic [3:0] OP_END = 4'h0;
@@ -143,34 +145,81 @@ module bse_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   // result stream checker
+  // A window may have several expected record sets (bin sets that it may use), and an
+  // optional window may not be searched at all. Its first record picks the set.
   int pushed_blocks = 0;
   int done_blocks = 0;
   int block_count = 0;
+  int block_choice = 0;
   logic [127:0] block_seen = '0;
-  longint figure_start [0:31];
-  int figure_bins [0:31];
+  int record_total = 0;
+  int block_base [0:BLOCK_LIMIT-1];
+  int block_choices [0:BLOCK_LIMIT-1];
+  bit block_optional [0:BLOCK_LIMIT-1];
+  logic [7:0] block_window [0:BLOCK_LIMIT-1];
+  int skipped_blocks = 0;
+  int chosen_blocks [0:3];
+  longint figure_start [0:BLOCK_LIMIT-1];
+  int figure_bins [0:BLOCK_LIMIT-1];
   int figure_worst = 0;
   bit core_checks = 1'b0;
   int core_reset_edges = 0;
 
   initial begin
-    for (int index = 0; index < 32; index++) begin
+    for (int index = 0; index < BLOCK_LIMIT; index++) begin
       figure_start[index] = -1;
       figure_bins[index] = 0;
     end
+    for (int index = 0; index < 4; index++) chosen_blocks[index] = 0;
   end
 
+  task automatic skip_block(input string reason);
+    $display("window %0d not searched (%s)", block_window[done_blocks], reason);
+    skipped_blocks++;
+    done_blocks++;
+  endtask
+
+  task automatic push_block(input logic [31:0] command);
+    if (pushed_blocks >= BLOCK_LIMIT
+        || record_total + 128 * (int'(command[9:8]) + 1) > RECORD_WORDS) begin
+      fail("more windows due than the bench can hold");
+      return;
+    end
+    block_base[pushed_blocks] = record_total;
+    block_choices[pushed_blocks] = int'(command[9:8]) + 1;
+    block_optional[pushed_blocks] = command[10];
+    block_window[pushed_blocks] = command[7:0];
+    record_total += 128 * block_choices[pushed_blocks];
+    pushed_blocks++;
+  endtask
+
+  // a block's record set is the first whose record of this cell matches, else set 0
+  function automatic int pick_choice(input int block, input logic [63:0] data);
+    int cell_index;
+    cell_index = int'(data[23:17]);
+    for (int choice = 0; choice < block_choices[block]; choice++)
+      if (records[block_base[block] + 128 * choice + cell_index] === data) return choice;
+    return 0;
+  endfunction
+
+  // A pass takes 160 cycles and covers one or two bins, so no search of 32 cells is shorter
+  // than 32 passes of two bins. The floor shows that the search used the expected bin count.
   task automatic close_figure(input int block);
     longint span;
+    longint floor_cycles;
     int per_cell_bin;
     if (figure_start[block] < 0) return;
     span = cycle + 2 - figure_start[block];
+    floor_cycles = 32 * ((figure_bins[block] + 1) / 2) * PASS_CYCLES;
     per_cell_bin = int'((span + 32 * figure_bins[block] - 1) / (32 * figure_bins[block]));
     $display("window block %0d: %0d cycles from last beat to last record, %0d per cell-bin",
              block, span, per_cell_bin);
     if (per_cell_bin > figure_worst) figure_worst = per_cell_bin;
     if (per_cell_bin > FIGURE_BOUND)
       fail($sformatf("%0d cycles per cell-bin, bound %0d", per_cell_bin, FIGURE_BOUND));
+    if (span < floor_cycles)
+      fail($sformatf("%0d cycles for %0d bins, shorter than %0d", span, figure_bins[block],
+                     floor_cycles));
   endtask
 
   always @(posedge clk) begin
@@ -184,38 +233,46 @@ module bse_tb;
         if (block_count != 0 || pushed_blocks != done_blocks)
           $display("records of %0d windows lost to rst_n (%0d of the first received)",
                    pushed_blocks - done_blocks, block_count);
-        done_blocks <= pushed_blocks;
-        block_count <= 0;
-        block_seen <= '0;
+        done_blocks = pushed_blocks;
+        block_count = 0;
+        block_seen = '0;
       end
       if (!res_valid) begin
         if (res_last !== 1'b0 || res_data !== 64'd0)
           fail($sformatf("res_last %b res_data %h while res_valid is 0", res_last, res_data));
       end else if (rst_n) begin
+        while (done_blocks < pushed_blocks && block_count == 0 && block_optional[done_blocks]
+               && res_data[31:24] != block_window[done_blocks])
+          skip_block("a later window sends records");
         if (done_blocks >= pushed_blocks) begin
           fail($sformatf("record %h with no window due", res_data));
         end else begin
           automatic int cell_index = int'(res_data[23:17]);
-          automatic logic [63:0] expected = records[done_blocks * 128 + cell_index];
+          automatic logic [63:0] expected;
           automatic bit last = (block_count == 127);
+          if (block_count == 0) block_choice = pick_choice(done_blocks, res_data);
+          expected = records[block_base[done_blocks] + 128 * block_choice + cell_index];
           if (block_seen[cell_index])
             fail($sformatf("block %0d: second record of cell %0d: %h", done_blocks, cell_index,
                            res_data));
           else if (res_data !== expected)
-            fail($sformatf("block %0d cell %0d: res_data expected %h got %h",
-                           done_blocks, cell_index, expected, res_data));
+            fail($sformatf("block %0d cell %0d: res_data expected %h (set %0d of %0d) got %h",
+                           done_blocks, cell_index, expected, block_choice,
+                           block_choices[done_blocks], res_data));
           if (res_last !== last)
             fail($sformatf("block %0d: res_last %b on record %0d", done_blocks, res_last,
                            block_count + 1));
-          block_seen[cell_index] <= 1'b1;
+          block_seen[cell_index] = 1'b1;
           if (last) begin
-            $display("window %0d: 128 records, block %0d", res_data[31:24], done_blocks);
+            $display("window %0d: 128 records, block %0d, set %0d of %0d", res_data[31:24],
+                     done_blocks, block_choice, block_choices[done_blocks]);
             close_figure(done_blocks);
-            done_blocks <= done_blocks + 1;
-            block_count <= 0;
-            block_seen <= '0;
+            if (block_choices[done_blocks] > 1) chosen_blocks[block_choice]++;
+            done_blocks++;
+            block_count = 0;
+            block_seen = '0;
           end else begin
-            block_count <= block_count + 1;
+            block_count++;
           end
         end
       end
@@ -393,6 +450,7 @@ module bse_tb;
       7: begin
         for (int beat = 1; beat < 16; beat++) send_beat(1'b0, 4'(beat), sums[base + beat]);
       end
+      8: send_beat(1'b0, 4'd15, sums[base + 15]);
       default: begin
         for (int beat = 0; beat < 16; beat++) begin
           send_beat(beat == 0, 4'(beat), sums[base + beat]);
@@ -432,7 +490,13 @@ module bse_tb;
       hready_hold = hold;
       aligned_time = $realtime;
     end
-    if (kind[0]) begin
+    // in test mode the core leaves reset with the port, so the stray beats stop there
+    if (kind[0] && test_mode) begin
+      @(negedge clk);
+      rst_n = 1'b1;
+      idle_sums();
+      sums_aligned_time = $realtime;
+    end else if (kind[0]) begin
       @(negedge clk);
       rst_n = 1'b1;
       stray_epoch();
@@ -471,6 +535,8 @@ module bse_tb;
         OP_DRAIN: begin
           automatic longint deadline = cycle + longint'(command[27:0]);
           while (done_blocks < pushed_blocks && cycle < deadline) @(negedge clk);
+          while (done_blocks < pushed_blocks && block_count == 0 && block_optional[done_blocks])
+            skip_block("no records by the drain's time-out");
           if (done_blocks < pushed_blocks)
             fail($sformatf("records of window block %0d not complete after %0d cycles (%0d of 128)",
                            done_blocks, command[27:0], block_count));
@@ -482,12 +548,12 @@ module bse_tb;
           figure_bin_count = int'(command[5:0]);
         end
         OP_EXPECT: begin
-          if (figure_armed && pushed_blocks < 32) begin
+          if (figure_armed && pushed_blocks < BLOCK_LIMIT) begin
             figure_start[pushed_blocks] = last_beat_cycle;
             figure_bins[pushed_blocks] = figure_bin_count;
             figure_armed = 1'b0;
           end
-          pushed_blocks++;
+          push_block(command);
         end
         OP_RESET: pulse_reset(int'(command[1:0]), int'(command[23:8]), command[2]);
         OP_TEST_MODE: begin
@@ -582,6 +648,9 @@ module bse_tb;
 
     repeat (20) @(negedge clk);
     if (pushed_blocks != done_blocks) fail("records still due at the end");
+    if (skipped_blocks + chosen_blocks[0] + chosen_blocks[1] != 0)
+      $display("optional windows: %0d not searched, %0d with the old set, %0d with the new set",
+               skipped_blocks, chosen_blocks[0], chosen_blocks[1]);
     if (test_name == "workload") $display("FIGURE cycles_per_cell_bin %0d", figure_worst);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
