@@ -375,6 +375,9 @@ values above 32 as 32, and `WINDOW` values above 119 as 119.
      - 
      - 0
 
+`TOP_POWER`, `TOP_INFO` and `LAST_WINDOW` read 0 whenever `LIST_VALID` is 0, and the
+three change on the same `hclk` edge as `LIST_VALID`.
+
 Every `STATUS` field, the published list and the events behind the W1C bits reach the
 register file through the status transfer, so they follow the core within two
 transfers (at most 16 `hclk` cycles plus 16 `clk` cycles). Writing 1 to a W1C bit clears
@@ -406,7 +409,9 @@ Resets
 
 Both resets are asynchronous in assertion. `rst_n` is synchronized in the block, and
 the whole core domain leaves reset on one `clk` edge, the fourth rising edge after
-`rst_n` rises. `hresetn` is taken as AHB-Lite defines it, released synchronously to
+`rst_n` rises (in test mode, as `rst_n` rises). The engine then stays disabled until
+the first configuration transfer after release has arrived, so a beat in the first
+cycles after release is taken and counted as an epoch but opens no window. `hresetn` is taken as AHB-Lite defines it, released synchronously to
 `hclk`, and the register file leaves reset on that edge. Each reset must be held low
 for at least 5 `hclk` periods (100 ns), with both clocks running. That is long enough
 for the other domain's synchronizers to see the configuration and status transfers

@@ -169,11 +169,14 @@ module bse_ahb_regs (
   // read data
   logic [31:0] status_value;
   logic [31:0] norm_value;
+  logic [7:0]  last_window;
   logic [31:0] list_value;
   logic [31:0] register_value;
   logic [31:0] read_value;
 
-  assign status_value = {18'd0, status_enabled, status_list_valid, core_reset_flag, beat_error_flag, incomplete_flag, overrun_flag, status_last_window};
+  // the list and LAST_WINDOW read 0 while LIST_VALID is clear, whatever their registers hold
+  assign last_window = status_list_valid ? status_last_window : 8'd0;
+  assign status_value = {18'd0, status_enabled, status_list_valid, core_reset_flag, beat_error_flag, incomplete_flag, overrun_flag, last_window};
   assign norm_value = {19'd0, reg_norm[9:5], 3'd0, reg_norm[4:0]};
 
   always_comb begin
@@ -191,7 +194,16 @@ module bse_ahb_regs (
   end
 
   // TOP_POWER and TOP_INFO at word indices 0x10 to 0x1f
-  assign list_value = data_index[3] ? {status_last_window, top_info[21*data_index[2:0] +: 21], 3'b000} : top_power[32*data_index[2:0] +: 32];
+  always_comb begin
+    if (!status_list_valid) begin
+      list_value = 32'd0;
+    end else if (data_index[3]) begin
+      list_value = {status_last_window, top_info[21*data_index[2:0] +: 21], 3'b000};
+    end else begin
+      list_value = top_power[32*data_index[2:0] +: 32];
+    end
+  end
+
   assign read_value = (data_index[9:4] == 6'd1) ? list_value : register_value;
 
   assign hrdata = (data_phase & ~data_write) ? read_value : 32'd0;

@@ -155,8 +155,16 @@ module bse_bit_sum #(
   );
 
   // each macro takes at most one bit sum a cycle
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (BINS == 2) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((BINS == 2) && reset_seen && rst_n) begin
       assert (!(sum_write[0] && sum_write[BINS-1] && (sum_index[0][0] == sum_index[BINS-1][0])));
     end
   end

@@ -278,6 +278,7 @@ module bse_cfg_sync (
   assign status_load = status_request_synced & ~status_acknowledge;
 
   logic       received_fresh;
+  logic       received_list_valid;
   logic [1:0] received_overrun_count;
   logic [1:0] received_incomplete_count;
   logic [5:0] received_beat_error_count;
@@ -288,7 +289,7 @@ module bse_cfg_sync (
       status_loaded <= 1'b0;
       received_fresh <= 1'b0;
       status_enabled <= 1'b0;
-      status_list_valid <= 1'b0;
+      received_list_valid <= 1'b0;
       received_overrun_count <= 2'd0;
       received_incomplete_count <= 2'd0;
       received_beat_error_count <= 6'd0;
@@ -298,7 +299,7 @@ module bse_cfg_sync (
       if (status_load) begin
         received_fresh <= held_fresh;
         status_enabled <= held_enabled;
-        status_list_valid <= held_list_valid;
+        received_list_valid <= held_list_valid;
         received_overrun_count <= held_overrun_count;
         received_incomplete_count <= held_incomplete_count;
         received_beat_error_count <= held_beat_error_count;
@@ -308,11 +309,22 @@ module bse_cfg_sync (
 
   // the list is taken a cycle after the load, once its valid bit is in this domain. the sender
   // cannot change it before the acknowledge has made a round trip.
+  // LIST_VALID moves on the same edge as the list, and the register file shows the list only
+  // while it is set, so a list from before a core reset is never read, and neither is the content
+  // of these registers before their first load.
   logic list_clk;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      status_list_valid <= 1'b0;
+    end else if (status_loaded) begin
+      status_list_valid <= received_list_valid;
+    end
+  end
 
   bse_clock_gate u_list_gate (
     .clk         (hclk),
-    .enable      (status_loaded & status_list_valid),
+    .enable      (status_loaded & received_list_valid),
     .test_enable (scan_en),
     .gated_clk   (list_clk)
   );

@@ -90,8 +90,18 @@ module bse_result_station (
     end
   end
 
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert (!(rin_valid && record_valid && (queue_count == 2'd2)));
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (!(rin_valid && record_valid && (queue_count == 2'd2)));
+    end
   end
 
 endmodule

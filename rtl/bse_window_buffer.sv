@@ -101,9 +101,22 @@ module bse_window_buffer (
   assign read_data = capture_select ? capture1 : capture0;
 
   // the searched buffer takes no write while it is read
+  // the check starts one edge after rst_n was seen low, because the enables come from registers
+  // that hold their power-up values until the reset reaches them. the initial value only serves
+  // simulation, since synthesis drops this register with the assertions.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert (!(sram_read[0] && sram_write[0]));
-    assert (!(sram_read[1] && sram_write[1]));
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (!(sram_read[0] && sram_write[0]));
+      assert (!(sram_read[1] && sram_write[1]));
+    end
   end
 
 endmodule
