@@ -6,10 +6,10 @@ carries each stamped beat from `u_sum_in` through the station of every lane, and
 result chain (65 bits) carries survivor records through the result station of every
 lane into `u_result_out`. Both run on Metal5, straight through each lane as a
 feedthrough and straight across each channel, so that one lane abstract serves all
-four positions. This is the first version of the plan, checked against the placed top
-by `scripts/check_bus_plan.tcl` (`make top-bus-plan`). The heights are those of the
-lane's placed abstract. Lengths are measured on the placed top, before routing, and are
-estimates until the routed top is checked.
+four positions. `scripts/check_bus_plan.tcl` holds the placed top to this plan
+(`make top-bus-plan`) and, with `BUS_PLAN_ROUTED=1`, the routed top as well
+(`make top-bus-plan-routed`). The heights are those of the lane's placed abstract.
+Lengths are measured on the placed top.
 
 Top floorplan
 -------------
@@ -17,7 +17,7 @@ Top floorplan
 The lanes stand in a row, all in orientation R0, 20.16 um apart. West of the row is
 the column for `u_sum_in` and east of it the column for `u_result_out`. The band north
 of the row holds the register file and the crossings (`u_ahb_regs`, `u_cfg_sync`) at
-its east end, above lanes 2 and 3 and the east column, and the reset synchronizer, the
+its east end, above lane 3 and the east column, and the reset synchronizer, the
 clock root and the configuration repeaters in the rest. The register file stands next
 to the eight-strongest list, which it reads 432 bits wide, so that only the 56-bit
 configuration word runs the length of the band. The core-side configuration registers
@@ -25,8 +25,9 @@ of `u_cfg_sync` feed only `u_sum_in` and stand at the west end of the band.
 
 Each region is sized from the synthesized netlist so that the cells of its modules
 fill 52% of it, with every flop counted at the area of its scan twin. The columns take
-the height of the lane row and the register region the width of two lanes and the east
-column, which sets the height of the band. Rows within 10.08 um of a lane are cut, so
+the height of the lane row and the register region the width of one lane and the east
+column, which sets the height of the band. A region over two lanes made the band
+60.48 um tall, too low for the 432 bits of the list (the Top global route run). Rows within 10.08 um of a lane are cut, so
 the channels and the gaps beside the row hold no cells.
 
 .. list-table::
@@ -39,27 +40,27 @@ the channels and the gaps beside the row hold no cells.
      - Fill
    * - west column
      - `u_sum_in`
-     - 109.44 x 1500.66
-     - 84,517
+     - 121.92 x 1500.66
+     - 94,216
      - 51.5%
    * - east column
      - `u_result_out`
-     - 79.68 x 1500.66
-     - 61,615
-     - 51.5%
+     - 78.72 x 1500.66
+     - 60,654
+     - 51.3%
    * - register region
      - `u_ahb_regs`, `u_cfg_sync`
-     - 2590.08 x 60.48
-     - 80,187
-     - 51.2%
+     - 1329.12 x 117.18
+     - 80,871
+     - 51.9%
    * - west band
      - `u_reset_sync`, core-side configuration registers
-     - 2640.00 x 60.48
-     - 3,943
-     - 2.5%
+     - 3912.48 x 117.18
+     - 4,375
+     - 1.0%
 
-With the lane of 1240.00 x 1488.00 um the die is 5250.24 x 1583.82 um. The lane
-origins are at x = 129.60, 1389.76, 2649.92 and 3910.08 um, all at y = 11.34 um. The
+With the lane of 1240.00 x 1488.00 um the die is 5261.76 x 1640.52 um. The lane
+origins are at x = 142.08, 1402.24, 2662.40 and 3922.56 um, all at y = 11.34 um. The
 west band is sized by the register region beside it, and its free rows are meant for
 the clock root and the repeaters of the configuration fan-out.
 
@@ -304,4 +305,6 @@ the height of `sin_mark`, and `res_last` the next track above `rout_data[63]`.
 
 The check fails where a station is missing or stands outside its region, where a pin
 is off its planned height, edge or layer, where a channel net has any pin but the two
-lane pins, and where a port is off its side or its height.
+lane pins, and where a port is off its side or its height. On the routed top it also
+fails where a channel net is not routed, or where any of its shapes is a via, lies on a
+layer other than Metal5 or leaves the height of its pins.

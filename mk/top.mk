@@ -14,7 +14,7 @@ TOP_ENV := PLATFORM_DIR=$(TOP_PLATFORM) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) 
 	TOP_BUILD=$(abspath $(TOP_BUILD))
 TOP_OPENROAD := openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-early top-bus-plan top-image FORCE
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-eco top-final top-early top-bus-plan-routed top-bus-plan top-image FORCE
 
 # content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a
@@ -26,11 +26,15 @@ $(TOP_BUILD)/stamps/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call top_stamp,synth,$(TOP_RTL) designs/bse_top.json flow/top/config.mk $(TOP_SDC) $(TOP_LANE_FILES)))
+$(eval $(call top_stamp,synth,$(TOP_RTL) designs/bse_top.json flow/top/config.mk flow/top/keep_modules.tcl $(TOP_SDC) $(TOP_LANE_FILES)))
 $(eval $(call top_stamp,floorplan,$(TOP_NETLIST) flow/top/floorplan.tcl flow/top/libraries.tcl $(TOP_SDC) $(TOP_LANE_FILES)))
 $(eval $(call top_stamp,scan,$(TOP_BUILD)/2_floorplan.odb flow/top/scan.tcl))
 $(eval $(call top_stamp,pdn,$(TOP_BUILD)/3_scan.odb flow/top/pdn.tcl))
-$(eval $(call top_stamp,place,$(TOP_BUILD)/4_pdn.odb flow/top/place.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,place,$(TOP_BUILD)/4_pdn.odb flow/top/place.tcl flow/top/regions.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,route,$(TOP_BUILD)/6_1_cts.odb flow/top/route.tcl flow/top/regions.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/6_2_route.odb flow/top/eco.tcl flow/top/regions.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/6_3_eco.odb flow/top/final.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/scan_chains.tcl flow/top/regions.tcl $(TOP_SDC)))
 
 # synthesis
 # ORFS synthesises the top against the lane's Liberty view. Its own dates are ignored: the
@@ -68,6 +72,56 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/stamps/place
 
 top-place: $(TOP_BUILD)/5_place.odb
 
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/stamps/cts
+	$(TOP_ENV) $(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_BUILD)/6_1_cts.log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/6_1_cts.log; exit 1)
+	@grep -E "^worst slack|^tns" $(TOP_BUILD)/6_1_cts.log | tail -3
+
+top-cts: $(TOP_BUILD)/6_1_cts.odb
+
+$(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/stamps/route
+	$(TOP_ENV) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/6_2_route.log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/6_2_route.log; exit 1)
+	@grep -E "^worst slack|^tns|violations|diodes" $(TOP_BUILD)/6_2_route.log | tail -8
+
+top-route: $(TOP_BUILD)/6_2_route.odb
+
+# the ECO round repairs only where the routed database still has violations
+$(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/stamps/eco
+	$(TOP_ENV) $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/6_3_eco.log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/6_3_eco.log; exit 1)
+	@grep -E "^eco" $(TOP_BUILD)/6_3_eco.log
+
+top-eco: $(TOP_BUILD)/6_3_eco.odb
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
+	$(TOP_ENV) $(TOP_OPENROAD) flow/top/final.tcl > $(TOP_BUILD)/6_final.log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/6_final.log; exit 1)
+
+# GDS
+# The technology file finds its LEFs relative to the DEF's folder, or the stream loses its vias
+# with only a warning. The lanes' layout is merged once the lane has its GDS. Until then the
+# lane cell stays empty, and the stream says so.
+TOP_GDS_DIR := $(TOP_BUILD)/gds
+TOP_LANE_GDS ?= $(wildcard build/lane/views/bse_lane.gds)
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb
+	mkdir -p $(TOP_GDS_DIR)
+	cp $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_GDS_DIR)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/sg13g2.lyt \
+	  --output $(TOP_GDS_DIR)/klayout.lyt --reference-dir $(TOP_BUILD) \
+	  --lef-files $(TOP_GDS_DIR)/klayout_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(abspath $(TOP_LANE_VIEWS))/bse_lane.lef \
+	  --map-files $(TOP_PLATFORM)/sg13g2.map
+	$(if $(TOP_LANE_GDS),,@echo "note: no lane GDS, the bse_lane cell is left empty")
+	GDS_ALLOW_EMPTY='$(if $(TOP_LANE_GDS),RM_IHPSG13_\dP_BITKIT_16x2_.*,bse_lane)' \
+	  klayout -zz -rd design_name=bse_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_LANE_GDS)" \
+	  -rd seal_file= -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_GDS_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/6_final_gds.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/6_final_gds.log; rm -f $@; exit 1)
+	@if grep -q "ERROR\|Error" $(TOP_BUILD)/6_final_gds.log; then grep "ERROR\|Error" $(TOP_BUILD)/6_final_gds.log | head; rm -f $@; exit 1; fi
+
+top-final: $(TOP_BUILD)/6_final.gds
+
 top-bus-plan: $(TOP_BUILD)/5_place.odb
 	$(TOP_ENV) TOP_ODB=$(abspath $(TOP_BUILD)/5_place.odb) BUS_PLAN=$(abspath doc/bus_plan.rst) \
 		$(TOP_OPENROAD) scripts/check_bus_plan.tcl
@@ -80,3 +134,42 @@ top-image: $(TOP_BUILD)/5_place.odb
 
 top-early: $(TOP_EARLY_INPUT)
 	signoff run signoff/bse_top.toml --early $(TOP_EARLY_INPUT)
+
+# flat timing across both levels
+# Each level's netlist and parasitics come from its own sign-off run by default. A missing file
+# fails the run.
+FLAT_TOP_DIR ?= build/signoff/bse_top
+FLAT_LANE_DIR ?= build/signoff/bse_lane
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/parasitics/CORNER.spef
+FLAT_LANE_NETLIST ?= $(FLAT_LANE_DIR)/layout/final.v
+FLAT_LANE_SPEF ?= $(FLAT_LANE_DIR)/parasitics/CORNER.spef
+FLAT_OUT := $(TOP_BUILD)/flat_timing
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+	  PLATFORM_DIR=$(TOP_PLATFORM) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+	  FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt \
+	  sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 \
+	    || failed=1; \
+	  grep -E "^(flat|FAIL|PASS)" $(FLAT_OUT)/$${mode}_$$corner.log || { echo "FAIL $$mode $$corner: no result"; failed=1; }; \
+	done; done; exit $$failed
+
+# TopMetal2 spacing of the top's straps and rings
+TM2_ODB ?= $(TOP_BUILD)/6_final.odb
+.PHONY: tm2-spacing
+tm2-spacing:
+	TM2_ODB=$(abspath $(TM2_ODB)) openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl
+
+top-bus-plan-routed: $(TOP_BUILD)/6_final.odb
+	$(TOP_ENV) TOP_ODB=$(abspath $(TOP_BUILD)/6_final.odb) BUS_PLAN=$(abspath doc/bus_plan.rst) BUS_PLAN_ROUTED=1 \
+		$(TOP_OPENROAD) scripts/check_bus_plan.tcl
+
+# picture of the routed top for runs/
+top-routed-picture: $(TOP_BUILD)/6_final.odb
+	$(TOP_ENV) TOP_DEF=$(abspath $(TOP_BUILD)/6_final.def) TOP_IMAGE=$(abspath runs/top_routed.png) \
+		klayout -zz -r flow/top/image.py

@@ -81,6 +81,28 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+# Routed shapes of a net as {layer via xMin yMin xMax yMax}.
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set layer [$path_shape cget -layer]
+      lappend shapes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] [$shape isVia] \
+        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
 proc pin_layer {iterm} {
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach geometry [$mpin getGeometry] {
@@ -177,6 +199,8 @@ foreach row [dict get $tables {Feedthrough pins}] {
   }
 }
 
+# On the routed top every channel net is one straight Metal5 wire at the height of its pins.
+set routed [expr {[info exists ::env(BUS_PLAN_ROUTED)] && $::env(BUS_PLAN_ROUTED)}]
 set longest 0.0
 for {set index 0} {$index < 3} {incr index} {
   set upstream [lindex $lanes $index]
@@ -201,6 +225,26 @@ for {set index 0} {$index < 3} {incr index} {
         fail "channel net [$net getName] bends by [expr {$y1 - $y0}] um"
       }
       set longest [expr {max($longest, abs($x1 - $x0))}]
+      if {!$routed} {
+        continue
+      }
+      set shapes [wire_shapes $net]
+      if {![llength $shapes]} {
+        fail "channel net [$net getName] is not routed"
+        continue
+      }
+      foreach shape $shapes {
+        lassign $shape layer via sx0 sy0 sx1 sy1
+        if {$via || $layer ne "Metal5"} {
+          fail "channel net [$net getName] leaves Metal5 ([expr {$via ? "via" : $layer}])"
+          break
+        }
+        if {$sy0 / double($dbu) > $y0 || $sy1 / double($dbu) < $y0} {
+          fail [format "channel net %s has a Metal5 shape off its pin height (%.3f to %.3f um)" \
+            [$net getName] [expr {$sy0 / double($dbu)}] [expr {$sy1 / double($dbu)}]]
+          break
+        }
+      }
     }
   }
 }

@@ -25,7 +25,7 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 # each reset register stays a module of its own, so that equal ones are not merged
-export SYNTH_KEEP_MODULES = bse_reset_register
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/top/keep_modules.tcl
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 9775

@@ -78,8 +78,9 @@ foreach inst [$block getInsts] {
 
 # die and core
 # The lane row sets the height of the columns. The register file and the crossings stand at the
-# east end of the band, above lanes 2 and 3 and the east column, next to the eight-strongest list
-# that they read, and their area sets the height of the band. The rest of the band holds the
+# east end of the band, above lane 3 and the east column, next to the eight-strongest list that
+# they read, and their area sets the height of the band. Over two lanes the band was 60 um tall
+# and gave the 432-bit list too few horizontal tracks, so the region is one lane wide. The rest of the band holds the
 # reset synchronizer, the clock root and the configuration repeaters. Rows within the halo of a
 # lane are cut, so the channels and the gaps around the row hold no cells. The margins lie on the
 # routing tracks, and in y also on the rows.
@@ -91,7 +92,7 @@ set west_width [snap_up [expr {[dict get $region_area west] / $utilization / $la
 set east_width [snap_up [expr {[dict get $region_area east] / $utilization / $lane_height}] $site_width]
 set row_width [expr {4 * $lane_width + 3 * $channel}]
 set core_width [snap_up [expr {$west_width + $halo + $row_width + $halo + $east_width}] $site_width]
-set registers_width [snap_up [expr {2 * $lane_width + $channel + $halo + $east_width}] $site_width]
+set registers_width [snap_up [expr {$lane_width + $halo + $east_width}] $site_width]
 set band_height [snap_up [expr {[dict get $region_area registers] / $utilization / $registers_width}] $row_height]
 set lane_row_height [snap_up [expr {$lane_height + $halo}] $row_height]
 set core_height [expr {$lane_row_height + $band_height}]

@@ -11,7 +11,7 @@ options.lefdef_config.lef_files = [
 ]
 
 view = pya.LayoutView()
-view.load_layout(os.path.join(os.environ["TOP_BUILD"], "5_place.def"), options, True)
+view.load_layout(os.environ.get("TOP_DEF", os.path.join(os.environ["TOP_BUILD"], "5_place.def")), options, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -1,53 +1,10 @@
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 
 read_db $::env(TOP_BUILD)/4_pdn.odb
 read_top_sdc
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
-
-# Buffers that repair and the tree add join no group, and the placer keeps group-less cells out
-# of every region. Since the regions hold all the rows, each new cell joins the region nearest to
-# it. A repeater that repair put over a lane is moved to the nearest point of that region, and a
-# second round of repair mends the nets that these moves stretched.
-proc adopt_new_cells {} {
-  set block [ord::get_db_block]
-  set regions [$block getRegions]
-  set adopted 0
-  set over_lanes 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance inf
-    foreach region $regions {
-      foreach boundary [$region getBoundaries] {
-        set dx [expr {max(0, max([$boundary xMin] - $x, $x - [$boundary xMax]))}]
-        set dy [expr {max(0, max([$boundary yMin] - $y, $y - [$boundary yMax]))}]
-        set distance [expr {hypot($dx, $dy)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best $region
-        }
-      }
-    }
-    [lindex [$best getGroups] 0] addInst $inst
-    incr adopted
-    if {$best_distance > 0} {
-      set boundary [lindex [$best getBoundaries] 0]
-      set width [expr {[$box xMax] - [$box xMin]}]
-      set height [expr {[$box yMax] - [$box yMin]}]
-      set x [expr {min(max($x - $width / 2, [$boundary xMin]), [$boundary xMax] - $width)}]
-      set y [expr {min(max($y - $height / 2, [$boundary yMin]), [$boundary yMax] - $height)}]
-      $inst setLocation $x $y
-      incr over_lanes
-    }
-  }
-  puts "adopted $adopted new cells into regions, $over_lanes of them from over the lanes"
-}
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -1,0 +1,195 @@
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+
+read_db $::env(TOP_BUILD)/5_place.odb
+read_top_sdc
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+keep_channel_nets
+
+# scan chains
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+# Shift paths need hold repair too, so scan_en is left free in the flow. Its own paths to the SCE
+# pins are not timed here, since sign-off holds it constant in each mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+adopt_new_cells
+detailed_placement -max_displacement {3000 1000}
+
+# clock tree
+# The lanes are clocked through their own trees, 4.95 ns deep at the slow corner on the abstract.
+# The builder's own balancing spread 513 delay buffers over the branches above the lanes, and
+# their legalization put the top's flops 11 ns after the lane pins. One tree over all three
+# regions turned into an H-tree across the die, with 2.4 ns of skew inside the west column. The
+# clock port therefore drives one root for the lane pins and one for each region, each region's
+# tree is built on its own, and a delay chain in front of each region's root brings its mean
+# latency to that of the lane pins plus the insertion delay, at the slow corner.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [$block findNet clk]
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_places [dict create lane_clk [list [$clock_box xMin] [expr {[$clock_box yMin] - 20 * $dbu}]]]
+foreach region {west east registers north} {
+  set box [lindex [[$block findRegion $region] getBoundaries] 0]
+  set x [expr {min(max([$clock_box xMin], [$box xMin] + 10 * $dbu), [$box xMax] - 10 * $dbu)}]
+  dict set root_places ${region}_clk [list $x [expr {[$box yMax] - 10 * $dbu}]]
+}
+
+proc clock_root {name} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_16] ${name}_root]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $::clock_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[dict get $::root_places $name]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set roots {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set name lane_clk
+  } elseif {[$inst getGroup] ne "NULL"} {
+    set name [[$inst getGroup] getName]_clk
+  } else {
+    error "clock sink [$inst getName] has no region"
+  }
+  if {![dict exists $roots $name]} {
+    dict set roots $name [clock_root $name]
+  }
+  $iterm disconnect
+  $iterm connect [dict get $roots $name]
+}
+global_connect
+puts "clock roots: [dict keys $roots]"
+
+# Behind a clock gate a net gets a tree only if it is listed.
+set tree_nets [concat [dict keys $roots] hclk]
+foreach inst [$block getInsts] {
+  set gate_output [$inst findITerm GCLK]
+  if {$gate_output ne "NULL" && [$gate_output getNet] ne "NULL"} {
+    lappend tree_nets [[$gate_output getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -no_insertion_delay
+repair_clock_nets -max_wire_length 300
+adopt_new_cells
+detailed_placement -max_displacement {3000 1000}
+
+# lane insertion delay
+set ::clock_tree_built 1
+read_top_sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -placement
+set handle [open $::env(LANE_VIEWS)/bse_lane_slow.lib]
+set liberty [read $handle]
+close $handle
+if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $liberty -> insertion]} {
+  error "the lane's slow Liberty gives no clock insertion delay"
+}
+puts "lane insertion delay at the slow corner: $insertion ns"
+
+# mean slow-corner latency of the lane pins and of each region's registers
+proc region_latencies {} {
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == bse_lane"] -filter "name == clk"] {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict lappend sums lane [sta::time_sta_ui [dict get $found clk slow]]
+  }
+  dict for {pin corners} [dict get [::clock_arrival::latencies bse_lane] clk] {
+    set group [[sta::sta_to_db_inst [$pin instance]] getGroup]
+    dict lappend sums [$group getName] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return [dict map {name values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# delay chains
+# Each stage goes in front of the previous one, beside the region's root, until the region's
+# mean latency is within half a stage of the target.
+set heads {}
+foreach region {west east registers north} {
+  if {[dict exists $roots ${region}_clk]} {
+    dict set heads $region [[$block findInst ${region}_clk_root] findITerm A]
+  }
+}
+set step 0.6
+for {set round 0} {$round < 40} {incr round} {
+  set latencies [region_latencies]
+  set target [expr {[dict get $latencies lane] + $insertion}]
+  set added 0
+  dict for {region head} $heads {
+    set latency [dict get $latencies $region]
+    puts [format "delay chain round %d: %s %.3f ns, target %.3f ns" $round $region $latency $target]
+    if {$latency >= $target - $step / 2.0} {
+      continue
+    }
+    set load "[[$head getInst] getName]/[[$head getMTerm] getName]"
+    set location [dict get $root_places ${region}_clk]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[$head getNet] getName] -load_pins [get_pins $load] \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name ${region}_clk_delay -net_name ${region}_clk_delay
+    foreach iterm [[$head getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set heads $region [[$iterm getInst] findITerm A]
+      }
+    }
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+adopt_new_cells
+detailed_placement -max_displacement {3000 1000}
+
+# timing against the built tree, at both corners
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay min -format full_clock_expanded -digits 3
+report_checks -path_delay max -format full_clock_expanded -digits 3
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1 -max_buffer_percent 20
+adopt_new_cells
+detailed_placement -max_displacement {3000 1000}
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_clock_latency -include_internal_latency > $reports/6_1_cts_latency.rpt
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 > $reports/6_1_cts_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 > $reports/6_1_cts_hold_$corner.rpt
+}
+write_db $::env(TOP_BUILD)/6_1_cts.odb

@@ -1,0 +1,61 @@
+# Buffers that repair and the tree add join no group, and the placer keeps group-less cells out
+# of every region. Since the regions hold all the rows, each new cell joins the region nearest to
+# it. A repeater that repair put over a lane is moved to the nearest point of that region, and a
+# second round of repair mends the nets that these moves stretched.
+proc adopt_new_cells {} {
+  set block [ord::get_db_block]
+  set regions [$block getRegions]
+  set adopted 0
+  set over_lanes 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance inf
+    foreach region $regions {
+      foreach boundary [$region getBoundaries] {
+        set dx [expr {max(0, max([$boundary xMin] - $x, $x - [$boundary xMax]))}]
+        set dy [expr {max(0, max([$boundary yMin] - $y, $y - [$boundary yMax]))}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $region
+        }
+      }
+    }
+    [lindex [$best getGroups] 0] addInst $inst
+    incr adopted
+    if {$best_distance > 0} {
+      set boundary [lindex [$best getBoundaries] 0]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set x [expr {min(max($x - $width / 2, [$boundary xMin]), [$boundary xMax] - $width)}]
+      set y [expr {min(max($y - $height / 2, [$boundary yMin]), [$boundary yMax] - $height)}]
+      $inst setLocation $x $y
+      incr over_lanes
+    }
+  }
+  puts "adopted $adopted new cells into regions, $over_lanes of them from over the lanes"
+}
+
+# The nets between neighbouring lanes cross a 20 um channel that has no rows, so a repeater or
+# hold buffer on one lands in a region far away and drags the net over the lanes. These nets are
+# kept as they are, and a miss on them goes back to the lane's clock pin and budgets.
+proc keep_channel_nets {} {
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2 || [llength [$net getBTerms]]} {
+      continue
+    }
+    if {[[[[lindex $iterms 0] getInst] getMaster] isBlock] && [[[[lindex $iterms 1] getInst] getMaster] isBlock]} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "channel nets kept: $kept"
+}
