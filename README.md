@@ -11,16 +11,18 @@ each with two 1024x64 and two 256x32 SRAMs.
 
 <img src="runs/top_place.png" width="640" alt="bse_top placed: four lanes in a row, west and east columns, north band">
 
-The placed top (Top placement density run). The routed layout is not made yet.
+The placed top before its bus register (Top placement density run). Neither level is
+routed yet.
 
-**Not signed off.** No level has been through a whole `signoff run` yet. The open
-items are in `signoff/pending` and under Status below.
+**Not signed off.** The lane has been through one whole `signoff run`, on its placed
+database, and every failing item is listed in `signoff/pending`. The top has not. The
+open items are in `signoff/pending` and under Status below.
 
 ## Targets
 
 | Target | Specification's limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 102.3 MHz (9.775 ns), slow corner, 5% OCV | lane placed WNS +1.37 ns, top placed WNS +0.199 ns (both before the clock tree, estimates) | Lane placement capture run; Top placement density run (before the bus register), `93d558f` |
+| core clock | 102.3 MHz (9.775 ns), slow corner, 5% OCV | lane placed WNS +1.37 ns, +0.72 ns after its tree; top placed WNS +0.742 ns (placement parasitics, estimates) | Lane placement capture run, Lane clock tree run; Top clock tree run, `1da4b5e` |
 | cycles per cell-bin | at most 190 | 162 at `BIN_COUNT` 3 (sustained workload) | bench `+test=workload`, `ae17b12` |
 | survivors after the last millisecond | within 2 ms (204,600 cycles) | 164,020 cycles at `BIN_COUNT` 32 | bench `+test=withheld`, `ae17b12` |
 | west port to SRAM write, every lane | at most 8 cycles | 5 + k in lane k (8 in lane 3) | `make latency`, `93d558f` |
@@ -29,8 +31,9 @@ items are in `signoff/pending` and under Status below.
 | top's own size | about 12,000 cells (bar 24,000) | 8,638 cells without buffers (RTL synthesis, before the bus register) | top RTL synthesis |
 | lane and top utilization | 52% at floorplan | lane 51.8%; top regions 51.5%, 51.5%, 51.2% | Lane synthesis count run; Top placement regions run |
 | static IR drop | 1.5% in the lane, 1.5% in the top | lane 1.26% (OpenROAD estimate at placement) | Lane placement capture run |
-| mutants caught | 26 of 30 | top 24, lane 25 | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | `signoff run --only coverage` |
+| mutants caught | 26 of 30 | top 25 (open), lane 27 | `signoff run --only mutants`, `260247a` |
+| coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | `signoff run --only coverage`, `260247a` |
+| routing | no overflow, no DRC | lane and top overflow at global route (Lane route congestion run, Top route channels run) | open |
 
 `PATTERNS_PER_CYCLE` is 2, because its lane count lies nearest the estimate of 15,000
 cells.
@@ -39,13 +42,17 @@ cells.
 
 Closed: the specification, the review table, the full-size RTL, the reference model and
 the sign-off testbench (nine runs, all passing on the RTL at both levels), the latency
-and four-state reset benches, constraints for both levels and modes, and the flow of
-both levels through placement on their designed floorplans.
+and four-state reset benches, constraints for both levels and modes, the flow of
+both levels through placement on their designed floorplans, and the clock trees and
+stitched scan chains of both levels (the lane's chains shift through the netlist after
+its tree).
 
-Open: clock trees, routing, GDS and the whole sign-off of both levels; flat timing
-across the levels; the bus plan against the routed top; the scan shift simulation; the
-mutant bar at both levels; the TopMetal2 spacing check. Each is listed in
-`signoff/pending` once it has run.
+Open: routing, GDS and a clean sign-off of both levels (the lane's global route
+overflows over window SRAM 0, the top's where the published eight-strongest list must
+cross the lanes to reach the north band); flat timing across the levels, the routed
+bus-plan check and the TopMetal2 spacing check on the final top, which are written but
+have nothing routed to read; the top's mutant bar (25 of 30, the five survivors change
+no port in a legal sequence). Each is listed in `signoff/pending`.
 
 ## Use
 
