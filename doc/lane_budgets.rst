@@ -150,6 +150,34 @@ taller than wide and its width is rounded up to 5 um.
      - 65 pins at 0.84 um, 54.6 um
      - ends 20.16 um below the north edge of window SRAM 1, away from its pins
 
+Bus logic placement
+-------------------
+
+The bus bits cross the window SRAMs on Metal5 at the height of their pins, so the cells
+at both ends of each bit are placed in the rows at that height before global placement
+and are fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Place
+     - Rule
+   * - input buffers of `sin_*` and `rin_*`
+     - west strip
+     - the strip row that holds the pin, or the nearest row with room, packed from the core edge
+   * - station registers driving `sout_*` and `rout_*`
+     - east of the column, from x = 811.68 um
+     - the row that holds the pin, one register width apart (a row holds at most five bus pins)
+   * - every other cell
+     - outside the strips
+     - a hard blockage over the west strip beyond its port buffers and over the south strip, lifted before antenna repair so that diodes can stand there
+
+A soft blockage covers 20 um on either side of the east end of each channel, where all
+the channel's nets turn east, to keep global placement from crowding it. Left free, the
+placer pulled the station registers towards the port buffers over window SRAM 0, and
+legalization dropped them into the strips and the west end of the first channel.
+
 Bus pins are on Metal5 at every second track, and each `sout_*` or `rout_*` pin is at
 the height of its `sin_*` or `rin_*` pin. The other ports are on Metal4 at 1.92 um on the
 north edge, centred on `clk`.
@@ -158,8 +186,10 @@ Power grid
 ----------
 
 Metal1 rails follow the rows. Horizontal Metal5 straps, 2 um wide, lie on a VDD rail
-and the VSS rail above it, in pairs every 37.8 um, so that the rails under them reach
-the straps directly. No strap comes within 2 um of a bus band. Vertical TopMetal1 straps
+and the VSS rail above it, in pairs every 37.8 um. No strap comes within 2 um of a bus
+band. Each rail under a strap is joined to it by one stack of four cuts, and every rail
+reaches TopMetal1 where the two cross. A stack along the whole length of a strap would
+be a wall across every Metal2 and Metal4 track, and no vertical route could cross it. Vertical TopMetal1 straps
 of 2.2 um run in pairs every 75.6 um, the first pair in the west strip, and are the
 lane's supply pins. Metal5 crosses the SRAMs' Metal4 pins `VDD!` and `VDDARRAY!` (to
 `VDD`) and `VSS!` (to `VSS`). The lane's share of the static drop is 1.5% of the

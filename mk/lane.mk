@@ -65,7 +65,7 @@ $(LANE_BUILD)/4_pdn.odb: $(LANE_BUILD)/hash/pdn
 lane-pdn: $(LANE_BUILD)/4_pdn.odb
 
 $(LANE_BUILD)/hash/global_place: $(LANE_BUILD)/4_pdn.odb lane-force
-	$(call lane_hash,$(LANE_BUILD)/4_pdn.odb flow/lane/global_place.tcl flow/lane/capture_place.tcl $(LANE_COMMON) $(LANE_CONFIG) constraints/bse_lane.func.sdc)
+	$(call lane_hash,$(LANE_BUILD)/4_pdn.odb flow/lane/global_place.tcl flow/lane/capture_place.tcl flow/lane/bus_place.tcl $(LANE_COMMON) $(LANE_CONFIG) constraints/bse_lane.func.sdc)
 
 $(LANE_BUILD)/5_1_global_place.odb: $(LANE_BUILD)/hash/global_place
 	$(LANE_OPENROAD) flow/lane/global_place.tcl > $(LANE_BUILD)/5_1_global_place.log 2>&1 || (tail -20 $(LANE_BUILD)/5_1_global_place.log; exit 1)
@@ -141,7 +141,9 @@ $(LANE_BUILD)/hash/eco: $(LANE_BUILD)/6_2_route.odb lane-force
 	$(call lane_hash,$(LANE_BUILD)/6_2_route.odb flow/lane/eco.tcl $(LANE_COMMON) constraints/bse_lane.func.sdc)
 
 $(LANE_BUILD)/6_3_eco.odb: $(LANE_BUILD)/hash/eco
-	$(LANE_ROUTE_OPENROAD) flow/lane/eco.tcl > $(LANE_BUILD)/6_3_eco.log 2>&1 || (tail -20 $(LANE_BUILD)/6_3_eco.log; exit 1)
+	LANE_ECO_STEP=extract $(LANE_ROUTE_OPENROAD) flow/lane/eco.tcl > $(LANE_BUILD)/6_3_eco_extract.log 2>&1 \
+	  || (tail -20 $(LANE_BUILD)/6_3_eco_extract.log; exit 1)
+	LANE_ECO_STEP=repair $(LANE_ROUTE_OPENROAD) flow/lane/eco.tcl > $(LANE_BUILD)/6_3_eco.log 2>&1 || (tail -20 $(LANE_BUILD)/6_3_eco.log; exit 1)
 	@grep -E "^eco" $(LANE_BUILD)/6_3_eco.log
 
 lane-eco: $(LANE_BUILD)/6_3_eco.odb
@@ -169,12 +171,13 @@ $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb
 lane-final: $(LANE_BUILD)/6_final.gds
 
 # views for the top, one session a corner
-lane-views: $(LANE_BUILD)/6_final.odb
+lane-views: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
 	for corner in typ slow fast; do \
 	  LANE_CORNER=$$corner $(LANE_OPENROAD) flow/lane/views.tcl > $(LANE_BUILD)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_BUILD)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(LANE_BUILD)/6_final.sdc $(LANE_BUILD)/views/bse_lane.sdc
+	cp $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/views/bse_lane.gds
 	ls $(LANE_BUILD)/views
 
 lane-clock-report: $(LANE_BUILD)/6_final.odb

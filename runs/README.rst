@@ -116,3 +116,84 @@ file named in the first column.
      - 33,110
      - not run
      - 1,055,079
+   * - `top_clock_tree.rst` (new RTL)
+     - `bse_top`
+     - detailed placement
+     - +0.826
+     - 0.00
+     - +0.069
+     - not routed
+     - not run
+     - 255,409 (cells only)
+   * - `top_clock_tree.rst` (builder balancing)
+     - `bse_top`
+     - clock tree (failed)
+     - not repaired
+     - not repaired
+     - not repaired
+     - not routed
+     - not run
+     - not legal
+   * - `top_clock_tree.rst` (one root a region)
+     - `bse_top`
+     - clock tree
+     - -2.896
+     - -82.10
+     - +0.006
+     - not routed
+     - not run
+     - 348,978 (cells only)
+   * - `top_route_channels.rst`
+     - `bse_top`
+     - global route (failed)
+     - -2.896
+     - -82.10
+     - +0.006
+     - 228,001
+     - not run
+     - 348,978 (cells only)
+   * - `top_route_channels.rst` (channel nets kept)
+     - `bse_top`
+     - global route (stopped)
+     - -6.846
+     - -1570.52
+     - -2.068
+     - 146,054 after two iterations
+     - not run
+     - 319,332 (cells only)
+   * - `top_route_channels.rst` (register region one lane wide)
+     - `bse_top`
+     - global route (not run to the end)
+     - -2.384
+     - -262.46
+     - -1.871
+     - 115,868 after two iterations
+     - not run
+     - 327,831 (cells only)
+   * - `lane_route_grid.rst` (grid and bus placement)
+     - `bse_lane`
+     - global route (failed)
+     - +0.38 (after the tree)
+     - 0.00
+     - +0.09
+     - 5,505
+     - not run
+     - not recorded
+   * - `lane_route_grid.rst` (router's top layer)
+     - `bse_lane`
+     - global route
+     - +0.18
+     - 0.00
+     - +0.04
+     - 0
+     - not run
+     - 1,052,570
+   * - `lane_route_grid.rst` (routed)
+     - `bse_lane`
+     - detailed route
+     - +0.12 (extracted)
+     - 0.00
+     - +0.02 (extracted)
+     - 0
+     - 0
+     - 1,054,843

@@ -27,6 +27,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and are stitched after floorplanning; the RTL only declares the ports"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_bin_count[5]"]
+reason = "at PATTERNS_PER_CYCLE 2 the last pass is cfg_bin_count - 1 taken to 5 bits, and for the legal counts 1 to 32 that value does not depend on bit 5 (32 - 1 and 0 - 1 are both 31 in 5 bits)"
+
 # Lane port budgets, counted from the mean clock arrival, hold in all four positions and
 # are derived in "Lane port budgets and floorplan". Drivers are the neighbour's output port
 # buffer, and loads are 20 um of channel wire and the neighbour's input port buffer.

@@ -11,19 +11,22 @@ source flow/common/timing_setup.tcl
 unset_case_analysis [get_ports scan_en]
 file mkdir $build/reports
 
-# Parasitics from the routed wires, scaled 11% up for the slow corner and down for the
+# Parasitics from the routed wires, scaled 12% up for the slow corner and down for the
 # fast one, as sign-off does
 proc extract_corners {} {
   global build
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   set applied 1.0
-  foreach corner {slow fast} scale {1.11 0.89} {
+  foreach corner {slow fast} scale {1.12 0.88} {
     set step [expr {$scale / $applied}]
     adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
     set applied $scale
     write_spef $build/reports/eco_$corner.spef
   }
+}
+proc read_corners {} {
+  global build
   foreach corner {slow fast} {
     read_spef -corner $corner $build/reports/eco_$corner.spef
   }
@@ -34,13 +37,23 @@ proc violations {} {
   set hold [sta::worst_slack_cmd min]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
+  # sta::max_fanout_violation_count crashes once extract_parasitics has run in the session
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set fanout [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
   puts [format "eco check: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d" \
     [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $capacitance $fanout]
   return [expr {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0}]
 }
 
-extract_corners
+# Extraction rewrites the router's patches, and the detailed router then stops on
+# non-orthogonal wires (DRT-1010). It runs in a session of its own, and the repair
+# session reads its SPEF.
+if {$::env(LANE_ECO_STEP) eq "extract"} {
+  extract_corners
+  exit
+}
+read_corners
 if {![violations]} {
   puts "eco: nothing to repair, the routed database is kept"
   write_db $build/6_3_eco.odb
@@ -52,6 +65,28 @@ if {![violations]} {
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+# global routing as in the route stage, with TopMetal1 present but empty, so that
+# Metal5 over the SRAMs keeps its tracks
+proc guides_to_metal5 {} {
+  global build
+  set file $build/reports/eco.guide
+  write_guides $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set moved [regsub -all -line {TopMetal1$} $text Metal5 text]
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+  read_guides $file
+  puts "eco: guides moved from TopMetal1 to Metal5: $moved"
+}
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
 
 remove_fillers
 global_route -start_incremental
@@ -87,9 +122,12 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
+guides_to_metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {[check_antennas]} {
   repair_antennas sg13g2_antennanp -iterations 3
+  guides_to_metal5
   detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -97,7 +135,8 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
-extract_corners
-violations
 require_supplies
 write_db $build/6_3_eco.odb
+extract_corners
+read_corners
+violations

@@ -15,6 +15,7 @@ buffer_ports -inputs
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
 
 source flow/lane/capture_place.tcl
+source flow/lane/bus_place.tcl
 
 # Cells fill a third of the free core. A target density of 0.60 keeps the logic
 # compact instead of spreading it over the whole lane.

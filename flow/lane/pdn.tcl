@@ -17,8 +17,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # the first pair sits in the west strip, ahead of the sram column
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 75.6 -offset 1.6
 
-# Metal5 straps lie on rails of their own net (VDD on odd rails from the core edge),
-# so that the rails below them still reach TopMetal1, and leave the bus bands free
+# Metal5 straps lie on rails of their own net (VDD on odd rails from the core edge) and
+# leave the bus bands free. The rail below a strap is joined to it by one short stack
+# of four cuts. Joined along its whole length, the stack becomes a wall across every
+# Metal2 and Metal4 track, and vertical routes cannot cross the strap.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -47,7 +49,7 @@ foreach interval $intervals {
   add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing [expr {$row_height - $strap_width}] \
     -pitch $strap_pitch -offset $offset -number_of_straps $count -starts_with POWER
 }
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
