@@ -9,13 +9,13 @@ cell and keeps the eight strongest cells of each window in AHB-Lite registers. T
 level, `bse_top`, holds four instances of one hardened lane partition, `bse_lane`,
 each with two 1024x64 and two 256x32 SRAMs.
 
-<img src="runs/top_place.png" width="640" alt="bse_top placed: four lanes in a row, west and east columns, north band">
+<img src="runs/bse_lane_routed.png" width="300" alt="bse_lane routed: SRAM column on the west, logic to the east">
 
-The placed top before its bus register (Top placement density run). Neither level is
-routed yet.
+The routed lane (Lane route grid run). The placed top is in `runs/top_place.png`; the
+top is not routed yet.
 
-**Not signed off.** The lane has been through one whole `signoff run`, on its placed
-database, and every failing item is listed in `signoff/pending`. The top has not. The
+**Not signed off.** The lane has been through one whole `signoff run` before it was
+routed, and every failing item is listed in `signoff/pending`. The top has not. The
 open items are in `signoff/pending` and under Status below.
 
 ## Targets
@@ -33,7 +33,7 @@ open items are in `signoff/pending` and under Status below.
 | static IR drop | 1.5% in the lane, 1.5% in the top | lane 1.26% (OpenROAD estimate at placement) | Lane placement capture run |
 | mutants caught | 26 of 30 | top 25 (open), lane 27 | `signoff run --only mutants`, `260247a` |
 | coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | `signoff run --only coverage`, `260247a` |
-| routing | no overflow, no DRC | lane and top overflow at global route (Lane route congestion run, Top route channels run) | open |
+| routing | no overflow, no DRC | lane: no overflow, no router violation, no antenna violation, ECO setup +0.008 ns, hold +0.051 ns; top: overflow at global route | Lane route grid run, `fb2f7bd`; Top route channels run |
 
 `PATTERNS_PER_CYCLE` is 2, because its lane count lies nearest the estimate of 15,000
 cells.
@@ -47,9 +47,10 @@ both levels through placement on their designed floorplans, and the clock trees 
 stitched scan chains of both levels (the lane's chains shift through the netlist after
 its tree).
 
-Open: routing, GDS and a clean sign-off of both levels (the lane's global route
-overflows over window SRAM 0, the top's where the published eight-strongest list must
-cross the lanes to reach the north band); flat timing across the levels, the routed
+Open: a whole sign-off of the routed lane (its GDS and views exist; the run had not
+finished at this commit), and routing, GDS and sign-off of the top, whose global route
+overflows where the published eight-strongest list must cross the lanes to reach the
+north band; flat timing across the levels, the routed
 bus-plan check and the TopMetal2 spacing check on the final top, which are written but
 have nothing routed to read; the top's mutant bar (25 of 30, the five survivors change
 no port in a legal sequence). Each is listed in `signoff/pending`.
