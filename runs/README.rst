@@ -191,9 +191,18 @@ file named in the first column.
    * - `lane_route_grid.rst` (routed)
      - `bse_lane`
      - detailed route
-     - +0.12 (extracted)
+     - +0.123 (extracted)
      - 0.00
-     - +0.02 (extracted)
+     - +0.022 (extracted)
      - 0
      - 0
      - 1,054,843
+   * - `lane_route_grid.rst` (ECO round, sign-off)
+     - `bse_lane`
+     - final
+     - -0.042
+     - -0.042
+     - +0.047
+     - 0
+     - 0
+     - 1,055,184

@@ -94,3 +94,57 @@ that netlist. Placed WNS fell because the west port buffers now drive the whole 
 of Metal5 to the station. The worst placed path runs from `rin_valid` through the
 result queue control to `u_result_station.queue_tail`. Figures are at the slow corner
 with 5% OCV and estimated parasitics. Every global route ran with 50 extra iterations.
+
+Routed lane
+-----------
+
+Detailed routing on 6 threads ended with no violation after two passes, 759 markers
+after the first iteration, and one diode round left no antenna violation. The whole
+route stage took 9 minutes. Extraction of the routed lane then read setup +0.123 ns,
+hold +0.022 ns, 4 slew, 4 capacitance and 3 fanout violations, so the ECO round ran.
+Two faults of the ECO stage were met on its first use and fixed. The fanout count of
+OpenSTA crashed once `extract_parasitics` had run in the session (signal 11 in
+`CheckFanouts::check`), so it is now read from `report_check_types`. The detailed
+router then stopped on non-orthogonal wires left by the extraction (DRT-1010 on 17
+nets), so extraction now runs in a session of its own. The round resized or added 22
+cells, rerouted 46 nets and routed clean:
+
+::
+
+   eco check: setup 0.123 ns, hold 0.022 ns, slew 4, capacitance 4, fanout 3
+   eco: 22 cells added or resized
+   eco check: setup 0.008 ns, hold 0.051 ns, slew 0, capacitance 3, fanout 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check of the final lane
+     - Result
+   * - routing (1,092,604 um of signal wire), antenna, LVS, macros, grid, placement, clocks
+     - pass
+   * - static drop
+     - 1.42% (17.0 mV), against the lane's share of 1.5%
+   * - DRC (main and extra rules, density not checked)
+     - no marker
+   * - power, sustained workload
+     - 26.5 mW
+   * - setup, func, slow corner
+     - -0.042 ns, `u_addr_gen.sub_cycle[1]` to `u_addr_gen.front_step[1]`, 1 of 5,124 endpoints
+   * - capacitance
+     - 4 pins over 300 fF, worst `_21430_/X` 322.7 fF
+   * - fanout
+     - 16 of 8 at the roots of the gated trees of `u_capture` and `u_result_station`
+   * - scan shift, all four chains (608, 608, 608 and 607 flops)
+     - 1,025 bits, no mismatch
+   * - register insertion delay and skew, slow / fast corner
+     - 1.373 to 1.839 ns, 0.466 ns / 0.605 to 0.803 ns, 0.198 ns
+   * - worst clock-tree slew, slow corner
+     - 0.121 ns at `clkbuf_0_u_capture.beat_clk/X`
+
+The setup miss comes from the scale of the extracted parasitics. The ECO stage scaled
+them by 1.11 for the slow corner, and sign-off scales by 1.12, so the round stopped at
++0.008 ns in its own reading. Both the ECO stage and the views now use 1.12 and 0.88,
+which has not been run yet. The capacitance misses are the rotator's word-select muxes
+(`sg13g2_mux2_1`) in the first channel, whose `u_rotator.sum_i` registers the placer put
+830 um north, above the SRAM column. The two fanout misses are the roots of the gated
+station trees, where the tree builder hung 16 leaf buffers on one buffer.

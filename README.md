@@ -14,8 +14,11 @@ each with two 1024x64 and two 256x32 SRAMs.
 The routed lane (Lane route grid run). The placed top is in `runs/top_place.png`; the
 top is not routed yet.
 
-**Not signed off.** The lane has been through one whole `signoff run` before it was
-routed, and every failing item is listed in `signoff/pending`. The top has not. The
+**Not signed off.** The routed lane has been through a whole `signoff run`: DRC (main
+and extra rules), LVS, routing, antennas, grid, power, IR drop (1.42% against the
+lane's 1.5%), gate-level simulation, equivalence, crossings and mutants pass, and one
+setup path (-0.042 ns), four capacitance and two fanout misses remain. The top has not
+been routed. The
 open items are in `signoff/pending` and under Status below.
 
 ## Targets
@@ -30,7 +33,7 @@ open items are in `signoff/pending` and under Status below.
 | lane size | about 15,000 cells (bar 30,000) | 13,932 cells without ABC buffers at `PATTERNS_PER_CYCLE` 2; 25,831 at 4 | Lane synthesis count run |
 | top's own size | about 12,000 cells (bar 24,000) | 8,638 cells without buffers (RTL synthesis, before the bus register) | top RTL synthesis |
 | lane and top utilization | 52% at floorplan | lane 51.8%; top regions 51.5%, 51.5%, 51.2% | Lane synthesis count run; Top placement regions run |
-| static IR drop | 1.5% in the lane, 1.5% in the top | lane 1.26% (OpenROAD estimate at placement) | Lane placement capture run |
+| static IR drop | 1.5% in the lane, 1.5% in the top | lane 1.42% (sign-off, routed lane); top not measured | Lane route grid run |
 | mutants caught | 26 of 30 | top 25 (open), lane 27 | `signoff run --only mutants`, `260247a` |
 | coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | `signoff run --only coverage`, `260247a` |
 | routing | no overflow, no DRC | lane: no overflow, no router violation, no antenna violation, ECO setup +0.008 ns, hold +0.051 ns; top: overflow at global route | Lane route grid run, `fb2f7bd`; Top route channels run |
@@ -47,8 +50,7 @@ both levels through placement on their designed floorplans, and the clock trees 
 stitched scan chains of both levels (the lane's chains shift through the netlist after
 its tree).
 
-Open: a whole sign-off of the routed lane (its GDS and views exist; the run had not
-finished at this commit), and routing, GDS and sign-off of the top, whose global route
+Open: the lane's last setup, capacitance and fanout misses, and routing, GDS and sign-off of the top, whose global route
 overflows where the published eight-strongest list must cross the lanes to reach the
 north band; flat timing across the levels, the routed
 bus-plan check and the TopMetal2 spacing check on the final top, which are written but
