@@ -29,6 +29,7 @@ module bse_tb;
   localparam logic [11:0] REG_WINDOW = 12'h01C;
   localparam logic [11:0] REG_TOP_POWER = 12'h040;
   localparam logic [11:0] REG_TOP_INFO = 12'h060;
+  localparam logic [31:0] STATUS_LIST = 32'h0000_10FF;
 
   // clocks
   real clk_period;
@@ -173,6 +174,83 @@ module bse_tb;
     for (int index = 0; index < 4; index++) chosen_blocks[index] = 0;
   end
 
+  // published list
+  // The expected list follows the 128th records at res_* and the core resets. A read is
+  // judged only when no reset and no new list came between its job and its last word.
+  typedef struct packed {
+    logic        held;
+    logic        valid;
+    logic [7:0]  window;
+    logic [7:0]  reader;
+    logic [31:0] generation;
+  } list_job_t;
+
+  logic [63:0] list_expected [0:7];
+  bit list_valid = 1'b0;
+  logic [7:0] list_window = 8'd0;
+  int list_generation = 0;
+  int reset_count = 0;
+  realtime list_settle_time = 0.0;
+  list_job_t list_jobs [$];
+  bit list_busy = 1'b0;
+  int lists_due = 0;
+  int lists_checked = 0;
+  int held_due = 0;
+  int held_checked = 0;
+
+  initial for (int rank = 0; rank < 8; rank++) list_expected[rank] = 64'd0;
+
+  // status and list follow the core within two transfers
+  function automatic realtime list_bound();
+    return 16.0 * hclk_period + 16.0 * clk_period;
+  endfunction
+
+  // descending power, equal powers by ascending cell
+  task automatic publish_list(input int base, input logic [7:0] window);
+    bit taken [0:127];
+    for (int index = 0; index < 128; index++) taken[index] = 1'b0;
+    for (int rank = 0; rank < 8; rank++) begin
+      automatic int best = -1;
+      for (int index = 0; index < 128; index++)
+        if (!taken[index]
+            && (best < 0 || records[base + index][63:32] > records[base + best][63:32]))
+          best = index;
+      taken[best] = 1'b1;
+      list_expected[rank] = records[base + best];
+    end
+    list_valid = 1'b1;
+    list_window = window;
+    list_generation++;
+    list_settle_time = $realtime + list_bound();
+    lists_due++;
+    list_jobs.push_back('{held: 1'b0, valid: 1'b1, window: window, reader: window,
+                          generation: list_generation});
+  endtask
+
+  task automatic clear_list();
+    for (int rank = 0; rank < 8; rank++) list_expected[rank] = 64'd0;
+    list_valid = 1'b0;
+    list_window = 8'd0;
+    list_generation++;
+  endtask
+
+  always @(negedge rst_n) begin
+    reset_count++;
+    clear_list();
+  end
+
+  always @(negedge hresetn) reset_count++;
+
+  always @(posedge rst_n) begin
+    if (list_settle_time < $realtime + 4.0 * clk_period + list_bound())
+      list_settle_time = $realtime + 4.0 * clk_period + list_bound();
+  end
+
+  always @(posedge hresetn) begin
+    if (list_settle_time < $realtime + list_bound())
+      list_settle_time = $realtime + list_bound();
+  end
+
   task automatic skip_block(input string reason);
     $display("window %0d not searched (%s)", block_window[done_blocks], reason);
     skipped_blocks++;
@@ -250,7 +328,13 @@ module bse_tb;
           automatic int cell_index = int'(res_data[23:17]);
           automatic logic [63:0] expected;
           automatic bit last = (block_count == 127);
-          if (block_count == 0) block_choice = pick_choice(done_blocks, res_data);
+          if (block_count == 0) begin
+            block_choice = pick_choice(done_blocks, res_data);
+            if (list_valid) held_due++;
+            list_jobs.push_back('{held: 1'b1, valid: list_valid, window: list_window,
+                                  reader: block_window[done_blocks],
+                                  generation: list_generation});
+          end
           expected = records[block_base[done_blocks] + 128 * block_choice + cell_index];
           if (block_seen[cell_index])
             fail($sformatf("block %0d: second record of cell %0d: %h", done_blocks, cell_index,
@@ -267,6 +351,7 @@ module bse_tb;
             $display("window %0d: 128 records, block %0d, set %0d of %0d", res_data[31:24],
                      done_blocks, block_choice, block_choices[done_blocks]);
             close_figure(done_blocks);
+            publish_list(block_base[done_blocks] + 128 * block_choice, block_window[done_blocks]);
             if (block_choices[done_blocks] > 1) chosen_blocks[block_choice]++;
             done_blocks++;
             block_count = 0;
@@ -319,9 +404,23 @@ module bse_tb;
   // sampling edge, so that no bench assignment races the registers that take it.
   realtime aligned_time = -1.0;
 
+  // List reads go in the gaps between schedule transfers, so that the schedule keeps its
+  // own timing and its access in the first cycle after hresetn.
+  bit ahb_owned = 1'b0;
+  int ahb_queued = 0;
+
+  task automatic ahb_claim(input bit background);
+    if (!background) ahb_queued++;
+    while (ahb_owned || (background && ahb_queued != 0)) @(negedge hclk);
+    if (!background) ahb_queued--;
+    ahb_owned = 1'b1;
+  endtask
+
   task automatic ahb_transfer(input logic write, input logic [11:0] address,
                               input logic [2:0] size, input logic [31:0] data,
-                              output logic [31:0] read_data, output logic error);
+                              output logic [31:0] read_data, output logic error,
+                              input bit background = 1'b0);
+    ahb_claim(background);
     if ($realtime != aligned_time) @(negedge hclk);
     hsel = 1'b1;
     htrans = 2'b10;
@@ -340,6 +439,7 @@ module bse_tb;
     error = hresp;
     while (!hreadyout) @(negedge hclk);
     read_data = hrdata;
+    ahb_owned = 1'b0;
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
@@ -375,6 +475,7 @@ module bse_tb;
   // write and read of one register in consecutive address phases
   task automatic ahb_write_read(input logic [11:0] address, input logic [31:0] data,
                                 input logic [31:0] expected);
+    ahb_claim(1'b0);
     @(negedge hclk);
     hsel = 1'b1;
     htrans = 2'b10;
@@ -393,6 +494,7 @@ module bse_tb;
     hwdata = 32'd0;
     if (hrdata !== expected)
       fail($sformatf("read after write of %h: expected %h got %h", address, expected, hrdata));
+    ahb_owned = 1'b0;
   endtask
 
   // sum stream
@@ -476,6 +578,7 @@ module bse_tb;
   task automatic pulse_reset(input int kind, input int length_ns, input bit hold);
     realtime release_time;
     #($urandom_range(0, 9) * 1.0 + $urandom_range(0, 9) * 0.1);
+    if (kind[1]) ahb_claim(1'b0);
     if (kind[0]) rst_n = 1'b0;
     if (kind[1]) hresetn = 1'b0;
     release_time = $realtime + length_ns;
@@ -507,6 +610,7 @@ module bse_tb;
     end else begin
       idle_sums();
     end
+    if (kind[1]) ahb_owned = 1'b0;
   endtask
 
   // schedule player
@@ -566,6 +670,92 @@ module bse_tb;
         end
       endcase
     end
+  endtask
+
+  // published list checker
+  logic [31:0] list_words [0:16];
+
+  task automatic list_compare(input string name, input string register,
+                              input logic [31:0] expected, input logic [31:0] data);
+    if (data !== expected)
+      fail($sformatf("LIST %s: %s expected %h got %h", name, register, expected, data));
+  endtask
+
+  task automatic check_list(input list_job_t job);
+    string name;
+    int resets;
+    int errors_before;
+    logic error;
+    logic [31:0] status;
+
+    if (!job.held) name = $sformatf("window %0d", job.window);
+    else if (job.valid) name = $sformatf("window %0d during window %0d", job.window, job.reader);
+    else name = $sformatf("empty during window %0d", job.reader);
+
+    while (job.generation == list_generation
+           && (!rst_n || !hresetn || $realtime < list_settle_time))
+      @(negedge hclk);
+    resets = reset_count;
+    status = list_valid ? {19'd0, 1'b1, 4'd0, list_window} : 32'd0;
+
+    for (int word = 0; word < 17 && job.generation == list_generation; word++) begin
+      automatic logic [11:0] address = word == 16 ? REG_STATUS : 12'(REG_TOP_POWER + 4 * word);
+      ahb_transfer(1'b0, address, 3'd2, 32'd0, list_words[word], error, 1'b1);
+      if (error) fail($sformatf("LIST %s: read of %h: ERROR response", name, address));
+    end
+
+    if (job.generation != list_generation || resets != reset_count) begin
+      string cause;
+      cause = "a reset";
+      if (resets == reset_count && list_valid) cause = "the next 128th record";
+      $display("LIST %s not checked (%s came first)", name, cause);
+      return;
+    end
+
+    errors_before = errors;
+    list_compare(name, "STATUS list fields", status, list_words[16] & STATUS_LIST);
+    for (int rank = 0; rank < 8; rank++) begin
+      list_compare(name, $sformatf("TOP_POWER[%0d]", rank), list_expected[rank][63:32],
+                   list_words[rank]);
+      list_compare(name, $sformatf("TOP_INFO[%0d]", rank), list_expected[rank][31:0],
+                   list_words[rank + 8]);
+    end
+
+    if (!job.held) lists_checked++;
+    else if (job.valid) held_checked++;
+    if (errors != errors_before) $display("LIST %s wrong", name);
+    else if (!job.held) $display("LIST window %0d checked", job.window);
+    else if (job.valid) $display("LIST window %0d unchanged during window %0d", job.window,
+                                 job.reader);
+    else $display("LIST empty during window %0d checked", job.reader);
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge hclk);
+      if (list_jobs.size() != 0) begin
+        list_busy = 1'b1;
+        check_list(list_jobs.pop_front());
+        list_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic finish_lists();
+    int waited;
+    waited = 0;
+    while ((list_busy || list_jobs.size() != 0) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (list_busy || list_jobs.size() != 0) fail("list reads still running at the end");
+    if (lists_due != 0 && lists_checked == 0)
+      fail($sformatf("none of %0d published lists checked", lists_due));
+    if (held_due == 0)
+      $display("LIST held list not checked, %s",
+               "no searched window follows another without a core reset between them");
+    else if (held_checked == 0)
+      fail($sformatf("none of %0d held lists checked", held_due));
   endtask
 
   // register checks beyond the schedule
@@ -647,6 +837,7 @@ module bse_tb;
     if (test_name == "overrun") register_checks();
 
     repeat (20) @(negedge clk);
+    finish_lists();
     if (pushed_blocks != done_blocks) fail("records still due at the end");
     if (skipped_blocks + chosen_blocks[0] + chosen_blocks[1] != 0)
       $display("optional windows: %0d not searched, %0d with the old set, %0d with the new set",
