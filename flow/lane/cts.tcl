@@ -1,6 +1,7 @@
 source flow/common/libraries.tcl
 source flow/common/stage.tcl
 source flow/common/checks.tcl
+source flow/common/clock_fanout.tcl
 define_corners slow fast
 read_corner_libraries slow 1
 read_corner_libraries fast 1
@@ -39,6 +40,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -no_obstruction_aware
 repair_clock_nets -max_wire_length 300
+split_clock_fanout 8 sg13g2_buf_8
 
 # One buffer beside each capture gate drives the gate and its SRAM's clock pin. The gate's
 # leaf net then keeps its fanout, and the SRAM clock arrives one buffer ahead of the capture

@@ -66,6 +66,32 @@ set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
+# A driver whose only wire crosses a window SRAM cannot be buffered, since the SRAM has no
+# rows. Each driver over its capacitance limit on the extracted wires is resized instead.
+proc upsize_capacitance_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -verbose
+  set text [sta::redirect_string_end]
+  set resized 0
+  foreach {line pin} [regexp -all -inline -line {^Pin (\S+) } $text] {
+    set inst [get_cells [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*)_(\d+)$} $master -> function strength]} {
+      continue
+    }
+    foreach larger {2 4 8} {
+      if {$larger > $strength && [get_lib_cells -quiet */${function}_$larger] ne ""} {
+        replace_cell $inst ${function}_$larger
+        puts "eco: $pin driver resized from $master to ${function}_$larger"
+        incr resized
+        break
+      }
+    }
+  }
+  return $resized
+}
+upsize_capacitance_drivers
+
 # global routing as in the route stage, with TopMetal1 present but empty, so that
 # Metal5 over the SRAMs keeps its tracks
 proc guides_to_metal5 {} {
@@ -90,7 +116,9 @@ set_global_routing_layer_adjustment TopMetal1 1.0
 
 remove_fillers
 global_route -start_incremental
-repair_design
+# The estimate from global routing reads up to 20% under the extracted load on the long
+# nets from the first channel to the rotator's registers, so the limits get that margin.
+repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup -hold -hold_margin 0.05 -setup_margin 0.02 -verbose
 
 set changed {}
