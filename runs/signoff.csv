@@ -1,0 +1,14 @@
+name,figure,value
+bse_lane,bench_cycles_per_cell_bin,162
+bse_lane,cell_area_um2,333623
+bse_lane,core_area_um2,1.83003e+06
+bse_lane,die_area_um2,1.84512e+06
+bse_lane,excepted_endpoints,0
+bse_lane,exceptions,2
+bse_lane,hold_slack_ns,0.05087
+bse_lane,period_ns,9.775
+bse_lane,power_mw,26.4357
+bse_lane,setup_slack_ns,0.490369
+bse_lane,synth_cells,14722
+bse_lane,timed_endpoints,11390
+bse_lane,wire_length_um,1.09119e+06
