@@ -15,19 +15,24 @@ Top floorplan
 -------------
 
 The lanes stand in a row, all in orientation R0, 20.16 um apart. West of the row is
-the column for `u_sum_in` and east of it the column for `u_result_out`. The band north
-of the row holds the register file and the crossings (`u_ahb_regs`, `u_cfg_sync`) at
-its east end, above lane 3 and the east column, and the reset synchronizer, the
-clock root and the configuration repeaters in the rest. The register file stands next
-to the eight-strongest list, which it reads 432 bits wide, so that only the 56-bit
-configuration word runs the length of the band. The core-side configuration registers
-of `u_cfg_sync` feed only `u_sum_in` and stand at the west end of the band.
+the column for `u_sum_in` and east of it the column for the result register of
+`u_result_out`. The band north of the row holds the register file, the crossings and
+the eight-strongest list (`u_ahb_regs`, `u_cfg_sync` and the list of `u_result_out`)
+at its east end, above lane 3 and the east column, and the reset synchronizer, the
+clock root and the configuration repeaters in the rest. The list, its held copy and
+its published copy are each 432 bits wide, so they stand together, and only the
+record from the result register runs up the east column to the list. The core-side
+configuration registers of `u_cfg_sync` feed only `u_sum_in` and stand at the west end
+of the band. The result register and the logic in front of it are found from the
+netlist by tracing back from `res_*` and the record count, and every other cell of
+`u_result_out` belongs to the list.
 
 Each region is sized from the synthesized netlist so that the cells of its modules
 fill 52% of it, with every flop counted at the area of its scan twin. The columns take
 the height of the lane row and the register region the width of one lane and the east
-column, which sets the height of the band. A region over two lanes made the band
-60.48 um tall, too low for the 432 bits of the list (the Top global route run). Rows within 10.08 um of a lane are cut, so
+column, which sets the height of the band. The east column is kept at least 40.32 um
+wide, because it carries the record (64 bits with its valid and the local reset) on
+Metal2 and Metal4 beside the port buffers. Rows within 10.08 um of a lane are cut, so
 the channels and the gaps beside the row hold no cells.
 
 .. list-table::
@@ -106,9 +111,14 @@ window timer and the normalizer (in `u_sum_in`) or the result station's 2:1 sele
      - result
      - `u_result_out/res_data*`
      - east
+   * - eight-strongest list
+     - result (tap)
+     - `u_result_out/g_entry*`
+     - registers
 
 The lane stations are `u_capture` (sum bus) and `u_result_station` (result chain)
-inside each lane. Lane 3's sum-bus output is left open, and lane 0's result input is
+inside each lane. The eight-strongest list is a tap of the top result register, not a
+station of the chain, and the check holds its registers to the register region. Lane 3's sum-bus output is left open, and lane 0's result input is
 tied idle by cells in the west column.
 
 Segments
@@ -157,6 +167,10 @@ Segments
      - up to 90
      - Metal5 out of the column
      - port buffers only
+   * - top result register to the eight-strongest list
+     - about 750 up the east column, then along the register region
+     - Metal2 and Metal4 in the column, Metal3 and Metal5 in the band
+     - repair's choice, in the east column and the register region
 
 The crossing of a window SRAM cannot be buffered, because the SRAM blocks Metal1 to
 Metal4 and has no rows. On Metal5 (0.684 ohm and 0.086 fF per um) the 805 um wire has
@@ -183,7 +197,7 @@ Feedthrough pins
 Each bus field has one pin on the west edge and one on the east edge of the lane, at
 the same height, on Metal5 and every second Metal5 track (0.84 um). Heights count from
 the lane's origin, bit 0 first, and the origin stands on the 0.42 um track grid of the
-top. The sum bus band lies over window SRAM 1 and the result band over window SRAM 0,
+top. The sum bus band lies over window SRAM 0 and the result band over window SRAM 1,
 each clear of the SRAM's pin edge. The lane keeps its Metal5 straps out of both bands.
 
 .. list-table:: Feedthrough pins

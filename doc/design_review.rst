@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed three times by reviewers who had only the requirements and the
+The plan was reviewed four times by reviewers who had only the requirements and the
 plan of the time. Each finding below was shown by a failing case. The test or run that
 covers it is named by its bench run (`+test=...`), its make target or its run record.
 
@@ -178,3 +178,54 @@ Review of the changed plan
      - minor
      - The core is sized from the first synthesis at the chosen value.
      - Lane synthesis count run
+
+Review of the bus register and the register region
+--------------------------------------------------
+
+The fourth review covered the top's bus register, the register region at the east end
+of the band and the move of the eight-strongest list into that region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1. The register region was sized without the list, so the list's 432 flops
+       alone would have filled it to 71% and all of its logic to 88%.
+     - serious
+     - The floorplan counts every cell of `u_result_out` outside the result register's
+       fan-in in the register region. The band is 204.12 um tall at 51.5% fill, and the
+       east column keeps a floor of 40.32 um.
+     - Top route of the list run; `make top-bus-plan`
+   * - B2. A status transfer during a window's records would publish a partial list.
+     - moderate
+     - The held copy loads only while the list is complete, from the 128th record to
+       the next window's first. The rule is now stated with the configuration.
+     - every bench run (`LIST window W unchanged during window V` and
+       `LIST window W checked`)
+   * - B3. The bus plan had no segment from the result register up to the list.
+     - moderate
+     - The segment and the list, as a tap of the result register, are in the plan, and
+       the check holds the list's registers to the register region.
+     - `make top-bus-plan`, `make top-bus-plan-routed`
+   * - B4. The lane budgets still took lane 0's `sin_*` from the input register through
+       the normalizer, which missed the 5.0 ns input budget by 3.70 ns.
+     - minor
+     - Lane 0's source is the bus register, and the split rests on the crossing of the
+       window SRAM.
+     - lane sign-off port budgets; `make flat-timing`
+   * - B5. The specification and the bus plan placed the core side of `bse_cfg_sync`
+       differently.
+     - minor
+     - Both place it at the west end of the band. The configuration word crosses the
+       band under the crossing bound of one `clk` period.
+     - top sign-off slack (`set_max_delay` on the crossings)
+   * - B6. The bus plan put the sum band over window SRAM 1 and the result band over
+       SRAM 0, against its own pin heights.
+     - minor
+     - The names are swapped to match the heights.
+     - `make top-bus-plan` (pin heights)
+

@@ -41,7 +41,7 @@ Functional mode
      - Left inside the lane (ns)
    * - `sin_*`, `rin_*`
      - west
-     - station register of lane `k-1`, or for lane 0 the top's input register through the normalizer (`rin_*` of lane 0 is tied idle)
+     - station register of lane `k-1`, or for lane 0 the top's bus register (`rin_*` of lane 0 is tied idle)
      - 5.0 / 0.1
      -
      - 4.485
@@ -77,10 +77,10 @@ Functional mode
      - 4.597
 
 The sum bus and the result chain take the pair 5.0 and 4.5 ns, which sums to 9.5 ns.
-The input side is the larger share because the path into lane 0 holds the top's
-normalizer, whose shift, add, round and clamp need about 2.5 ns at the slow corner,
-while a lane's own path from its west edge to the station crosses 800 um of Metal5
-over the window SRAMs with no logic. `cfg_*` and `rst_n` get 6.0 ns because they cross
+The input side is the larger share because a lane's path from its west edge to the
+station crosses about 805 um of Metal5 over window SRAM 0 with no repeater, while every
+`sin_*` and `rin_*` is driven from a register next to the lane's edge (the top's bus
+register for lane 0, the neighbour's station for the others). `cfg_*` and `rst_n` get 6.0 ns because they cross
 the north band to lane 3, about 5.3 mm from the west column, while inside the lane
 they feed one register each. `stat_*` leave the lane from one register each and get
 5.5 ns for the same wire back. `rst_n` is timed as a recovery check at the lane's local

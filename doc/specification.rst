@@ -60,8 +60,8 @@ Data flow
      - capture, window buffer, search, result station
    * - `bse_result_out` (`u_result_out`)
      - top
-     - east column
-     - result register from lane 3 driving `res_*`, eight-strongest list and its published copy
+     - east column (result register), north band (list)
+     - result register from lane 3 driving `res_*`, eight-strongest list
    * - `bse_ahb_regs` (`u_ahb_regs`)
      - top
      - north band
@@ -69,7 +69,7 @@ Data flow
    * - `bse_cfg_sync` (`u_cfg_sync`)
      - top
      - north band
-     - configuration to `clk`, status and list to `hclk`
+     - configuration to `clk`, status and the list's held and published copies to `hclk`
    * - `bse_reset_sync` (`u_reset_sync`)
      - top
      - north band
@@ -345,6 +345,11 @@ domain that no reset clears. The receiving side
 loads only on a synchronized request and clamps each field (`BIN_COUNT` to 1 to 32,
 `WINDOW` to 0 to 119). Status and the eight-strongest list cross back the same way.
 
+The list's held copy on the `clk` side is loaded only while the list is complete, from
+the cycle after the window's 128th record until the next window's first record enters
+the list. A transfer that starts while records are arriving carries the held copy of
+the last complete window, so `TOP_POWER` and `TOP_INFO` never show a partial list.
+
 `bse_sum_in` keeps the received set as pending. It copies the pending bin set into its
 active registers when it puts an end marker with `complete` set on the bus, and `NORM`
 when a window opens. Two complete markers are at least 1,920 cycles apart, so the
@@ -416,13 +421,20 @@ Top
 ~~~
 
 The lanes stand in a row, west to east, 20 um apart. The top has a west column for
-`bse_sum_in`, an east column for `bse_result_out` and a north band for the
-synchronizers, the clock root and the configuration fan-out. The register file and
-`bse_cfg_sync` stand in a region of their own at the east end of the band, so that the
-432 bits of the published list do not spread along the 5 mm band (the Top placement
-regions run). Each region is sized so that the top's own cells fill 52% of it. Top-level nets cross a lane only
-through its feedthroughs, so clock, resets, scan and configuration reach the lanes from
-the north band.
+`bse_sum_in`, an east column for the result register of `bse_result_out` and a north
+band for the synchronizers, the clock root and the configuration fan-out. The
+core-side configuration registers of `bse_cfg_sync` feed only `bse_sum_in` and stand
+at the west end of the band. The register file, the rest of `bse_cfg_sync` and the
+eight-strongest list of `bse_result_out` stand in a region of their own at the east
+end of the band, over lane 3 and the east column. The list's 432 bits and their two
+copies then stay inside that region, and only the 64-bit record runs up the east column
+from the result register (the Top route channels run). The east column is at least
+40 um wide for the record and the port buffers beside it. Each region is otherwise
+sized so that the top's own cells fill 52% of it. The configuration word crosses the
+band from `hclk` to `clk` under the crossing bound of one `clk` period, like every
+other word of the handshakes. Top-level nets cross a lane only through its
+feedthroughs, so clock, resets, scan and configuration reach the lanes from the north
+band.
 
 Buses
 ~~~~~
@@ -526,3 +538,29 @@ Lane ports
      - 1, 64
      - east
      - result chain to the next lane, straight from the station register
+
+RTL freeze
+----------
+
+The RTL is frozen at commit `daae875`. A later change of the RTL needs a reason from a
+report, a review or a failing test, and is listed with that reason in the design review
+or the run that called for it.
+
+The outlines follow from the frozen RTL and go with the specification's limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width (um)
+     - Die height (um)
+     - Derived from
+   * - `bse_lane`
+     - 1240.00
+     - 1488.00
+     - 52% utilization of the synthesized cells and the SRAMs, aspect 1.2
+   * - `bse_top`
+     - 5223.36
+     - 1727.46
+     - four lanes 20.16 um apart, and the columns and the band sized so that the top's
+       own cells fill 52% of each region
