@@ -171,14 +171,20 @@ $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb
 lane-final: $(LANE_BUILD)/6_final.gds
 
 # views for the top, one session a corner
-lane-views: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
+LANE_VIEW_FILES := $(addprefix $(LANE_BUILD)/views/,bse_lane.lef bse_lane_slow.lib bse_lane_typ.lib bse_lane_fast.lib \
+  bse_lane.gds bse_lane.v bse_lane.sdc)
+lane-views: $(LANE_BUILD)/views/done
+
+$(LANE_VIEW_FILES): $(LANE_BUILD)/views/done
+
+$(LANE_BUILD)/views/done: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds flow/lane/views.tcl
 	for corner in typ slow fast; do \
 	  LANE_CORNER=$$corner $(LANE_OPENROAD) flow/lane/views.tcl > $(LANE_BUILD)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_BUILD)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(LANE_BUILD)/6_final.sdc $(LANE_BUILD)/views/bse_lane.sdc
 	cp $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/views/bse_lane.gds
-	ls $(LANE_BUILD)/views
+	touch $@
 
 lane-clock-report: $(LANE_BUILD)/6_final.odb
 	mkdir -p $(LANE_BUILD)/clock

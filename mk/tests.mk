@@ -66,3 +66,26 @@ xcheck:
 	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log || { echo "xcheck: no pass line in the log"; exit 1; }
 
 .DEFAULT_GOAL := $(TESTS_DEFAULT_GOAL)
+
+# the same four-state check on the final netlists of both levels
+# Flops get a clock-to-output delay, because with the kit's zero delays a flop behind a deeper
+# clock branch takes its neighbour's new value.
+XCHECK_NETLIST_DIR := $(TESTS_BUILD)/xcheck_netlist
+XCHECK_NETLISTS ?= build/top/6_final.v build/lane/views/bse_lane.v
+TESTS_SRAM_MODELS := $(filter $(TESTS_SRAM_DIR)/%,$(TESTS_KIT_MODELS))
+
+.PHONY: xcheck-netlist
+xcheck-netlist:
+	@$(call TESTS_NEED,iverilog vvp timeout,$(XCHECK_BENCH) $(XCHECK_NETLISTS))
+	@rm -rf $(XCHECK_NETLIST_DIR)
+	@mkdir -p $(XCHECK_NETLIST_DIR)
+	@python3 -c "import sys; sys.path.insert(0, 'scripts'); import scan_shift; \
+	  print(' '.join(scan_shift.timed_cell_models('$(XCHECK_NETLIST_DIR)')))" > $(XCHECK_NETLIST_DIR)/cells.txt
+	@timeout 1200 iverilog -g2012 -gspecify -s bse_xcheck_tb -o $(XCHECK_NETLIST_DIR)/bse_xcheck_tb.vvp \
+	  $(XCHECK_BENCH) $(XCHECK_NETLISTS) $$(cat $(XCHECK_NETLIST_DIR)/cells.txt) $(TESTS_SRAM_MODELS) \
+	  > $(XCHECK_NETLIST_DIR)/build.log 2>&1 \
+	  || { grep -v 'ifnone with an edge-sensitive path' $(XCHECK_NETLIST_DIR)/build.log | tail -40; exit 1; }
+	@cd $(XCHECK_NETLIST_DIR) && timeout 1800 vvp -n bse_xcheck_tb.vvp > run.log 2>&1; \
+	  status=$$?; cat run.log; \
+	  test $$status -eq 0 || { echo "xcheck-netlist: simulation exit status $$status"; exit 1; }
+	@grep -q '^XCHECK PASS' $(XCHECK_NETLIST_DIR)/run.log || { echo "xcheck-netlist: no pass line in the log"; exit 1; }

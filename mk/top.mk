@@ -1,6 +1,6 @@
 TOP_BUILD := build/top
-TOP_THREADS ?= 3
-TOP_LANE_VIEWS ?= build/lane/abstract
+TOP_THREADS ?= 6
+TOP_LANE_VIEWS ?= build/lane/views
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_ORFS := $(TOP_BUILD)/orfs
 TOP_NETLIST := $(TOP_ORFS)/results/ihp-sg13g2/bse_top/base/1_2_yosys.v
@@ -88,7 +88,9 @@ top-route: $(TOP_BUILD)/6_2_route.odb
 
 # the ECO round repairs only where the routed database still has violations
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/stamps/eco
-	$(TOP_ENV) $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/6_3_eco.log 2>&1 \
+	$(TOP_ENV) TOP_ECO_STEP=extract $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/6_3_eco_extract.log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/6_3_eco_extract.log; exit 1)
+	$(TOP_ENV) TOP_ECO_STEP=repair $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/6_3_eco.log 2>&1 \
 		|| (tail -20 $(TOP_BUILD)/6_3_eco.log; exit 1)
 	@grep -E "^eco" $(TOP_BUILD)/6_3_eco.log
 
@@ -100,19 +102,17 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
 
 # GDS
 # The technology file finds its LEFs relative to the DEF's folder, or the stream loses its vias
-# with only a warning. The lanes' layout is merged once the lane has its GDS. Until then the
-# lane cell stays empty, and the stream says so.
+# with only a warning. The lanes' layout comes from the lane's views.
 TOP_GDS_DIR := $(TOP_BUILD)/gds
-TOP_LANE_GDS ?= $(wildcard build/lane/views/bse_lane.gds)
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb
+TOP_LANE_GDS ?= $(TOP_LANE_VIEWS)/bse_lane.gds
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_LANE_GDS)
 	mkdir -p $(TOP_GDS_DIR)
 	cp $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_GDS_DIR)/klayout_tech.lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/sg13g2.lyt \
 	  --output $(TOP_GDS_DIR)/klayout.lyt --reference-dir $(TOP_BUILD) \
 	  --lef-files $(TOP_GDS_DIR)/klayout_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(abspath $(TOP_LANE_VIEWS))/bse_lane.lef \
 	  --map-files $(TOP_PLATFORM)/sg13g2.map
-	$(if $(TOP_LANE_GDS),,@echo "note: no lane GDS, the bse_lane cell is left empty")
-	GDS_ALLOW_EMPTY='$(if $(TOP_LANE_GDS),RM_IHPSG13_\dP_BITKIT_16x2_.*,bse_lane)' \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' \
 	  klayout -zz -rd design_name=bse_top -rd in_def=$(TOP_BUILD)/6_final.def \
 	  -rd in_files="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_LANE_GDS)" \
 	  -rd seal_file= -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_GDS_DIR)/klayout.lyt \
@@ -133,7 +133,7 @@ top-image: $(TOP_BUILD)/5_place.odb
 	$(TOP_ENV) TOP_IMAGE=$(abspath runs/top_place.png) klayout -zz -r flow/top/image.py
 
 top-early: $(TOP_EARLY_INPUT)
-	signoff run signoff/bse_top.toml --early $(TOP_EARLY_INPUT)
+	signoff run signoff/bse_top.toml --early $(TOP_EARLY_INPUT) -D lane_views=$(TOP_LANE_VIEWS)
 
 # flat timing across both levels
 # Each level's netlist and parasitics come from its own sign-off run by default. A missing file

@@ -2,13 +2,22 @@ source flow/common/libraries.tcl
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
 set design_odb $::env(CLOCK_ODB)
-set sdc_file constraints/bse_lane.$mode.sdc
+set level [expr {[info exists ::env(CLOCK_LEVEL)] ? $::env(CLOCK_LEVEL) : "bse_lane"}]
+set sdc_file constraints/$level.$mode.sdc
 set report_dir $::env(CLOCK_REPORT_DIR)
-foreach file [list $design_odb $sdc_file] {
+set clock_ports [expr {[info exists ::env(CLOCK_PORTS)] ? $::env(CLOCK_PORTS) : "clk"}]
+set block_libraries {}
+if {[info exists ::env(CLOCK_BLOCK_LIBS)]} {
+  set block_libraries [string map [list CORNER $corner] $::env(CLOCK_BLOCK_LIBS)]
+}
+foreach file [concat [list $design_odb $sdc_file] $block_libraries] {
   if {![file exists $file]} { error "missing $file" }
 }
 
 read_corner_libraries $corner
+foreach file $block_libraries {
+  read_liberty $file
+}
 read_db $design_odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -21,7 +30,7 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-  set rc_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+  set rc_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
@@ -42,7 +51,10 @@ foreach {match value} [regexp -all -inline -line {^\s*set_max_transition\s+.*-cl
 set tree_pins {}
 set sinks {}
 set visited {}
-set pending [list [[$block findBTerm clk] getNet]]
+set pending {}
+foreach port $clock_ports {
+  lappend pending [[$block findBTerm $port] getNet]
+}
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -67,7 +79,7 @@ while {[llength $pending]} {
     }
   }
 }
-if {![llength $sinks]} { error "no clock sinks found from the clk port" }
+if {![llength $sinks]} { error "no clock sinks found from $clock_ports" }
 
 set register_latencies {}
 set macro_latencies {}

@@ -1,8 +1,11 @@
 include = "signoff/bse_top.limits.toml"
 design = "designs/bse_top.json"
 
+# four lanes of layout under the decks
+patience = 4
+
 [vars]
-lane_views = "build/lane/abstract"
+lane_views = "build/lane/views"
 
 [files]
 synth = "build/top/orfs/results/ihp-sg13g2/bse_top/base/1_2_yosys.v"

@@ -12,7 +12,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/bse_top.func.sdc
 # lane views
 # Slang blackboxes every cell of ADDITIONAL_LIBS, so the lane comes from its Liberty view.
 # The kit SRAMs are read only so that their wrappers, left without a parent, still elaborate.
-LANE_VIEWS ?= $(PROJECT_ROOT)/build/lane/abstract
+LANE_VIEWS ?= $(PROJECT_ROOT)/build/lane/views
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 LANE_SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/bse_lane.lef

@@ -25,6 +25,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 adopt_new_cells
 detailed_placement -max_displacement {3000 1000}
+save_placement
 
 # clock tree
 # The lanes are clocked through their own trees, 4.95 ns deep at the slow corner on the abstract.
@@ -79,8 +80,37 @@ foreach iterm [$clock_net getITerms] {
 global_connect
 puts "clock roots: [dict keys $roots]"
 
+# hclk registers
+# The published list's 432 registers sit behind a clock gate whose own tree is deeper than the
+# branches of the ungated registers, and sign-off holds the register file's port registers to
+# 0.6 ns of their mean arrival. The ungated registers get a root of their own, and after the
+# tree a delay chain in front of it brings their mean latency to that of the gated ones.
+set hclk_net [$block findNet hclk]
+set hclk_box [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
+set hclk_registers_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] hclk_registers_root]
+set hclk_registers [odb::dbNet_create $block hclk_registers]
+$hclk_registers setSigType CLOCK
+[$hclk_registers_root findITerm A] connect $hclk_net
+[$hclk_registers_root findITerm X] connect $hclk_registers
+set registers_box [lindex [[$block findRegion registers] getBoundaries] 0]
+dict set root_places hclk_registers [list [$hclk_box xMin] [expr {[$registers_box yMax] - 10 * $dbu}]]
+$hclk_registers_root setLocation {*}[dict get $root_places hclk_registers]
+$hclk_registers_root setPlacementStatus PLACED
+set ungated_hclk {}
+foreach iterm [$hclk_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || $inst eq $hclk_registers_root || [$inst findITerm GCLK] ne "NULL"} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $hclk_registers
+  dict set ungated_hclk [$inst getName] 1
+}
+global_connect
+puts "hclk registers on their own root: [dict size $ungated_hclk]"
+
 # Behind a clock gate a net gets a tree only if it is listed.
-set tree_nets [concat [dict keys $roots] hclk]
+set tree_nets [concat [dict keys $roots] hclk hclk_registers]
 foreach inst [$block getInsts] {
   set gate_output [$inst findITerm GCLK]
   if {$gate_output ne "NULL" && [$gate_output getNet] ne "NULL"} {
@@ -92,8 +122,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -no_insertion_delay
 repair_clock_nets -max_wire_length 300
-adopt_new_cells
-detailed_placement -max_displacement {3000 1000}
+legalize_changed_cells
 
 # lane insertion delay
 set ::clock_tree_built 1
@@ -161,8 +190,45 @@ for {set round 0} {$round < 40} {incr round} {
   }
   estimate_parasitics -placement
 }
-adopt_new_cells
-detailed_placement -max_displacement {3000 1000}
+
+# hclk delay chain
+proc hclk_latencies {} {
+  sta::worst_slack_cmd max
+  set sums [dict create gated {} ungated {}]
+  dict for {pin corners} [dict get [::clock_arrival::latencies bse_lane] hclk] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    set kind [expr {[dict exists $::ungated_hclk $name] ? "ungated" : "gated"}]
+    dict lappend sums $kind [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return [dict map {name values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+# The chain is built of the shortest delay cell, about 0.3 ns, and each stage's measured delay
+# decides whether another one is nearer the target.
+set head [$hclk_registers_root findITerm A]
+set location [dict get $root_places hclk_registers]
+set stage 0.3
+set latencies [hclk_latencies]
+for {set round 0} {$round < 10} {incr round} {
+  set ungated [dict get $latencies ungated]
+  set gated [dict get $latencies gated]
+  puts [format "hclk delay chain round %d: ungated %.3f ns, gated %.3f ns" $round $ungated $gated]
+  if {$gated - $ungated < $stage / 2.0} {
+    break
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[$head getNet] getName] \
+    -load_pins [get_pins "[[$head getInst] getName]/A"] \
+    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+    -buffer_name hclk_registers_delay -net_name hclk_registers_delay
+  foreach iterm [[$head getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set head [[$iterm getInst] findITerm A]
+    }
+  }
+  estimate_parasitics -placement
+  set latencies [hclk_latencies]
+  set stage [expr {[dict get $latencies ungated] - $ungated}]
+}
+legalize_changed_cells
 
 # timing against the built tree, at both corners
 estimate_parasitics -placement
@@ -173,8 +239,7 @@ report_checks -path_delay max -format full_clock_expanded -digits 3
 
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1 -max_buffer_percent 20
-adopt_new_cells
-detailed_placement -max_displacement {3000 1000}
+legalize_changed_cells
 optimize_mirroring
 global_connect
 check_placement -verbose

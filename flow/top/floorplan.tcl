@@ -46,50 +46,103 @@ set region_modules {
   registers {u_ahb_regs u_cfg_sync}
   north {u_reset_sync}
 }
+
 # The core side of the configuration transfer feeds only u_sum_in, and the normalizer reads it
 # within the same cycle, so its registers stand at the west end of the band.
-set region_overrides {
-  u_cfg_sync/cfg_* north
+set region_overrides [dict create]
+foreach inst [$block getInsts] {
+  if {[string match "u_cfg_sync/cfg_*" [$inst getName]]} {
+    dict set region_overrides [$inst getName] north
+  }
 }
+
+# The eight-strongest list stands in the band beside the copies and the read mux that take its
+# 432 bits, and only the 64-bit record runs up the east column to it. The column keeps the
+# result register, the logic in front of it and the local reset.
+proc result_register_cone {block} {
+  set cone [dict create]
+  set work {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern {u_result_out/res_* u_result_out/record_count* u_result_out/u_local_reset*} {
+      if {[string match $pattern $name]} {
+        dict set cone $name 1
+        lappend work $inst
+      }
+    }
+  }
+  while {[llength $work]} {
+    set inst [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach source [$net getITerms] {
+        set driver [$source getInst]
+        set name [$driver getName]
+        if {[$source isOutputSignal] && [string match "u_result_out/*" $name]
+            && ![[$driver getMaster] isSequential] && ![dict exists $cone $name]} {
+          dict set cone $name 1
+          lappend work $driver
+        }
+      }
+    }
+  }
+  return $cone
+}
+set result_cone [result_register_cone $block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match "u_result_out/*" $name] && ![dict exists $result_cone $name]} {
+    dict set region_overrides $name registers
+  }
+}
+
 set region_area [dict create west 0.0 east 0.0 registers 0.0 north 0.0]
 set region_insts [dict create west {} east {} registers {} north {}]
 foreach inst [$block getInsts] {
   set top_module [lindex [split [$inst getName] /] 0]
-  set override ""
-  dict for {pattern region} $region_overrides {
-    if {[string match $pattern [$inst getName]]} {
-      set override $region
-    }
-  }
-  dict for {region modules} $region_modules {
-    if {$override ne "" && $region ne $override} {
-      continue
-    }
-    if {$top_module in $modules || $override eq $region} {
-      set master [[$inst getMaster] getName]
-      if {[dict exists $scan_twin $master]} {
-        set master [dict get $scan_twin $master]
+  set region ""
+  if {[dict exists $region_overrides [$inst getName]]} {
+    set region [dict get $region_overrides [$inst getName]]
+  } else {
+    dict for {name modules} $region_modules {
+      if {$top_module in $modules} {
+        set region $name
       }
-      dict set region_area $region [expr {[dict get $region_area $region] + [master_area $master]}]
-      dict lappend region_insts $region $inst
     }
   }
+  if {$region eq ""} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[dict exists $scan_twin $master]} {
+    set master [dict get $scan_twin $master]
+  }
+  dict set region_area $region [expr {[dict get $region_area $region] + [master_area $master]}]
+  dict lappend region_insts $region $inst
 }
 
 # die and core
-# The lane row sets the height of the columns. The register file and the crossings stand at the
-# east end of the band, above lane 3 and the east column, next to the eight-strongest list that
-# they read, and their area sets the height of the band. Over two lanes the band was 60 um tall
-# and gave the 432-bit list too few horizontal tracks, so the region is one lane wide. The rest of the band holds the
-# reset synchronizer, the clock root and the configuration repeaters. Rows within the halo of a
-# lane are cut, so the channels and the gaps around the row hold no cells. The margins lie on the
-# routing tracks, and in y also on the rows.
+# The lane row sets the height of the columns. The register file, the crossings and the
+# eight-strongest list stand at the east end of the band, above lane 3 and the east column, and
+# their area sets the height of the band. The rest of the band holds the reset synchronizer, the
+# clock root and the configuration repeaters. Rows within the halo of a lane are cut, so the
+# channels and the gaps around the row hold no cells. The margins lie on the routing tracks, and
+# in y also on the rows.
 set margin 10.08
 set margin_y 11.34
 set channel 20.16
 set halo 10.08
 set west_width [snap_up [expr {[dict get $region_area west] / $utilization / $lane_height}] $site_width]
 set east_width [snap_up [expr {[dict get $region_area east] / $utilization / $lane_height}] $site_width]
+
+# The east column also carries the record, its valid and the local reset north to the list, about
+# 70 wires on Metal2 and Metal4, at two usable tracks a micron. It is kept at least 40 um wide
+# for them and the port buffers beside them.
+set east_width [expr {max($east_width, 40.32)}]
 set row_width [expr {4 * $lane_width + 3 * $channel}]
 set core_width [snap_up [expr {$west_width + $halo + $row_width + $halo + $east_width}] $site_width]
 set registers_width [snap_up [expr {$lane_width + $halo + $east_width}] $site_width]

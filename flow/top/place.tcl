@@ -8,20 +8,20 @@ file mkdir $reports
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # global placement
-# The regions are sized for 52% fill. A target of 0.8 keeps each module's logic together near
-# its pins and leaves the rest of its region free, where 0.6 spread the eight-strongest list
-# over the whole height of the east column and cost 2.5 ns before repair.
-global_placement -density 0.80 -pad_left 1 -pad_right 1
+# The regions are sized for 52% fill. A target of 0.65 left 0.52 ns of setup after the tree,
+# against 0.15 ns at 0.8.
+global_placement -density 0.65 -pad_left 1 -pad_right 1
 
 # port buffers and electrical repair
 # A second round mends the nets whose repeaters the legalizer moved off the lanes.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+place_port_buffers
 repair_design -slew_margin 20 -cap_margin 20
 adopt_new_cells
 detailed_placement -max_displacement {3000 1000}

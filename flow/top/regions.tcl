@@ -59,3 +59,57 @@ proc keep_channel_nets {} {
   }
   puts "channel nets kept: $kept"
 }
+
+# buffer_ports leaves some of its buffers far from their ports, and the legalizer then parks them
+# at the end of a column, 700 um from the pin. Each port buffer is put at its port before it joins
+# the nearest region.
+proc place_port_buffers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [[lindex [$term getBPins] 0] getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr moved
+  }
+  puts "port buffers put at their ports: $moved"
+}
+
+# Only the cells that a step added, resized or moved take part in legalization, and every other
+# cell stays where the last legalization left it. Without this the legalizer pushed port buffers
+# 700 um along the east column to make room for clock buffers.
+proc save_placement {} {
+  set ::placed_state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::placed_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+
+proc legalize_changed_cells {} {
+  adopt_new_cells
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::placed_state $name]
+        && [dict get $::placed_state $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {3000 1000}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  save_placement
+}

@@ -68,9 +68,11 @@ global_connect
 detailed_placement -max_displacement {3000 1000}
 
 # global route
-# Metal2 carries most pin escapes, so it is derated most.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# Metal2 carries most pin escapes, so it is derated most. The lane's 0.65 and 0.5 on Metal2
+# and Metal3 left 550 gcells of overflow at the foot of the west column, where the sum bus
+# enters and leaves the normalizers, and 0.4 and 0.3 left none.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
@@ -93,9 +95,13 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # antennas of the top's own nets
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-adopt_new_cells
-detailed_placement -max_displacement {3000 1000}
+# Diodes join no region, and a second round inside repair_antennas cannot legalize the first
+# round's diodes, so each round is one iteration and its diodes join their nearest region.
+for {set round 0} {$round < 3} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  adopt_new_cells
+  detailed_placement -max_displacement {3000 1000}
+}
 check_placement -verbose
 
 # Plain fill goes in before detailed routing, where it routes clean. Decap cells break M1.b
@@ -108,11 +114,11 @@ check_placement -verbose
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-if {[check_antennas]} {
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3
-  adopt_new_cells
-  detailed_placement -max_displacement {3000 1000}
+  save_placement
+  repair_antennas sg13g2_antennanp -iterations 1
+  legalize_changed_cells
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -75,8 +75,10 @@ foreach iterm [$scan_enable getITerms] {
 dict for {name loads} $region_loads {
   set region [$block findRegion $name]
   set box [lindex [$region getBoundaries] 0]
+  # The buffer and its net need different names, or the SPEF reader takes the net's nodes for
+  # the buffer's pins and leaves the net without parasitics.
   set net [odb::dbNet_create $block scan_en_$name]
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] scan_en_$name]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] scan_en_${name}_buffer]
   [$buffer findITerm A] connect $scan_enable
   [$buffer findITerm X] connect $net
   foreach iterm $loads {

@@ -75,9 +75,38 @@ set clk_flops [domain_flops clk]
 set hclk_flops [domain_flops hclk]
 set by_x [lsort -integer -command {apply {{a b} {expr {[lindex [center_of $a] 0] - [lindex [center_of $b] 0]}}}} $clk_flops]
 set per_chain [expr {int(ceil([llength $by_x] / 3.0))}]
-set chains [list]
+set stripes [list]
 for {set chain 0} {$chain < 3} {incr chain} {
-  lappend chains [snake [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]
+  lappend stripes [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+}
+
+# a synchronizer's later stages join the stripe of its first stage
+set stripe_of [dict create]
+for {set chain 0} {$chain < 3} {incr chain} {
+  foreach flop [lindex $stripes $chain] {
+    dict set stripe_of [$flop getName] $chain
+  }
+}
+for {set chain 0} {$chain < 3} {incr chain} {
+  foreach flop [lindex $stripes $chain] {
+    if {![regexp {^(.*_sync)/stage1} [$flop getName] -> prefix]} {
+      continue
+    }
+    foreach other $by_x {
+      set other_chain [dict get $stripe_of [$other getName]]
+      if {[string match "$prefix/q*" [$other getName]] && $other_chain != $chain} {
+        set members [lindex $stripes $other_chain]
+        lset stripes $other_chain [lsearch -all -inline -not -exact $members $other]
+        lset stripes $chain [concat [lindex $stripes $chain] [list $other]]
+        dict set stripe_of [$other getName] $chain
+      }
+    }
+  }
+}
+
+set chains [list]
+foreach stripe $stripes {
+  lappend chains [snake $stripe]
 }
 lappend chains [snake $hclk_flops]
 
