@@ -167,6 +167,7 @@ $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LANE_BUILD)/6_final_gds.log 2>&1 \
 	  || (tail -20 $(LANE_BUILD)/6_final_gds.log; rm -f $(LANE_BUILD)/6_final.gds; exit 1)
 	@if grep -q "ERROR\|Error" $(LANE_BUILD)/6_final_gds.log; then grep "ERROR\|Error" $(LANE_BUILD)/6_final_gds.log | head; rm -f $@; exit 1; fi
+	klayout -zz -rd gds=$@ -r flow/lane/gds_names.py || (rm -f $@; exit 1)
 
 lane-final: $(LANE_BUILD)/6_final.gds
 

@@ -175,9 +175,10 @@ for {set round 0} {$round < 40} {incr round} {
     }
     set load "[[$head getInst] getName]/[[$head getMTerm] getName]"
     set location [dict get $root_places ${region}_clk]
+    # a cell and a net of one name break the written netlist, so the net gets its own
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[$head getNet] getName] -load_pins [get_pins $load] \
       -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-      -buffer_name ${region}_clk_delay -net_name ${region}_clk_delay
+      -buffer_name ${region}_clk_delay -net_name ${region}_clk_delay_net
     foreach iterm [[$head getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         dict set heads $region [[$iterm getInst] findITerm A]
@@ -218,7 +219,7 @@ for {set round 0} {$round < 10} {incr round} {
   insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[$head getNet] getName] \
     -load_pins [get_pins "[[$head getInst] getName]/A"] \
     -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-    -buffer_name hclk_registers_delay -net_name hclk_registers_delay
+    -buffer_name hclk_registers_delay -net_name hclk_registers_delay_net
   foreach iterm [[$head getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set head [[$iterm getInst] findITerm A]
