@@ -1,2 +1,2 @@
-# each area keeps its own rules
-include $(wildcard mk/*.mk)
+# each area keeps its own rules, and the cross-level ones come last
+include mk/verif.mk mk/tests.mk mk/lane.mk mk/top.mk mk/ci.mk mk/signoff.mk

@@ -1,15 +1,15 @@
 .PHONY: signoff top-clock-report top-scan-shift top-signoff lane-record top-record
 
-# clock tree of the top at every corner and mode, from both clock ports
+# clock trees of the top at every corner and mode, one clock port at a time
 top-clock-report: $(TOP_BUILD)/6_final.odb
 	mkdir -p $(TOP_BUILD)/clock
-	for mode in func shift; do for corner in slow typ fast; do \
-	  CLOCK_LEVEL=bse_top CLOCK_PORTS="clk hclk" CLOCK_BLOCK_LIBS=$(TOP_LANE_VIEWS)/bse_lane_CORNER.lib \
+	for port in clk hclk; do for mode in func shift; do for corner in slow typ fast; do \
+	  CLOCK_LEVEL=bse_top CLOCK_PORTS=$$port CLOCK_BLOCK_LIBS=$(TOP_LANE_VIEWS)/bse_lane_CORNER.lib \
 	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_ODB=$(TOP_BUILD)/6_final.odb CLOCK_REPORT_DIR=$(TOP_BUILD)/clock \
-	    openroad -exit -threads 2 -no_init scripts/clock_report.tcl > $(TOP_BUILD)/clock/$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 $(TOP_BUILD)/clock/$${mode}_$$corner.log; exit 1; }; \
-	  grep "^clock" $(TOP_BUILD)/clock/$${mode}_$$corner.log; \
-	done; done
+	    openroad -exit -threads 2 -no_init scripts/clock_report.tcl > $(TOP_BUILD)/clock/$${port}_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(TOP_BUILD)/clock/$${port}_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^clock" $(TOP_BUILD)/clock/$${port}_$${mode}_$$corner.log; \
+	done; done; done
 
 # shift through the top's four chains and, through the lanes' netlists, all sixteen of theirs
 top-scan-shift: $(TOP_BUILD)/6_final.odb

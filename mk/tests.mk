@@ -81,7 +81,7 @@ xcheck-netlist:
 	@mkdir -p $(XCHECK_NETLIST_DIR)
 	@python3 -c "import sys; sys.path.insert(0, 'scripts'); import scan_shift; \
 	  print(' '.join(scan_shift.timed_cell_models('$(XCHECK_NETLIST_DIR)')))" > $(XCHECK_NETLIST_DIR)/cells.txt
-	@timeout 1200 iverilog -g2012 -gspecify -s bse_xcheck_tb -o $(XCHECK_NETLIST_DIR)/bse_xcheck_tb.vvp \
+	@timeout 1200 iverilog -g2012 -gspecify -DNETLIST -s bse_xcheck_tb -o $(XCHECK_NETLIST_DIR)/bse_xcheck_tb.vvp \
 	  $(XCHECK_BENCH) $(XCHECK_NETLISTS) $$(cat $(XCHECK_NETLIST_DIR)/cells.txt) $(TESTS_SRAM_MODELS) \
 	  > $(XCHECK_NETLIST_DIR)/build.log 2>&1 \
 	  || { grep -v 'ifnone with an edge-sensitive path' $(XCHECK_NETLIST_DIR)/build.log | tail -40; exit 1; }

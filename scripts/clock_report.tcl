@@ -87,7 +87,8 @@ set worst_slew 0.0
 set worst_slew_pin ""
 set over_limit {}
 file mkdir $report_dir
-set report [open $report_dir/clock_${mode}_$corner.txt w]
+set label [join $clock_ports _]
+set report [open $report_dir/clock_${label}_${mode}_$corner.txt w]
 puts $report "pin latency_ns slew_ns"
 foreach name $tree_pins {
   set pin [get_pins $name]
@@ -114,18 +115,18 @@ proc spread {values} {
   return [format "%.3f to %.3f ns, skew %.3f ns" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
-puts "clock $mode $corner ($parasitics): [llength $tree_pins] tree pins, [llength $register_latencies] register and [llength $macro_latencies] macro clock pins"
-puts "clock $mode $corner registers: insertion [spread $register_latencies]"
+puts "clock $label $mode $corner ($parasitics): [llength $tree_pins] tree pins, [llength $register_latencies] register and [llength $macro_latencies] macro clock pins"
+puts "clock $label $mode $corner registers: insertion [spread $register_latencies]"
 if {[llength $macro_latencies]} {
-  puts "clock $mode $corner macros: insertion [spread $macro_latencies]"
-  puts "clock $mode $corner all sinks: insertion [spread [concat $register_latencies $macro_latencies]]"
+  puts "clock $label $mode $corner macros: insertion [spread $macro_latencies]"
+  puts "clock $label $mode $corner all sinks: insertion [spread [concat $register_latencies $macro_latencies]]"
 }
-puts [format "clock %s %s slew: worst %.3f ns at %s" $mode $corner $worst_slew $worst_slew_pin]
+puts [format "clock %s %s %s slew: worst %.3f ns at %s" $label $mode $corner $worst_slew $worst_slew_pin]
 report_clock_skew
 if {$slew_limit eq ""} {
-  puts "clock $mode $corner: $sdc_file sets no clock slew limit"
+  puts "clock $label $mode $corner: $sdc_file sets no clock slew limit"
 } elseif {[llength $over_limit]} {
   error "[llength $over_limit] clock tree pins over the SDC's limit of $slew_limit ns, first [lindex $over_limit 0]"
 } else {
-  puts "clock $mode $corner: every tree pin within the SDC's limit of $slew_limit ns"
+  puts "clock $label $mode $corner: every tree pin within the SDC's limit of $slew_limit ns"
 }

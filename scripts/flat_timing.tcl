@@ -31,14 +31,15 @@ proc run {} {
   read_verilog [require_file $::env(FLAT_TOP_NETLIST)]
   link_design bse_top
 
-  # parasitics of both levels
-  read_spef [require_file [string map [list CORNER $corner] $::env(FLAT_TOP_SPEF)]]
+  # parasitics of both levels, in files named by the full corner
+  set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+  read_spef [require_file [string map [list CORNER $corner_name] $::env(FLAT_TOP_SPEF)]]
   set lanes [get_cells -filter "ref_name == bse_lane"]
   if {[llength $lanes] != 4} {
     error "expected four bse_lane instances, found [llength $lanes]"
   }
   foreach lane $lanes {
-    read_spef -path [get_full_name $lane] [require_file [string map [list CORNER $corner] $::env(FLAT_LANE_SPEF)]]
+    read_spef -path [get_full_name $lane] [require_file [string map [list CORNER $corner_name] $::env(FLAT_LANE_SPEF)]]
   }
 
   set ::clock_tree_built 1
@@ -49,8 +50,45 @@ proc run {} {
   sta::redirect_string_begin
   report_parasitic_annotation
   set annotation [sta::redirect_string_end]
-  if {![regexp {Not annotated nets:\s*(\d+)} $annotation -> unannotated]} {
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts $annotation
     error "unparsed parasitic annotation report"
+  }
+  incr unannotated $partial
+
+  # A driver counts only where its net has a load: dummy clock loads, unread SRAM outputs and
+  # unread input ports have no net to annotate.
+  if {$unannotated} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set listing [sta::redirect_string_end]
+    set unannotated 0
+    set unloaded 0
+    foreach line [split $listing \n] {
+      if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
+      }
+      set object [get_pins -quiet $name]
+      if {$object ne ""} {
+        set net [get_nets -quiet -of_objects $object]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+      } else {
+        error "unparsed driver $name"
+      }
+      set loads {}
+      if {$net ne ""} {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      }
+      if {[llength $loads]} {
+        puts "no parasitics: $name"
+        incr unannotated
+      } else {
+        incr unloaded
+      }
+    }
+    puts "drivers without a loaded net, not counted: $unloaded"
   }
 
   sta::redirect_string_begin
@@ -68,11 +106,11 @@ proc run {} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
   report_parasitic_annotation >> $report
 
-  puts [format "flat %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d nets without parasitics" \
+  puts [format "flat %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d drivers without parasitics" \
     $mode $corner $setup $setup_tns $hold $hold_tns $unannotated]
   set failed 0
   if {$unannotated > 0} {
-    puts "FAIL $unannotated nets have no parasitics"
+    puts "FAIL $unannotated drivers have no or partial parasitics"
     set failed 1
   }
   if {$unconstrained ne ""} {

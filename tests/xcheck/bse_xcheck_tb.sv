@@ -90,8 +90,11 @@ module bse_xcheck_tb;
         report("res_data", "is unknown");
       else if (res_data !== 64'd0)
         report("res_data", "is not 0 while res_valid is 0");
+`ifndef NETLIST
+      // on a netlist scan_out is the last flop of each chain, which no reset clears
       if ((^scan_out) === 1'bx)
         report("scan_out", "is unknown");
+`endif
     end
   end
 
@@ -150,8 +153,13 @@ module bse_xcheck_tb;
 
     $display("");
     $display("reset    low from  to        outputs checked                      cycles");
+`ifdef NETLIST
+    $display("rst_n    %5.1f ns  %5.1f ns  res_valid res_last res_data           %0d of clk",
+             core_assert_time, core_release_time, core_checks);
+`else
     $display("rst_n    %5.1f ns  %5.1f ns  res_valid res_last res_data scan_out  %0d of clk",
              core_assert_time, core_release_time, core_checks);
+`endif
     $display("hresetn  %5.1f ns  %5.1f ns  hreadyout hresp hrdata                %0d of hclk",
              ahb_assert_time, ahb_release_time, ahb_checks);
     $display("");
