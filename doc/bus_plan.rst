@@ -49,25 +49,25 @@ the channels and the gaps beside the row hold no cells.
      - 94,216
      - 51.5%
    * - east column
-     - `u_result_out`
-     - 78.72 x 1500.66
-     - 60,654
-     - 51.3%
+     - result register of `u_result_out` and the logic in front of it
+     - 40.32 x 1500.66
+     - 5,752
+     - 9.5% (width set by the record's wires)
    * - register region
-     - `u_ahb_regs`, `u_cfg_sync`
-     - 1329.12 x 117.18
-     - 80,871
-     - 51.9%
+     - `u_ahb_regs`, `u_cfg_sync`, the eight-strongest list
+     - 1290.72 x 204.12
+     - 135,773
+     - 51.5%
    * - west band
      - `u_reset_sync`, core-side configuration registers
-     - 3912.48 x 117.18
+     - 3912.48 x 204.12
      - 4,375
-     - 1.0%
+     - 0.5%
 
-With the lane of 1240.00 x 1488.00 um the die is 5261.76 x 1640.52 um. The lane
+With the lane of 1240.00 x 1488.00 um the die is 5223.36 x 1727.46 um. The lane
 origins are at x = 142.08, 1402.24, 2662.40 and 3922.56 um, all at y = 11.34 um. The
-west band is sized by the register region beside it, and its free rows are meant for
-the clock root and the repeaters of the configuration fan-out.
+west band is sized by the register region beside it, and its free rows hold the clock
+roots and the repeaters of the configuration fan-out.
 
 Stations
 --------

@@ -276,7 +276,8 @@ The register file is an AHB-Lite slave of 32-bit words at byte offsets within a 
 region (`haddr[11:0]`). Only word transfers (`hsize` = 2) at word-aligned addresses
 are supported. Any other size, or an address with `haddr[1:0]` not 0, gets a two-cycle
 ERROR response and has no effect. Offsets with no register read 0 and ignore writes,
-with an OKAY response. Writes to read-only registers are ignored. Every OKAY transfer
+with an OKAY response. Writes to read-only registers are ignored, and bits that no field
+names read 0 and ignore writes. Every OKAY transfer
 has no wait state. Read data of a register written by the transfer just before is the
 new value. `hrdata` is 0 outside the data phase of an OKAY read, and `hreadyout` is 1
 and `hresp` OKAY except during an ERROR response.

@@ -206,3 +206,57 @@ file named in the first column.
      - 0
      - 0
      - 1,055,184
+   * - `lane_signoff.rst`
+     - `bse_lane`
+     - sign-off (SIGNOFF PASS)
+     - +0.490
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 1,054,048 (cells and SRAMs)
+   * - `top_route_list.rst` (list in the band)
+     - `bse_top`
+     - global route, two rounds
+     - +0.130 (after the tree)
+     - 0.00
+     - +0.072
+     - 7,048
+     - not run
+     - not recorded
+   * - `top_route_list.rst` (port buffers, locked legalization)
+     - `bse_top`
+     - global route, two rounds
+     - +0.151 (after the tree)
+     - 0.00
+     - +0.082
+     - 1,360
+     - not run
+     - not recorded
+   * - `top_route_list.rst` (layer adjustments)
+     - `bse_top`
+     - global route, 30 rounds
+     - +0.520 (after the tree)
+     - 0.00
+     - +0.065
+     - 0
+     - not run
+     - not recorded
+   * - `top_signoff.rst` (first run)
+     - `bse_top`
+     - sign-off
+     - +0.083
+     - 0.00
+     - -0.112
+     - 0
+     - 0
+     - not recorded
+   * - `top_signoff.rst` (second run, SIGNOFF OPEN)
+     - `bse_top`
+     - sign-off
+     - +0.034
+     - 0.00
+     - +0.098
+     - 0
+     - 0
+     - 321,564 (top cells)

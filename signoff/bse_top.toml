@@ -60,3 +60,13 @@ reason = "request and acknowledge of the configuration and status handshakes"
 scheme = "qualified"
 from = ["u_cfg_sync.held_*"]
 reason = "held words that are loaded only on a synchronized request and stay stable until its acknowledge returns"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and every transfer is a single word with no wait state, so SEQ and NONSEQ are handled alike"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every writable field of the register map lies in bits 15:0, and bits that no field names ignore writes"
