@@ -10,7 +10,9 @@ Hand-off views
 --------------
 
 `make handoff` writes every view under `build/handoff/`. None of them is kept in the
-repository, because each is rebuilt from the committed sources.
+repository, because each is rebuilt from the committed sources. Each level's Liberty
+view is written in a session with that corner alone, from an SDC without a driving cell
+on the clock port.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ repository, because each is rebuilt from the committed sources.
    * - parasitics
      - `bse_top_<corner>.spef`, `bse_lane_<corner>.spef`
    * - constraints
-     - `bse_top.func.sdc`, `bse_top.shift.sdc`, `bse_lane.func.sdc`, `bse_lane.shift.sdc`
+     - `bse_top.func.sdc` and `bse_top.shift.sdc` (each reads `bse_top.common.sdc`), `bse_lane.func.sdc`, `bse_lane.shift.sdc`
    * - port budgets
      - the lane budgets (Lane port budgets) and the top's, as in the SDC
 

@@ -27,3 +27,30 @@ SIGNOFF_STEPS := lane-signoff top-signoff flat-timing tm2-spacing top-bus-plan-r
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+# hand-off views of the top, one session a corner, and both levels' views in one folder
+top-views: $(TOP_BUILD)/views/done
+
+$(TOP_BUILD)/views/done: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds flow/top/views.tcl flow/top/abstract.sdc
+	mkdir -p $(TOP_BUILD)/views
+	for corner in typ slow fast; do \
+	  $(TOP_ENV) TOP_CORNER=$$corner $(TOP_OPENROAD) flow/top/views.tcl > $(TOP_BUILD)/views/$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/views/$$corner.log; exit 1; }; \
+	done
+	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/views/bse_top.gds
+	touch $@
+
+HANDOFF := build/handoff
+.PHONY: handoff top-views
+handoff: lane-views top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(LANE_BUILD)/views/bse_lane.gds $(LANE_BUILD)/views/bse_lane.lef $(LANE_BUILD)/views/bse_lane.v $(HANDOFF)/
+	cp $(TOP_BUILD)/views/bse_top.gds $(TOP_BUILD)/views/bse_top.lef $(TOP_BUILD)/views/bse_top.v $(HANDOFF)/
+	for corner in slow typ fast; do \
+	  cp $(LANE_BUILD)/views/bse_lane_$$corner.lib $(LANE_BUILD)/views/bse_lane_$$corner.spef $(HANDOFF)/; \
+	  cp $(TOP_BUILD)/views/bse_top_$$corner.lib $(TOP_BUILD)/views/bse_top_$$corner.spef $(HANDOFF)/; \
+	done
+	cp constraints/bse_top.common.sdc constraints/bse_top.func.sdc constraints/bse_top.shift.sdc \
+	  constraints/bse_lane.func.sdc constraints/bse_lane.shift.sdc $(HANDOFF)/
+	ls $(HANDOFF)

@@ -82,6 +82,7 @@ channels, and the columns and the band at 52% fill).
 | `make ci` | the test command: bench, coverage and mutants of both levels through `signoff`, the latency and reset benches, the lane through global placement with its floorplan check, and the early check of both levels |
 | `make signoff` | every level from its sources to GDS, `signoff run` on the lane and the top, flat timing across both levels, the TopMetal2 spacing check, the routed bus-plan check and the benches; each step runs and make fails at the end if any did |
 | `make lane-views`, `make top-final` | one level to its final database and GDS (the lane also to its views for the top) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty and SPEF for each corner (one session a corner), netlists and SDC |
 | `make lane-clock-report`, `make top-clock-report` | skew, insertion delay and clock-pin slew at every corner and mode |
 | `make lane-scan-shift`, `make top-scan-shift` | shift through every chain of the final netlists |
 | `make flat-timing`, `make tm2-spacing`, `make top-bus-plan-routed` | the cross-level checks on the final top |
