@@ -23,7 +23,7 @@ top-signoff: top-final top-clock-report top-scan-shift
 # Every level from its sources to GDS, the sign-off command on each, then the project's own
 # checks across the levels. Each step runs even when an earlier one fails, and make fails at
 # the end if any did.
-SIGNOFF_STEPS := lane-signoff top-signoff flat-timing tm2-spacing top-bus-plan-routed latency xcheck
+SIGNOFF_STEPS := lane-signoff top-signoff flat-timing tm2-spacing top-bus-plan-routed xcheck-netlist latency xcheck handoff
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
