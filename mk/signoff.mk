@@ -23,7 +23,7 @@ top-signoff: top-final top-clock-report top-scan-shift
 # Every level from its sources to GDS, the sign-off command on each, then the project's own
 # checks across the levels. Each step runs even when an earlier one fails, and make fails at
 # the end if any did.
-SIGNOFF_STEPS := lane-signoff top-signoff flat-timing tm2-spacing top-bus-plan-routed xcheck-netlist latency xcheck handoff
+SIGNOFF_STEPS := lane-signoff top-signoff top-check-floorplan flat-timing tm2-spacing top-bus-plan-routed xcheck-netlist latency xcheck handoff
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -54,3 +54,9 @@ handoff: lane-views top-views
 	cp constraints/bse_top.common.sdc constraints/bse_top.func.sdc constraints/bse_top.shift.sdc \
 	  constraints/bse_lane.func.sdc constraints/bse_lane.shift.sdc $(HANDOFF)/
 	ls $(HANDOFF)
+
+# the top's row, channels, regions and port sides
+.PHONY: top-check-floorplan
+top-check-floorplan: $(TOP_BUILD)/6_final.odb
+	CHECK_STAGE=scan CHECK_ODB=$(TOP_BUILD)/3_scan.odb openroad -exit -no_init scripts/check_top_floorplan.tcl
+	CHECK_STAGE=final CHECK_ODB=$(TOP_BUILD)/6_final.odb openroad -exit -no_init scripts/check_top_floorplan.tcl

@@ -133,6 +133,11 @@ The project's own checks on the second run's databases:
   levels passes (3,011 `clk` and 1,470 `hclk` cycles checked). On a netlist `scan_out`
   is the last flop of a chain, which no reset clears, so it is not checked there; the
   first netlist run, with it, failed on exactly that.
+- `make top-check-floorplan`: four lanes in a row in R0, channels of 20.16 um with no
+  cell, the west column and the register region at 51.5% once the flops are scan flops,
+  and every port on its side. On the floorplan database, before the scan flops replace
+  the plain ones, the same rule failed (48.4% and 43.0%), which is why it is judged
+  after scan.
 - `make top-clock-report`: `clk` registers at 2.471 to 3.984 ns of insertion at the slow
   corner, worst clock slew 0.135 ns. These insertion figures lie below the arrivals in
   sign-off's path reports, for a reason not established.

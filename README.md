@@ -85,7 +85,7 @@ channels, and the columns and the band at 52% fill).
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty and SPEF for each corner (one session a corner), netlists and SDC |
 | `make lane-clock-report`, `make top-clock-report` | skew, insertion delay and clock-pin slew at every corner and mode |
 | `make lane-scan-shift`, `make top-scan-shift` | shift through every chain of the final netlists |
-| `make flat-timing`, `make tm2-spacing`, `make top-bus-plan-routed` | the cross-level checks on the final top |
+| `make flat-timing`, `make tm2-spacing`, `make top-bus-plan-routed`, `make top-check-floorplan` | the cross-level checks on the final top, and the top's row, channels (at most 25 um), region fill and port sides |
 | `make bench`, `make latency`, `make xcheck`, `make xcheck-netlist` | the benches alone; the last runs the four-state reset check on the final netlists |
 | `make model` | the model's self-test, and the bench cases again from the model |
 
