@@ -428,8 +428,8 @@ at the west end of the band. The register file, the rest of `bse_cfg_sync` and t
 eight-strongest list of `bse_result_out` stand in a region of their own at the east
 end of the band, over lane 3 and the east column. The list's 432 bits and their two
 copies then stay inside that region, and only the 64-bit record runs up the east column
-from the result register (the Top route channels run). The east column is at least
-40 um wide for the record and the port buffers beside it. Each region is otherwise
+from the result register (the Top route channels and Top route of the list runs). The
+east column is at least 40 um wide for the record and the port buffers beside it. Each region is otherwise
 sized so that the top's own cells fill 52% of it. The configuration word crosses the
 band from `hclk` to `clk` under the crossing bound of one `clk` period, like every
 other word of the handshakes. Top-level nets cross a lane only through its
