@@ -142,5 +142,28 @@ The project's own checks on the second run's databases:
   corner, worst clock slew 0.135 ns. These insertion figures lie below the arrivals in
   sign-off's path reports, for a reason not established.
 
-Not run: the kit's stricter antenna deck on the top's GDS, and `make signoff` as one
-command from a clean checkout (each level was built stage by stage in this build tree).
+Clean build
+-----------
+
+`make signoff` then ran as one command in a fresh clone (commit `0fbfe5a`, before the top
+floorplan check was added), from sources to GDS at both levels, in 94 minutes::
+
+   PASS lane-signoff (1834 s)
+   PASS top-signoff (3595 s)
+   PASS flat-timing (92 s)
+   PASS tm2-spacing (4 s)
+   PASS top-bus-plan-routed (3 s)
+   PASS xcheck-netlist (61 s)
+   PASS latency (10 s)
+   PASS xcheck (2 s)
+   PASS handoff (30 s)
+   9 passed, 0 failed
+
+The lane gave SIGNOFF PASS and the top SIGNOFF OPEN on the mutant bar alone, with
+`record` passing at both levels, so the figures lie within 2% of those above. The top's
+ECO read the same figures to the picosecond (414 scan hops, 605 cells, 1,137 nets), and
+flat timing gave the same slacks. `lock` was not applicable in the clone, which has no
+locked copies beside it.
+
+Not completed: the kit's antenna deck, made stricter as for blocks with abstracts, ran
+on the top's GDS for 90 minutes and was stopped by its time-out in rule Ant.i.

@@ -22,13 +22,15 @@ run): the top's mutant bar, 25 of 30 caught against 26, where the five survivors
 no port in any legal sequence. Flat timing across both levels passes in both modes at
 the slow and fast corners, and so do the routed bus-plan check, the TopMetal2 spacing
 check, scan shift through all 20 chains and the four-state reset check on the final
-netlists. The open item is in `signoff/pending`.
+netlists. `make signoff` ran once as one command from a clean clone, in 94 minutes,
+with the same results (Top sign-off run). The open item is in `signoff/pending`.
 
 ## Known gaps
 
 - The top's antenna check cannot see the lanes' inputs, because the lane abstract has no
-  antenna areas. A diode stands beside every lane input that a top net drives, and the
-  kit's stricter antenna deck was not run on the top's GDS.
+  antenna areas. A diode stands beside every lane input that a top net drives. The
+  kit's antenna deck, made stricter for this case, did not finish on the top's GDS
+  within 90 minutes.
 - The project's clock report reads insertion delays below the arrivals in sign-off's
   path reports at the slow corner (3.98 ns against 4.42 ns at the same west-column
   leaf). The cause is not established. The SDCs set no clock slew limit, so the report
