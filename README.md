@@ -42,6 +42,8 @@ with the same results (Top sign-off run). The open item is in `signoff/pending`.
   port in a legal sequence, which is not proved.
 - The RTL repeats its local reset block (a reset register and its test bypass mux) in
   each unit, and `duplicates` lists these and the port lists of the top and the lane.
+  The two levels' view scripts and the floorplan and bus-plan checks also share a few
+  short blocks (view writing, pass and fail reporting, the lane lookup).
 
 ## Targets
 
