@@ -24,3 +24,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.29]
+
+# outline frozen with the RTL: 1240.00 x 1488.00 um, aspect 1.2 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1845000
+max = 1845200

@@ -68,3 +68,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_cell_bin"
 max = 190
+
+# outline frozen with the RTL: 5223.36 x 1727.46 um, the lane row with its channels, the
+# west and east columns and the north band
+[[goal]]
+figure = "die_area_um2"
+min = 9023000
+max = 9023300
