@@ -8,7 +8,8 @@ LANE_SETTINGS := $(shell sed -n 's/^export \(LANE_[A-Z_]*\) = \(.*\)/\1=\2/p' $(
 LANE_OPENROAD := env $(LANE_SETTINGS) LANE_BUILD=$(LANE_BUILD) openroad -exit -threads 4 -no_init
 LANE_ORFS_MAKE := env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) \
   WORK_HOME=$(CURDIR)/$(LANE_ORFS) NUM_CORES=4
-LANE_COMMON := $(wildcard flow/common/*.tcl)
+# the shared scripts that the stages up to the final database source
+LANE_COMMON := $(addprefix flow/common/,checks.tcl clock_fanout.tcl libraries.tcl stage.tcl timing_setup.tcl write_def.tcl)
 
 # Stages rerun when the content of their inputs changes. Each hash file is rewritten
 # only when the hash differs, so its date moves only then.
@@ -178,22 +179,28 @@ lane-views: $(LANE_BUILD)/views/done
 
 $(LANE_VIEW_FILES): $(LANE_BUILD)/views/done
 
-$(LANE_BUILD)/views/done: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds flow/lane/views.tcl
+# The abstract LEF gets the antenna areas that the lane's own routed nets give each pin.
+$(LANE_BUILD)/views/done: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds flow/lane/views.tcl flow/common/antenna_lef.py \
+  flow/common/extraction.tcl
 	for corner in typ slow fast; do \
 	  LANE_CORNER=$$corner $(LANE_OPENROAD) flow/lane/views.tcl > $(LANE_BUILD)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_BUILD)/views_$$corner.log; exit 1; }; \
 	done
+	python3 flow/common/antenna_lef.py $(LANE_BUILD)/views/bse_lane.lef $(LANE_BUILD)/6_final.def \
+	  $(LANE_BUILD)/views/bse_lane_antenna.lef $(LANE_LEFS)
+	mv $(LANE_BUILD)/views/bse_lane_antenna.lef $(LANE_BUILD)/views/bse_lane.lef
 	cp $(LANE_BUILD)/6_final.sdc $(LANE_BUILD)/views/bse_lane.sdc
 	cp $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/views/bse_lane.gds
 	touch $@
 
+LANE_CLOCK_DIR ?= $(LANE_BUILD)/clock
 lane-clock-report: $(LANE_BUILD)/6_final.odb
-	mkdir -p $(LANE_BUILD)/clock
+	mkdir -p $(LANE_CLOCK_DIR)
 	for mode in func shift; do for corner in slow typ fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_ODB=$(LANE_BUILD)/6_final.odb CLOCK_REPORT_DIR=$(LANE_BUILD)/clock \
-	    openroad -exit -threads 2 -no_init scripts/clock_report.tcl > $(LANE_BUILD)/clock/$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 $(LANE_BUILD)/clock/$${mode}_$$corner.log; exit 1; }; \
-	  grep "^clock" $(LANE_BUILD)/clock/$${mode}_$$corner.log; \
+	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_ODB=$(LANE_BUILD)/6_final.odb CLOCK_REPORT_DIR=$(LANE_CLOCK_DIR) \
+	    openroad -exit -threads 2 -no_init scripts/clock_report.tcl > $(LANE_CLOCK_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(LANE_CLOCK_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  grep "^clock" $(LANE_CLOCK_DIR)/$${mode}_$$corner.log; \
 	done; done
 
 lane-scan-shift: $(LANE_BUILD)/6_final.odb

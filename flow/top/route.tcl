@@ -12,57 +12,40 @@ file mkdir $reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# antenna diodes at the lane boundary
-# The lane abstract carries no antenna areas, so the router cannot see the gates behind a lane
-# input or the wire that a lane output adds to a top gate. A diode goes beside every lane input
-# that a top cell or port drives, and beside every top gate that a lane drives. Channel nets are
-# left alone, because both ends are lane pins on Metal5 and the driver joins the wire on that layer.
+# diodes behind the lane outputs
+# A lane output's driver joins the pin only on the pin's own layer (Metal4 or Metal5), so a top
+# gate on its net sees the driver's diffusion only once that layer is made, and the lower
+# layers of the top's wire charge the gate alone. The router's checker counts the diffusion
+# that the lane LEF gives the pin on every layer, with or without a LAYER on it, and passes
+# these nets, while the kit's deck made stricter read ratios up to 1161 on them. Each top gate
+# that a lane output drives therefore gets a diode of its own. Channel nets join two lane pins
+# on Metal5 alone and need none.
 set block [ord::get_db_block]
-set db [ord::get_db]
-set diode_master [$db findMaster sg13g2_antennanp]
-set diodes 0
-
-proc add_diode {net location} {
-  set diode [odb::dbInst_create $::block $::diode_master "lane_antenna_$::diodes"]
-  [$diode findITerm A] connect $net
-  $diode setLocation {*}$location
-  $diode setPlacementStatus PLACED
-  incr ::diodes
-}
-
-proc pin_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set lane_output_diodes 0
 foreach lane [$block getInsts] {
   if {![[$lane getMaster] isBlock]} {
     continue
   }
   foreach iterm [$lane getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set top_pins {}
-    foreach other [$net getITerms] {
-      if {![[[$other getInst] getMaster] isBlock]} {
-        lappend top_pins $other
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock] || ![$load isInputSignal]} {
+        continue
       }
-    }
-    if {[$iterm isInputSignal] && ([llength $top_pins] || [llength [$net getBTerms]])} {
-      add_diode $net [pin_location $iterm]
-    }
-    if {[$iterm isOutputSignal]} {
-      foreach load $top_pins {
-        if {[$load isInputSignal]} {
-          add_diode $net [pin_location $load]
-        }
-      }
+      set diode [odb::dbInst_create $block $diode_master lane_output_antenna_$lane_output_diodes]
+      [$diode findITerm A] connect $net
+      set box [$load getBBox]
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      incr lane_output_diodes
     }
   }
 }
-puts "lane antenna diodes: $diodes"
+puts "lane output diodes: $lane_output_diodes"
 adopt_new_cells
 global_connect
 detailed_placement -max_displacement {3000 1000}
@@ -82,9 +65,14 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # repair on global-route parasitics
+# A buffer that the repair adds here joins no region, and the incremental route's legalizer
+# cannot place it, so the second pass only sizes. The eight-strongest list's worst path
+# (+0.034 ns at sign-off) ran through a one-strength buffer on the 1 mm wire from the result
+# register up to the band, which the first pass's margin of 0.05 ns left alone.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1 -max_buffer_percent 10
+repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 adopt_new_cells
 detailed_placement -max_displacement {3000 1000}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
@@ -94,11 +82,15 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# antennas of the top's own nets
-# Diodes join no region, and a second round inside repair_antennas cannot legalize the first
+# antennas
+# The lane abstract gives the gate area behind each lane input and the driver's diffusion
+# behind each output, so the repair judges the nets that cross a lane edge as well. Diodes join
+# no region, and a second round inside repair_antennas cannot legalize the first
 # round's diodes, so each round is one iteration and its diodes join their nearest region.
+# With a margin of 10% the routed nets still broke the rule on 12 nets (ratios up to 507
+# against 200), so the margin is 30%, and the rounds after routing mend the rest.
 for {set round 0} {$round < 3} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   adopt_new_cells
   detailed_placement -max_displacement {3000 1000}
 }
@@ -114,11 +106,11 @@ check_placement -verbose
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
+source [file join [file dirname [info script]] antennas.tcl]
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   remove_fillers
   save_placement
-  repair_antennas sg13g2_antennanp -iterations 1
-  legalize_changed_cells
+  antenna_diode_round $reports/antenna_route_$round.rpt route_antenna_$round
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
