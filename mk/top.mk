@@ -31,10 +31,10 @@ $(eval $(call top_stamp,floorplan,$(TOP_NETLIST) flow/top/floorplan.tcl flow/top
 $(eval $(call top_stamp,scan,$(TOP_BUILD)/2_floorplan.odb flow/top/scan.tcl))
 $(eval $(call top_stamp,pdn,$(TOP_BUILD)/3_scan.odb flow/top/pdn.tcl))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/4_pdn.odb flow/top/place.tcl flow/top/regions.tcl $(TOP_SDC)))
-$(eval $(call top_stamp,route,$(TOP_BUILD)/6_1_cts.odb flow/top/route.tcl flow/top/regions.tcl $(TOP_SDC)))
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/6_2_route.odb flow/top/eco.tcl flow/top/regions.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,route,$(TOP_BUILD)/6_1_cts.odb flow/top/route.tcl flow/top/antennas.tcl flow/top/regions.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/6_2_route.odb flow/top/eco.tcl flow/top/antennas.tcl flow/top/port_registers.tcl flow/top/regions.tcl flow/common/extraction.tcl $(TOP_SDC)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/6_3_eco.odb flow/top/final.tcl $(TOP_SDC)))
-$(eval $(call top_stamp,cts,$(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/scan_chains.tcl flow/top/regions.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/port_registers.tcl flow/top/scan_chains.tcl flow/top/regions.tcl $(TOP_SDC)))
 
 # synthesis
 # ORFS synthesises the top against the lane's Liberty view. Its own dates are ignored: the
@@ -86,13 +86,37 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/stamps/route
 
 top-route: $(TOP_BUILD)/6_2_route.odb
 
-# the ECO round repairs only where the routed database still has violations
+# ECO
+# Each round extracts its input as sign-off does, repairs, and then times the result one mode
+# and one corner a session. A second round starts from the first one's database only where
+# that check still finds a miss.
+TOP_ECO_CHECK := $(TOP_BUILD)/reports/eco_check
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/stamps/eco
-	$(TOP_ENV) TOP_ECO_STEP=extract $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/6_3_eco_extract.log 2>&1 \
-		|| (tail -20 $(TOP_BUILD)/6_3_eco_extract.log; exit 1)
-	$(TOP_ENV) TOP_ECO_STEP=repair $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/6_3_eco.log 2>&1 \
-		|| (tail -20 $(TOP_BUILD)/6_3_eco.log; exit 1)
-	@grep -E "^eco" $(TOP_BUILD)/6_3_eco.log
+	rm -rf $(TOP_ECO_CHECK)
+	input=$(TOP_BUILD)/6_2_route.odb; \
+	for round in 1 2; do \
+	  $(TOP_ENV) TOP_ECO_STEP=extract TOP_ECO_INPUT=$$input $(TOP_OPENROAD) flow/top/eco.tcl \
+	    > $(TOP_BUILD)/6_3_eco_extract_$$round.log 2>&1 || { tail -20 $(TOP_BUILD)/6_3_eco_extract_$$round.log; exit 1; }; \
+	  $(TOP_ENV) TOP_ECO_STEP=repair TOP_ECO_INPUT=$$input TOP_ECO_OUTPUT=$(TOP_BUILD)/6_3_eco_$$round.odb \
+	    $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/6_3_eco_$$round.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/6_3_eco_$$round.log; exit 1; }; \
+	  grep -E "^eco" $(TOP_BUILD)/6_3_eco_$$round.log | sed "s/^/round $$round: /"; \
+	  input=$(TOP_BUILD)/6_3_eco_$$round.odb; \
+	  $(TOP_ENV) TOP_ECO_STEP=extract TOP_ECO_INPUT=$$input $(TOP_OPENROAD) flow/top/eco.tcl \
+	    > $(TOP_BUILD)/6_3_eco_check_extract_$$round.log 2>&1 || { tail -20 $(TOP_BUILD)/6_3_eco_check_extract_$$round.log; exit 1; }; \
+	  for mode in func shift; do for corner in slow typ fast; do \
+	    $(TOP_ENV) TOP_ECO_STEP=check TOP_ECO_INPUT=$$input TOP_ECO_MODE=$$mode TOP_ECO_CORNER=$$corner \
+	      openroad -threads 2 -no_init -no_splash -exit flow/top/eco.tcl > $(TOP_BUILD)/6_3_eco_check_$${mode}_$$corner.log 2>&1 & \
+	  done; done; wait; \
+	  missed=0; for mode in func shift; do for corner in slow typ fast; do \
+	    line=$$(grep "^eco check $$mode $$corner:" $(TOP_BUILD)/6_3_eco_check_$${mode}_$$corner.log) \
+	      || { tail -20 $(TOP_BUILD)/6_3_eco_check_$${mode}_$$corner.log; exit 1; }; \
+	    echo "round $$round: $$line"; \
+	    echo "$$line" | grep -q -- "-[0-9]" && missed=1; \
+	  done; done; \
+	  [ $$missed = 0 ] && break; \
+	done; \
+	cp $$input $@
 
 top-eco: $(TOP_BUILD)/6_3_eco.odb
 

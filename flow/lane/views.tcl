@@ -12,10 +12,9 @@ read_sdc flow/lane/abstract.sdc
 set_propagated_clock [all_clocks]
 source flow/common/timing_setup.tcl
 
-set rc_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
+source flow/common/extraction.tcl
+extract_routed
+scale_capacitance [dict get $capacitance_scale $corner]
 write_spef $views/bse_lane_$corner.spef
 read_spef $views/bse_lane_$corner.spef
 

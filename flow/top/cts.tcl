@@ -229,6 +229,41 @@ for {set round 0} {$round < 10} {incr round} {
   set latencies [hclk_latencies]
   set stage [expr {[dict get $latencies ungated] - $ungated}]
 }
+
+# port registers
+# Sign-off holds the registers on port paths to 0.5 ns (clk) and 0.6 ns (hclk) of their mean.
+# A small gated branch can sit far ahead of the rest, so its gate's clock input gets a delay
+# cell, and an early register with no gate gets one in front of its own clock pin, a round at
+# a time, until none is more than 0.25 ns (clk) or 0.35 ns (hclk) ahead at the slow corner.
+source [file join [file dirname [info script]] port_registers.tcl]
+estimate_parasitics -placement
+for {set round 0} {$round < 6} {incr round} {
+  set early [early_port_registers {clk 0.25 hclk 0.35} slow]
+  if {![llength $early]} {
+    break
+  }
+  set delayed {}
+  foreach pin $early {
+    set register [sta::sta_to_db_inst [$pin instance]]
+    set gate [driving_clock_gate [$register findITerm CLK]]
+    if {$gate ne ""} {
+      if {[dict exists $delayed [$gate getName]]} {
+        continue
+      }
+      dict set delayed [$gate getName] 1
+      set iterm [$gate findITerm CLK]
+    } else {
+      set iterm [$register findITerm CLK]
+    }
+    set location [[$iterm getInst] getLocation]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[$iterm getNet] getName] \
+      -load_pins [get_pins "[[$iterm getInst] getName]/CLK"] \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name port_clock_delay -net_name port_clock_delay_net
+  }
+  puts "port registers round $round: [llength $early] early, [dict size $delayed] gates delayed"
+  estimate_parasitics -placement
+}
 legalize_changed_cells
 
 # timing against the built tree, at both corners

@@ -1,34 +1,66 @@
+source [file join [file dirname [info script]] .. common extraction.tcl]
+
+set step $::env(TOP_ECO_STEP)
+set reports $::env(TOP_BUILD)/reports
+set spef_dir $reports/eco_spef
+file mkdir $reports $spef_dir
+
+# Extraction rewrites the router's patches, and the detailed router then stops on
+# non-orthogonal wires (DRT-1010). It runs in a session of its own, and the other steps read
+# its SPEF, which is written as sign-off writes its own.
+if {$step eq "extract"} {
+  source [file join [file dirname [info script]] libraries.tcl]
+  read_db $::env(TOP_ECO_INPUT)
+  extract_routed
+  foreach corner {typ slow fast} {
+    scale_capacitance [dict get $capacitance_scale $corner]
+    write_spef $spef_dir/$corner.spef
+  }
+  exit
+}
+
+# check
+# One mode and one corner a session, with that corner's views alone and the mode's own SDC, as
+# sign-off times the layout. Every endpoint's worst slack goes to a table in sign-off's layout.
+if {$step eq "check"} {
+  set mode $::env(TOP_ECO_MODE)
+  set corner $::env(TOP_ECO_CORNER)
+  set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$corner_name.lib
+  read_liberty $::env(LANE_VIEWS)/bse_lane_$corner.lib
+  read_db $::env(TOP_ECO_INPUT)
+  read_spef $spef_dir/$corner.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/bse_top.$mode.sdc
+  file mkdir $reports/eco_check
+  set handle [open $reports/eco_check/${mode}_$corner_name.tsv w]
+  foreach side {max min} {
+    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000] {
+      puts $handle [join [list slack $side [$end check_role] [[$end pin] is_top_level_port] \
+        [format %.6f [expr {[$end slack] * 1e9}]] [get_full_name [$end pin]] \
+        [get_full_name [get_property $end startpoint]]] "\t"]
+    }
+  }
+  close $handle
+  puts [format "eco check %s %s: setup %.3f ns, hold %.3f ns" $mode $corner \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+  report_checks -path_delay max -format full_clock_expanded -digits 3 > $reports/eco_check/${mode}_${corner}_setup.rpt
+  report_checks -path_delay min -format full_clock_expanded -digits 3 > $reports/eco_check/${mode}_${corner}_hold.rpt
+  exit
+}
+
+# repair
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] regions.tcl]
-
-read_db $::env(TOP_BUILD)/6_2_route.odb
+read_db $::env(TOP_ECO_INPUT)
 set ::clock_tree_built 1
 read_top_sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-set reports $::env(TOP_BUILD)/reports
-file mkdir $reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-
-# Parasitics from the routed wires, scaled 12% up for the slow corner and down for the fast one,
-# as sign-off does
-proc extract_corners {} {
-  set reports $::env(TOP_BUILD)/reports
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  set applied 1.0
-  foreach corner {slow fast} scale {1.12 0.88} {
-    set step [expr {$scale / $applied}]
-    adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-    set applied $scale
-    write_spef $reports/eco_$corner.spef
-  }
-}
-proc read_corners {} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(TOP_BUILD)/reports/eco_$corner.spef
-  }
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef_dir/$corner.spef
 }
 
 proc violations {} {
@@ -45,150 +77,19 @@ proc violations {} {
   return [expr {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0}]
 }
 
-# Extraction rewrites the router's patches, and the detailed router then stops on
-# non-orthogonal wires (DRT-1010). It runs in a session of its own, and the repair session
-# reads its SPEF.
-if {$::env(TOP_ECO_STEP) eq "extract"} {
-  extract_corners
-  exit
-}
-read_corners
 set antenna_nets [check_antennas]
 puts "eco check: $antenna_nets nets break an antenna rule"
 
-# port registers ahead of their clock
-# Sign-off holds the registers on port paths to 0.5 ns (clk) and 0.6 ns (hclk) of their mean
-# arrival at the slow corner. The tree can leave a small gated branch far ahead of the rest,
-# so a register more than 0.25 ns (clk) or 0.35 ns (hclk) ahead gets a delay cell of its own.
-# Sign-off read u_cfg_sync/held_fresh 0.514 ns ahead where this session reads 0.345 ns.
-proc port_cone {nets forward} {
-  set registers [dict create]
-  set seen [dict create]
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {[dict exists $seen [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        dict set registers [$inst getName] 1
-        continue
-      }
-      foreach other [$inst getITerms] {
-        if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-          lappend nets [$other getNet]
-        }
-      }
-    }
-  }
-  return $registers
-}
+# port registers still ahead of their clock
+# The tree balances the port registers to 0.25 ns (clk) and 0.35 ns (hclk) of their mean, with
+# placement parasitics. Sign-off allows 0.5 and 0.6 ns, and a register that the routed tree
+# leaves more than 0.4 or 0.5 ns ahead gets a delay cell in front of its clock pin.
+source [file join [file dirname [info script]] port_registers.tcl]
+set early_registers [early_port_registers {clk 0.4 hclk 0.5} slow]
 
-proc early_port_registers {} {
-  set quiet {clk hclk rst_n hresetn test_mode scan_en}
-  set inputs {}
-  set outputs {}
-  foreach term [[ord::get_db_block] getBTerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$term getName] in $quiet || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$term getIoType] eq "INPUT"} {
-      lappend inputs $net
-    } else {
-      lappend outputs $net
-    }
-  }
-  set registers [dict merge [port_cone $inputs 1] [port_cone $outputs 0]]
-  set early {}
-  dict for {clock pins} [::clock_arrival::latencies bse_lane] {
-    set limit [dict get {clk 0.25 hclk 0.35} $clock]
-    set port_pins {}
-    dict for {pin corners} $pins {
-      set name [[sta::sta_to_db_inst [$pin instance]] getName]
-      if {[dict exists $registers $name]} {
-        dict set port_pins $pin [sta::time_sta_ui [dict get $corners slow]]
-      }
-    }
-    set values [dict values $port_pins]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "eco check: %d %s port registers, mean %.3f ns, earliest %.3f ns" [llength $values] $clock \
-      $mean [tcl::mathfunc::min {*}$values]]
-    dict for {pin latency} $port_pins {
-      if {$latency < $mean - $limit} {
-        lappend early $pin
-        puts [format "eco check: %s at %.3f ns, %s mean %.3f ns" [get_full_name $pin] $latency $clock $mean]
-      }
-    }
-  }
-  return $early
-}
-set early_registers [early_port_registers]
-
-# scan hops into a gated branch
-# The tree puts a gated branch up to 1.8 ns behind the ungated registers beside it. Sign-off read
-# -0.126 ns of hold on one scan hop into such a branch where this session read +0.15 ns after
-# repair, so each hop whose two flops sit behind different clock gates and whose hold slack here
-# is under 0.3 ns gets a delay cell in front of its scan input.
-proc through_buffers {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]] || [$inst findITerm A] eq "NULL"} {
-      return $inst
-    }
-    set iterm [$inst findITerm A]
-  }
-}
-proc clock_gate {flop} {
-  set source [through_buffers [$flop findITerm CLK]]
-  if {$source ne "" && [string match sg13g2_*lgcp* [[$source getMaster] getName]]} {
-    return [$source getName]
-  }
-  return ""
-}
-set gated_hops {}
-foreach flop [[ord::get_db_block] getInsts] {
-  set scan_input [$flop findITerm SCD]
-  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
-    continue
-  }
-  set source [through_buffers $scan_input]
-  if {$source eq "" || [$source findITerm CLK] eq "NULL"} {
-    continue
-  }
-  if {[clock_gate $flop] ne "" && [clock_gate $flop] ne [clock_gate $source]
-      && [get_property [get_pins "[$flop getName]/SCD"] slack_min] < 0.3} {
-    lappend gated_hops $scan_input
-  }
-}
-puts "eco check: [llength $gated_hops] scan hops into a gated branch"
-
-if {![violations] && !$antenna_nets && ![llength $early_registers] && ![llength $gated_hops]} {
+if {![violations] && !$antenna_nets && ![llength $early_registers]} {
   puts "eco: nothing to repair, the routed database is kept"
-  write_db $::env(TOP_BUILD)/6_3_eco.odb
+  write_db $::env(TOP_ECO_OUTPUT)
   exit
 }
 
@@ -215,19 +116,9 @@ foreach pin $early_registers {
     -load_pins $pin -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
     -buffer_name port_skew_delay -net_name port_skew_delay_net
 }
-foreach scan_input $gated_hops {
-  set inst [$scan_input getInst]
-  set location [$inst getLocation]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[$scan_input getNet] getName] \
-    -load_pins [get_pins "[$inst getName]/SCD"] \
-    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-    -buffer_name scan_hop_delay -net_name scan_hop_delay_net
-}
-
 repair_design -slew_margin 10 -cap_margin 10
-# Sign-off read hold 0.06 ns worse than this session on a scan hop into a gated branch, so
-# hold is repaired with 0.15 ns of margin.
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.15
+# The new cells' nets are timed on global-route estimates until the check after routing.
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -268,14 +159,15 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+source [file join [file dirname [info script]] antennas.tcl]
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   save_placement
-  repair_antennas sg13g2_antennanp -iterations 1
-  legalize_changed_cells
+  antenna_diode_round $reports/eco_antenna_$round.rpt eco_antenna_[file rootname [file tail $::env(TOP_ECO_OUTPUT)]]_$round
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_antennas -report_file $reports/eco_antenna.rpt
-write_db $::env(TOP_BUILD)/6_3_eco.odb
+write_db $::env(TOP_ECO_OUTPUT)

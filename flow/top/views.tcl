@@ -15,10 +15,9 @@ read_sdc [file join [file dirname [info script]] abstract.sdc]
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set rc_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
+source [file join [file dirname [info script]] .. common extraction.tcl]
+extract_routed
+scale_capacitance [dict get $capacitance_scale $corner]
 write_spef $views/bse_top_$corner.spef
 read_spef $views/bse_top_$corner.spef
 
