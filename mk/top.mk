@@ -112,7 +112,7 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/stamps/eco
 	    line=$$(grep "^eco check $$mode $$corner:" $(TOP_BUILD)/6_3_eco_check_$${mode}_$$corner.log) \
 	      || { tail -20 $(TOP_BUILD)/6_3_eco_check_$${mode}_$$corner.log; exit 1; }; \
 	    echo "round $$round: $$line"; \
-	    echo "$$line" | grep -q -- "-[0-9]" && missed=1; \
+	    echo "$$line" | grep -q -e "-[0-9]" -e "electrical [1-9]" && missed=1; \
 	  done; done; \
 	  [ $$missed = 0 ] && break; \
 	done; \

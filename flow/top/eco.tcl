@@ -42,8 +42,11 @@ if {$step eq "check"} {
     }
   }
   close $handle
-  puts [format "eco check %s %s: setup %.3f ns, hold %.3f ns" $mode $corner \
-    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set electrical [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
+  puts [format "eco check %s %s: setup %.3f ns, hold %.3f ns, electrical %d" $mode $corner \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] $electrical]
   report_checks -path_delay max -format full_clock_expanded -digits 3 > $reports/eco_check/${mode}_${corner}_setup.rpt
   report_checks -path_delay min -format full_clock_expanded -digits 3 > $reports/eco_check/${mode}_${corner}_hold.rpt
   exit
@@ -117,6 +120,28 @@ foreach pin $early_registers {
     -buffer_name port_skew_delay -net_name port_skew_delay_net
 }
 repair_design -slew_margin 10 -cap_margin 10
+
+# drivers still over their capacitance or slew limit
+# repair_design left the reset mux in front of lane 0 at 341 fF against 300 and counted the net
+# as repaired, so each driver that the timer still reports gets a buffer for all its loads.
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_slew -violators
+set electrical [sta::redirect_string_end]
+set overloaded {}
+foreach {match name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $electrical] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  dict set overloaded [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_inst [$pin instance]]
+}
+dict for {net driver} $overloaded {
+  set location [$driver getLocation]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+    -buffer_name load_buffer -net_name load_buffer_net
+}
+puts "eco: [dict size $overloaded] overloaded drivers buffered"
 # The new cells' nets are timed on global-route estimates until the check after routing.
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
 
