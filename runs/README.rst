@@ -260,3 +260,57 @@ file named in the first column.
      - 0
      - 0
      - 321,564 (top cells)
+   * - `top_route_lane_balance.rst` (lane clocks balanced, failed)
+     - `bse_top`
+     - global route (stopped)
+     - -5.347
+     - -1622.22
+     - +0.027
+     - 0 (by a 4.7 mm detour)
+     - not run
+     - not recorded
+   * - `top_closure.rst` (lane LEF areas, repair rounds)
+     - `bse_top`
+     - detailed route
+     - +0.280 (global route)
+     - 0.00
+     - +0.031
+     - 0
+     - 0, 12 antenna nets left
+     - not recorded
+   * - `top_closure.rst` (lane output diodes, ECO round 1)
+     - `bse_top`
+     - ECO, timing checks alone
+     - +0.179
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - not recorded
+   * - `top_closure.rst` (ECO rounds 1 and 2, overloaded drivers buffered)
+     - `bse_top`
+     - ECO, timing checks alone
+     - +0.179
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - not recorded
+   * - `release.rst` (Release run, commit `29594be`)
+     - `bse_lane`
+     - sign-off, SIGNOFF PASS, `--release` PASS
+     - +0.490
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 333,623 (lane cells)
+   * - `release.rst` (Release run, commit `29594be`)
+     - `bse_top`
+     - sign-off, SIGNOFF OPEN (mutants)
+     - +0.179
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 307,695 (top cells)
