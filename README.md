@@ -30,7 +30,7 @@ passes. The figures below are those of a clean build of commit `29594be` (Releas
 |---|---|
 | commit | `29594be`, built from a clean clone with `build/` empty by `make signoff`, which also ran `make handoff` and the read-back (Release run) |
 | closed | lane SIGNOFF PASS and `--release` pass; top timing in both modes at every corner, DRC, LVS, antennas as sign-off reads them, IR drop, power, clocks and port skew; flat timing, bus plan, TopMetal2 spacing, scan shift, reset check on the netlists, ECO correlation with sign-off (0.0 ps at the 80 worst endpoints), read-back of every hand-off view |
-| open | `bse_top:mutants`, 25 of 30 against 26; `bse_top:strict-antenna`, 94 markers, worst ratio 203.81 against 200 |
+| open | `bse_top:mutants`, 25 of 30 against 26; `make:top-antenna-strict`, 94 markers, worst ratio 203.81 against 200 |
 | rebuild | `make signoff` from a clean clone (95 minutes on 15 cores), then `make handoff` writes the views again from that build |
 
 The hand-off views, in `build/handoff/`:
