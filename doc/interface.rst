@@ -413,10 +413,11 @@ the whole core domain leaves reset on one `clk` edge, the fourth rising edge aft
 `rst_n` rises (in test mode, as `rst_n` rises). The engine then stays disabled until
 the first configuration transfer after release has arrived, so a beat in the first
 cycles after release is taken and counted as an epoch but opens no window. `hresetn` is taken as AHB-Lite defines it, released synchronously to
-`hclk`, and the register file leaves reset on that edge. Each reset must be held low
-for at least 5 `hclk` periods (100 ns), with both clocks running. That is long enough
-for the other domain's synchronizers to see the configuration and status transfers
-drop.
+`hclk`, and the register file leaves reset on that edge. In functional mode
+(`test_mode` 0) each reset must be held low for at least 5 `hclk` periods (100 ns), with
+both clocks running. That is long enough for the other domain's synchronizers to see the
+configuration and status transfers drop. In test mode a reset may also be applied with
+both clocks held, as a tester applies it (section Test).
 
 .. list-table::
    :header-rows: 1
@@ -455,4 +456,57 @@ With `test_mode` 1, `rst_n` drives the clear of every core register directly, in
 top and in each lane, and `hresetn` that of every register-file register. Mode `shift` has
 `scan_en` and `test_mode` 1 and both clocks at 25 MHz. Each of the 20 chains lies in
 one clock domain: chains 0 to 2 of the top are in `clk` and chain 3 in `hclk`, and
-every lane chain is in `clk`. The SRAMs are disabled while `scan_en` is 1.
+every lane chain is in `clk`. The SRAMs are disabled while `scan_en` is 1. `scan_out` is
+defined only while `scan_en` is 1; at other times it shows the ends of the chains and is
+not part of the function.
+
+`test_mode` may change while both resets are low, or once `rst_n` has been high for at
+least four rising edges of `clk` and `hresetn` for at least one rising edge of `hclk`
+(the reset registers then all hold 1, so the multiplexers pass 1 on both inputs). A
+reset begun in one mode ends in the same mode.
+
+Reset with the clocks held
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In test mode (`test_mode` 1, `scan_en` 0) the resets may be applied as a tester's reset
+pattern does: clocks held, reset pulsed, clocks started again. The rule of both clocks
+running (section Resets) applies to functional mode only.
+
+1. Both clocks stop low. The reset (`rst_n`, `hresetn` or both) falls at least 10 ns
+   after the last rising edge of either clock.
+2. The reset is held low for at least 100 ns. No clock edge is needed.
+3. Both clocks stay low until at least 40 ns (one `shift` period) after the last reset
+   rises, and then start in either order, at any phase to each other.
+
+During the pulse, with no clock edge:
+
+- With `rst_n` low, every core register that has a clear (in the top and in each lane)
+  is cleared from the port through the reset multiplexers, within 10 ns of the fall.
+  `res_valid`, `res_last` and `res_data` are 0 from then until a record is sent after the
+  clocks start.
+- With `hresetn` low, every register-file register and the `hclk` side of the
+  configuration and status transfers are cleared. `hreadyout` is 1, `hresp` is 0 (OKAY)
+  and `hrdata` is 0, and stay so until the first transfer after the clocks start.
+- A domain that is not reset keeps its outputs as they were when its clock stopped.
+  With `rst_n` alone this holds for the AHB-Lite outputs, and with `hresetn` alone for
+  the result outputs.
+
+Registers without a clear (the held words of the two transfers and the SRAM contents)
+keep their values, and no output shows them before they are loaded again.
+
+After the pulse, the core leaves reset as `rst_n` rises and the register file as
+`hresetn` rises, so the first rising edge of each clock is its domain's first edge out
+of reset, and no synchronizer edge is needed:
+
+- The first rising edge of `clk` takes a beat as in the first cycle after any reset: it
+  is counted as an epoch, and the engine stays disabled until the first configuration
+  transfer after the release has arrived, so that beat opens no window. The epoch count
+  restarts from that epoch.
+- The first rising edge of `hclk` after `hresetn` rose takes an AHB-Lite address phase.
+- No record of a window that was open, being searched or being sent when the reset fell
+  is sent, and no record at all is sent until a window opened after the release closes
+  and is searched. The effects of each reset on the registers, `STATUS` and the list are
+  those of the table in section Resets, with the transfers counted from the clocks'
+  start: within two configuration and two status transfers the two sides agree again.
+- A window opened after the release is searched and reported exactly as in functional
+  mode, in test mode and after `test_mode` returns to 0.
