@@ -1,18 +1,32 @@
 POWER_ODB ?= build/top_eco/6_final.odb
 POWER_GDS ?= build/top_eco/6_final.gds
+POWER_OUT ?= build/top_eco/power
+
+# The sign-off runs judge power and drop at the slow corner. The typical corner's figures
+# come from power-only runs of their own.
+IR_CORNER ?= slow
+POWER_TYPICAL_LANE ?= build/signoff/bse_lane_typical
+POWER_TYPICAL_TOP ?= build/signoff/bse_top_eco_typical
+ifeq ($(IR_CORNER),slow)
 POWER_TOP_SIGNOFF ?= build/signoff/bse_top_eco
 POWER_LANE_SIGNOFF ?= build/signoff/bse_lane
-POWER_OUT ?= build/top_eco/power
+IR_VOLTAGE ?= 1.08
+else ifeq ($(IR_CORNER),typ)
+POWER_TOP_SIGNOFF ?= $(POWER_TYPICAL_TOP)
+POWER_LANE_SIGNOFF ?= $(POWER_TYPICAL_LANE)
+IR_VOLTAGE ?= 1.2
+else
+$(error IR_CORNER must be slow or typ, not $(IR_CORNER))
+endif
 POWER_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 POWER_PYTHON ?= $(or $(PYTHON_EXE),python3)
 POWER_THREADS ?= 4
 POWER_TIMEOUT ?= 1800
 
-# the specification's 3% per rail, for the top and the lane added, at the typical corner's supply
+# the specification's 3% per rail, for the top and the lane added, of the corner's supply
 IR_LIMIT ?= 3.0
-IR_VOLTAGE ?= 1.2
 IR_ENDS ?= west east
-IR_OUT := $(POWER_OUT)/ir_end_fed
+IR_OUT := $(POWER_OUT)/ir_end_fed$(if $(filter typ,$(IR_CORNER)),_typical)
 
 # Chip straps run this far beyond each die edge, longer than the 50 um parallel run at which
 # TM2.bR starts. STRAP_SHIFT moves them for a deliberately bad meeting (e.g. "VDD=-3 VSS=3").
@@ -20,15 +34,34 @@ STRAP_LENGTH ?= 100
 STRAP_SHIFT ?=
 STRAP_OUT := $(POWER_OUT)/strap_meeting
 
-.PHONY: top-ir-end-fed top-strap-meeting
+.PHONY: top-ir-end-fed top-ir-end-fed-typical power-typical top-strap-meeting
+
+# The lane's run counts with its own corner. The top's run counts each lane with the power of
+# the lane's sign-off run (slow corner), so only its own cells are at the typical corner there.
+power-typical:
+	@mkdir -p build/signoff
+	@signoff run signoff/bse_lane.toml --only power,ir -D power_corner=typ_1p20V_25C -j 4 --out $(POWER_TYPICAL_LANE) \
+	  > $(POWER_TYPICAL_LANE).log 2>&1 & lane=$$!; \
+	signoff run signoff/bse_top_eco.toml --only power,ir -D power_corner=typ_1p20V_25C -j 4 --out $(POWER_TYPICAL_TOP) \
+	  > $(POWER_TYPICAL_TOP).log 2>&1 & top=$$!; \
+	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
+	failed=0; \
+	for log in $(POWER_TYPICAL_LANE).log $(POWER_TYPICAL_TOP).log; do \
+	  grep -E '^(PASS|FAIL|ERROR) |^figures:|^SIGNOFF' $$log; \
+	  ! grep -qE '^(FAIL|ERROR) ' $$log && [ $$(grep -cE '^PASS  (power|ir) ' $$log) -eq 2 ] || failed=1; \
+	done; \
+	[ $$lane_status -eq 0 ] && [ $$top_status -eq 0 ] && [ $$failed -eq 0 ]
+
+top-ir-end-fed-typical: power-typical
+	@$(MAKE) --no-print-directory top-ir-end-fed IR_CORNER=typ
 
 # static drop of the top with the supply fed only at the two ends of each TopMetal2 strap
 top-ir-end-fed:
 	@mkdir -p $(IR_OUT)
 	@rm -f $(IR_OUT)/ir_end_fed.rpt
 	@env IR_ODB=$(POWER_ODB) IR_POWER=$(POWER_TOP_SIGNOFF)/power/instances.tsv \
-	  IR_LANE_REPORT=$(POWER_LANE_SIGNOFF)/report.json IR_LANE_CELL=bse_lane IR_TECH_LEF=$(POWER_TECH_LEF) \
-	  IR_VOLTAGE=$(IR_VOLTAGE) IR_LIMIT=$(IR_LIMIT) IR_ENDS="$(IR_ENDS)" IR_OUT=$(IR_OUT) \
+	  IR_LANE_REPORT=$(POWER_LANE_SIGNOFF)/report.json IR_TOP_REPORT=$(POWER_TOP_SIGNOFF)/report.json IR_LANE_CELL=bse_lane IR_TECH_LEF=$(POWER_TECH_LEF) \
+	  IR_CORNER=$(IR_CORNER) IR_VOLTAGE=$(IR_VOLTAGE) IR_LIMIT=$(IR_LIMIT) IR_ENDS="$(IR_ENDS)" IR_OUT=$(IR_OUT) \
 	  timeout $(POWER_TIMEOUT) openroad -threads $(POWER_THREADS) -no_init -no_splash -exit scripts/ir_end_fed.tcl \
 	  > $(IR_OUT)/ir_end_fed.log 2>&1; \
 	status=$$?; \

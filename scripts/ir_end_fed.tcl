@@ -40,7 +40,7 @@ proc read_figure {text name path} {
   return [lindex $values 1]
 }
 
-foreach name {IR_ODB IR_POWER IR_LANE_REPORT IR_OUT IR_TECH_LEF IR_VOLTAGE IR_LIMIT IR_LANE_CELL} {
+foreach name {IR_ODB IR_POWER IR_LANE_REPORT IR_TOP_REPORT IR_OUT IR_TECH_LEF IR_CORNER IR_VOLTAGE IR_LIMIT IR_LANE_CELL} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL $name is not set"
     exit 1
@@ -55,6 +55,21 @@ if {![llength $ends] || [llength [lsearch -all -not -regexp $ends {^(west|east)$
   stop "IR_ENDS must name west, east or both, not '$ends'"
 }
 set limit $::env(IR_LIMIT)
+
+# Both power runs must be of the corner whose supply is used here.
+set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C}
+if {![dict exists $corner_names $::env(IR_CORNER)]} {
+  stop "IR_CORNER must be slow or typ, not '$::env(IR_CORNER)'"
+}
+set corner_name [dict get $corner_names $::env(IR_CORNER)]
+foreach report [list $::env(IR_LANE_REPORT) $::env(IR_TOP_REPORT)] {
+  if {![regexp {mode \S+, corner ([A-Za-z0-9_]+)\"} [read_text $report] -> power_corner]} {
+    stop "$report: no corner in its power check"
+  }
+  if {$power_corner ne $corner_name} {
+    stop "$report: power at $power_corner, not $corner_name"
+  }
+}
 
 # lane figures
 set lane_text [read_text $::env(IR_LANE_REPORT)]
@@ -153,7 +168,7 @@ if {!$lanes} {
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-note "end-fed static drop of [$block getName] at $supply V, typical corner"
+note "end-fed static drop of [$block getName] at $supply V, $::env(IR_CORNER) corner"
 note "database $::env(IR_ODB)"
 note [format "power %.2f mW: %d instances from %s, %d x %s at %.2f mW from %s" [expr {$total_power * 1000}] \
   [expr {$matched - $lanes}] $::env(IR_POWER) $lanes $::env(IR_LANE_CELL) [expr {$lane_power * 1000}] $::env(IR_LANE_REPORT)]

@@ -1,6 +1,9 @@
 include = "signoff/bse_lane.limits.toml"
 design = "designs/bse_lane.json"
 
+[vars]
+power_corner = "slow_1p08V_125C"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bse_lane.func.sdc"]
@@ -84,3 +87,9 @@ input_ns = [0.1, 16.0]
 output_ns = [-0.1, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Static drop and power judged at the slow corner, where the specification's targets hold;
+# the sustained workload's typical-corner power is recorded by a run with
+# -D power_corner=typ_1p20V_25C
+[power]
+corner = "$power_corner"

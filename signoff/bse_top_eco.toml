@@ -6,6 +6,7 @@ name = "bse_top_eco"
 patience = 4
 
 [vars]
+power_corner = "slow_1p08V_125C"
 lane_views = "build/lane/views"
 
 [files]
@@ -99,3 +100,9 @@ reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY),
 what = "unread_input"
 names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "every writable field of the register map lies in bits 15:0, and bits that no field names ignore writes"
+
+# Static drop and power judged at the slow corner, where the specification's targets hold;
+# the sustained workload's typical-corner power is recorded by a run with
+# -D power_corner=typ_1p20V_25C
+[power]
+corner = "$power_corner"
