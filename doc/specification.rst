@@ -466,6 +466,10 @@ The top's drop is therefore judged twice: by sign-off with the pins as ideal sou
 their length, within 1.5%, and with sources at the strap ends alone, where the top's drop
 and the lane's own must stay within 3% per rail.
 
+Both levels are judged at the slow corner (1.08 V, 125 C), where the targets hold, with
+the power of the sustained workload at that corner. The typical corner's power and drop
+are measured too, by runs of their own, and are reported beside them.
+
 Test
 ----
 
