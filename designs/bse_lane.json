@@ -58,7 +58,8 @@
       "+test=overrun +seed=6",
       "+test=reset_core +seed=7",
       "+test=reset_ahb +seed=8",
-      "+test=reset_sweep +seed=9"
+      "+test=reset_sweep +seed=9",
+      "+test=reset_held +seed=10"
     ],
     "instance": "dut.u_lane0"
   },

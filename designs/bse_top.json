@@ -69,7 +69,9 @@
       "+test=overrun +seed=6",
       "+test=reset_core +seed=7",
       "+test=reset_ahb +seed=8",
-      "+test=reset_sweep +seed=9"
+      "+test=reset_sweep +seed=9",
+      "+test=reset_held +seed=10",
+      "+test=reset_held_core +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -32,6 +32,12 @@ RACE_NEW = (2, 0x0301, 0x0127)
 RACE_DELAYS = tuple(range(4, 14)) * 2
 
 BIN_REGISTERS = (REG_BIN_COUNT, REG_BIN_START, REG_BIN_STEP)
+REGISTERS = (REG_CTRL, REG_NORM, REG_BIN_COUNT, REG_BIN_START, REG_BIN_STEP, REG_WINDOW)
+
+# one bin a cell, so every lane sends a record each 160-cycle pass
+BINS_HELD = (1, 0x0153, 0x0000)
+BINS_HELD_NEXT = (1, 0x0301, 0x0000)
+HELD_WINDOW = 3
 
 SIGNAL_STEPS = (0x0100, 0x0400, 0x0080, 0x0300, 0xFE00, 0x0200, 0x0500, 0x0700)
 
@@ -423,6 +429,142 @@ def reset_sweep(s):
                 s.read_status()
 
 
+def held_recovery(s, kind, hclk_first, norm, bins):
+    """First transfers after a held reset, the registers and STATUS, then the configuration
+    again where hresetn cleared it"""
+    if kind & RESET_AHB and hclk_first:
+        s.read_register(REG_NORM)
+    if kind & RESET_CORE:
+        s.ms(2, 0, gap=100)
+    elif not hclk_first:
+        s.read_register(REG_NORM)
+    s.wait(150)
+    for register in REGISTERS:
+        s.read_register(register)
+    s.read_status()
+    s.read_top()
+    s.clear_status()
+    if kind & RESET_AHB:
+        s.configure(norm=norm, bins=bins, window=HELD_WINDOW)
+    s.wait(100)
+    s.read_status()
+
+
+def held_window(s, data):
+    if s.epoch_count is None:
+        s.ms(1, 0, gap=100)
+    s.align(HELD_WINDOW)
+    s.window_of(data, gap=0)
+    s.drain()
+    s.read_status()
+    s.read_top()
+
+
+def held_power_up(s):
+    # the first clk edge takes an epoch, which opens no window
+    s.held_reset(RESET_BOTH, length_ns=100, phase_ns=7)
+    s.ms(1, 0, gap=100)
+    s.read_register(REG_ID)
+    for register in REGISTERS:
+        s.read_register(register)
+    s.wait(100)
+    s.read_status()
+    s.read_top()
+    s.configure(norm=NORM_HALF, bins=BINS_HELD, window=HELD_WINDOW)
+    held_window(s, 0)
+
+
+def held_cuts(s, cuts):
+    for trial, (kind, last, hclk_first, phase, length, cycles, read) in enumerate(cuts):
+        data = (2, 3, 0)[trial % 3]
+        s.align(HELD_WINDOW)
+        s.window_of(data, gap=0, last=last)
+        s.held_reset(kind, length_ns=length, hclk_first=hclk_first, phase_ns=phase,
+                     clk_cycles=cycles, read_in_flight=read)
+        held_recovery(s, kind, hclk_first, NORM_HALF, BINS_HELD)
+        held_window(s, data)
+
+
+def held_bursts(s, kind):
+    s.configure(norm=NORM_UNITY, bins=BINS_HELD_NEXT, window=HELD_WINDOW)
+    for trial, lead in enumerate(range(-2, 9)):
+        hclk_first = trial % 3 == 1
+        s.align(HELD_WINDOW)
+        s.window_of((0, 2, 3)[trial % 3], gap=0)
+        s.held_reset(kind, hclk_first=hclk_first, phase_ns=7 * trial % 32, lead=lead)
+        held_recovery(s, kind, hclk_first, NORM_UNITY, BINS_HELD_NEXT)
+    held_window(s, 1)
+
+
+def held_phases(s, kind):
+    # after a reset of both, the transfers run at a fixed phase, and the next hold moves by
+    # one clk or hclk cycle
+    for step in range(60):
+        clk_cycles, hclk_cycles = (step, 0) if step < 48 else (0, step - 47)
+        s.held_reset(RESET_BOTH, phase_ns=5)
+        s.write(REG_CTRL, 1, settle=False)
+        s.held_reset(kind, hclk_first=step % 2 == 1, phase_ns=11 * step % 32,
+                     clk_cycles=clk_cycles, hclk_cycles=hclk_cycles,
+                     read_in_flight=step % 5 == 2)
+        if kind & RESET_AHB:
+            s.read_register(REG_NORM)
+        s.wait(150)
+        s.read_status()
+        if kind == RESET_CORE:
+            s.clear_status()
+        else:
+            s.write(REG_CTRL, 1)
+            s.wait(70)
+            s.read_status()
+    s.configure(norm=NORM_UNITY, bins=BINS_HELD if kind != RESET_AHB else BINS_HELD_NEXT,
+                window=HELD_WINDOW)
+    held_window(s, (0, 2, 3)[kind - 1])
+
+
+def held_exit(s):
+    # out of test mode, the engine searches as in functional mode
+    s.test_mode(0)
+    s.configure(norm=NORM_GAIN12, bins=BINS_A, window=HELD_WINDOW)
+    held_window(s, 1)
+
+
+def reset_held(s):
+    held_power_up(s)
+    held_cuts(s, ((RESET_AHB, 45, True, 13, 150, 1, False),
+                  (RESET_BOTH, 70, False, 31, 100, 2, True),
+                  (RESET_AHB, 118, False, 22, 100, 0, True),
+                  (RESET_BOTH, 5, True, 9, 120, 1, False),
+                  (RESET_BOTH, 20, False, 0, 100, 0, True),
+                  (RESET_AHB, 95, True, 4, 250, 3, False)))
+    held_bursts(s, RESET_BOTH)
+
+    # hresetn alone while the records are sent: the search finishes and sends all of them
+    s.align(HELD_WINDOW)
+    s.window_of(3, gap=0)
+    for trial, lead in enumerate(range(-2, 9)):
+        s.held_reset(RESET_AHB, hclk_first=trial % 2 == 1, phase_ns=5 * trial % 32, lead=lead)
+        s.read_register(REG_NORM)
+    s.drain()
+    s.read_status()
+    s.read_top()
+    s.configure(norm=NORM_UNITY, bins=BINS_HELD, window=HELD_WINDOW)
+    s.clear_status()
+
+    for kind in (RESET_BOTH, RESET_AHB):
+        held_phases(s, kind)
+    held_exit(s)
+
+
+# rst_n alone, with the register file left running
+def reset_held_core(s):
+    held_power_up(s)
+    held_cuts(s, ((RESET_CORE, 20, False, 0, 100, 0, True),
+                  (RESET_CORE, 95, True, 4, 250, 3, False)))
+    held_bursts(s, RESET_CORE)
+    held_phases(s, RESET_CORE)
+    held_exit(s)
+
+
 TESTS = {
     "normal": normal,
     "workload": workload,
@@ -433,6 +575,8 @@ TESTS = {
     "reset_core": reset_core,
     "reset_ahb": reset_ahb,
     "reset_sweep": reset_sweep,
+    "reset_held": reset_held,
+    "reset_held_core": reset_held_core,
 }
 
 DATA_SEEDS = ((11, False), (12, True), (13, False), (14, False))

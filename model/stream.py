@@ -35,6 +35,7 @@ OP_FIGURE = 0x6
 OP_EXPECT = 0x7
 OP_RESET = 0x8
 OP_TEST_MODE = 0x9
+OP_HELD = 0xA
 
 RESET_CORE = 1
 RESET_AHB = 2
@@ -84,6 +85,7 @@ class Schedule:
         self.blocks = []
         self.time = [0, 0]
         self.expect_after_ms = False
+        self.test_level = 0
         self._reset_register_file()
         self._reset_core()
         self.status_known = {STATUS_CORE_RESET: False, STATUS_INCOMPLETE: True}
@@ -116,6 +118,7 @@ class Schedule:
         self.busy_optional = False
         self.outstanding = []
         self.enable_after = None
+        self.stale_window = None
 
     def _config_to_engine(self):
         self.engine_enable = bool(self.regs[REG_CTRL] & 1)
@@ -172,6 +175,13 @@ class Schedule:
         if self.ms_open and self.last_beat != 15 and self.window is not None:
             self.window["complete"] = False
         self.epoch_count = 0 if self.epoch_count is None else (self.epoch_count + 1) % 120
+        if self.stale_window is not None:
+            until, count = self.stale_window
+            if self.time[0] >= until:
+                self.stale_window = None
+            elif self.epoch_count == count:
+                raise ScheduleError(f"{self.name}: aligned epoch before the disable after "
+                                    "hresetn arrives")
         if self.window is not None:
             if self.window["ms"] == 119:
                 self._close(False)
@@ -406,8 +416,65 @@ class Schedule:
             self.outstanding = []
             self.status_known[STATUS_CORE_RESET] = False
 
+    def held_reset(self, kind, length_ns=100, hclk_first=False, phase_ns=0, clk_cycles=0,
+                   hclk_cycles=0, lead=None, read_in_flight=False):
+        """Stops both clocks low, pulses the resets and starts the clocks again, as a tester
+        does in test mode. As the first command it is the power-up reset."""
+        power_up = not self.words
+        if power_up:
+            if kind != RESET_BOTH or lead is not None or read_in_flight:
+                raise ScheduleError(f"{self.name}: the power-up held reset must pulse both resets")
+            self.test_level = 1
+        if not self.test_level:
+            raise ScheduleError(f"{self.name}: held reset in functional mode")
+        if length_ns < 100 or length_ns > 0xFFF or not 0 <= phase_ns < 32:
+            raise ScheduleError(f"{self.name}: held reset of {length_ns} ns at phase {phase_ns}")
+        if lead is not None and (not self.outstanding
+                                 or self.blocks[self.outstanding[-1]]["optional"]):
+            raise ScheduleError(f"{self.name}: hold placed by records with no records due")
+        if lead is not None and read_in_flight:
+            raise ScheduleError(f"{self.name}: the read before a hold would move it off the burst")
+
+        timing = clk_cycles | hclk_cycles << 8
+        if lead is not None:
+            timing |= 1 << 24 | (lead & 0xFF) << 16
+        norm = self.regs[REG_NORM] & READ_MASKS[REG_NORM] if read_in_flight else 0
+        self._emit(OP_HELD << 28 | length_ns << 12 | phase_ns << 4 | (8 if read_in_flight else 0)
+                   | (4 if hclk_first else 0) | kind, timing, norm)
+
+        # no clk edge while the clocks are held, so only the waits before the hold count
+        if lead is not None:
+            self.time = [self.time[0], max(self.time[1], self.busy[1])]
+        else:
+            self._advance(clk_cycles + 2 * hclk_cycles, clk_cycles + 3 * hclk_cycles + 12
+                          + (8 if read_in_flight else 0))
+
+        if kind & RESET_AHB:
+            kept = (self.list_known, self.list_valid, self.last_window, self.top)
+            self._reset_register_file()
+            self.status_known[STATUS_INCOMPLETE] = True
+            if kind == RESET_AHB:
+                self.list_known, self.list_valid, self.last_window, self.top = kept
+        if kind & RESET_CORE:
+            self._reset_core()
+            self.list_known = True
+            self.list_valid = False
+            self.last_window = 0
+            self.top = []
+        # CORE_RESET is set by rst_n alone and stays 0 after both, as no clock edge comes
+        # between the two resets
+        self.status_known[STATUS_CORE_RESET] = True
+        if kind == RESET_CORE:
+            self.core_reset_flag = True
+            self.enable_after = self.time[0] + SETTLE_CYCLES
+        elif kind == RESET_AHB:
+            if self.engine_enable and self.window is None:
+                self.stale_window = (self.time[0] + SETTLE_CYCLES, self.engine_window)
+            self._config_to_engine()
+
     def test_mode(self, value):
         self._emit(OP_TEST_MODE << 28 | value)
+        self.test_level = value
 
     def end(self):
         if self.outstanding:

@@ -3,7 +3,7 @@
 module bse_tb;
 
   localparam int DATA_WORDS = 1920;
-  localparam int SCHEDULE_WORDS = 8192;
+  localparam int SCHEDULE_WORDS = 16384;
   localparam int RECORD_WORDS = 8192;
   localparam int BLOCK_LIMIT = 64;
   localparam int FIGURE_BOUND = 190;
@@ -20,6 +20,7 @@ module bse_tb;
   localparam logic [3:0] OP_EXPECT = 4'h7;
   localparam logic [3:0] OP_RESET = 4'h8;
   localparam logic [3:0] OP_TEST_MODE = 4'h9;
+  localparam logic [3:0] OP_HELD = 4'hA;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -32,10 +33,20 @@ module bse_tb;
   localparam logic [31:0] STATUS_LIST = 32'h0000_10FF;
 
   // clocks
+  // A held clock stays low from the rising edge that is due when the hold is seen, and its
+  // first rising edge after the hold comes its start delay after the hold is released.
   real clk_period;
   real hclk_period;
   logic clk;
   logic hclk;
+  bit clk_hold = 1'b0;
+  bit hclk_hold = 1'b0;
+  bit clk_stopped = 1'b0;
+  bit hclk_stopped = 1'b0;
+  real clk_start_delay = 0.0;
+  real hclk_start_delay = 0.0;
+  realtime clk_rise_time = 0.0;
+  realtime hclk_rise_time = 0.0;
 
   initial begin
     string text;
@@ -43,14 +54,38 @@ module bse_tb;
     hclk_period = 20.0;
     if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
     clk = 1'b0;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      if (clk_hold) begin
+        clk_stopped = 1'b1;
+        wait (!clk_hold);
+        #(clk_start_delay);
+        clk_stopped = 1'b0;
+      end
+      clk = 1'b1;
+      clk_rise_time = $realtime;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+    end
   end
 
   // hclk starts off the clk edges so that the two never coincide at time 0
   initial begin
     hclk = 1'b0;
     #3.3;
-    forever #(hclk_period / 2.0) hclk = ~hclk;
+    forever begin
+      #(hclk_period / 2.0);
+      if (hclk_hold) begin
+        hclk_stopped = 1'b1;
+        wait (!hclk_hold);
+        #(hclk_start_delay);
+        hclk_stopped = 1'b0;
+      end
+      hclk = 1'b1;
+      hclk_rise_time = $realtime;
+      #(hclk_period / 2.0);
+      hclk = 1'b0;
+    end
   end
 
   // ports
@@ -115,7 +150,7 @@ module bse_tb;
 
   task automatic fail(input string message);
     errors++;
-    $display("ERROR %0.1f ns: %s", $realtime, message);
+    $display("ERROR %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
     if (errors >= ERROR_LIMIT) begin
       $display("BENCH FAIL after %0d errors", errors);
       $finish(0);
@@ -165,6 +200,7 @@ module bse_tb;
   int figure_worst = 0;
   bit core_checks = 1'b0;
   int core_reset_edges = 0;
+  bit held_checks = 1'b0;
 
   initial begin
     for (int index = 0; index < BLOCK_LIMIT; index++) begin
@@ -239,7 +275,12 @@ module bse_tb;
     clear_list();
   end
 
-  always @(negedge hresetn) reset_count++;
+  int hresetn_falls = 0;
+
+  always @(negedge hresetn) begin
+    reset_count++;
+    hresetn_falls++;
+  end
 
   always @(posedge rst_n) begin
     if (list_settle_time < $realtime + 4.0 * clk_period + list_bound())
@@ -250,6 +291,15 @@ module bse_tb;
     if (list_settle_time < $realtime + list_bound())
       list_settle_time = $realtime + list_bound();
   end
+
+  task automatic drop_blocks();
+    if (block_count != 0 || pushed_blocks != done_blocks)
+      $display("records of %0d windows lost to rst_n (%0d of the first received)",
+               pushed_blocks - done_blocks, block_count);
+    done_blocks = pushed_blocks;
+    block_count = 0;
+    block_seen = '0;
+  endtask
 
   task automatic skip_block(input string reason);
     $display("window %0d not searched (%s)", block_window[done_blocks], reason);
@@ -305,15 +355,10 @@ module bse_tb;
       if (core_reset_edges < 2) core_reset_edges <= core_reset_edges + 1;
       else core_checks <= 1'b1;
     end
-    if (core_checks) begin
+    if (core_checks || held_checks) begin
       if (!rst_n) begin
         if (res_valid) fail("res_valid during rst_n");
-        if (block_count != 0 || pushed_blocks != done_blocks)
-          $display("records of %0d windows lost to rst_n (%0d of the first received)",
-                   pushed_blocks - done_blocks, block_count);
-        done_blocks = pushed_blocks;
-        block_count = 0;
-        block_seen = '0;
+        drop_blocks();
       end
       if (!res_valid) begin
         if (res_last !== 1'b0 || res_data !== 64'd0)
@@ -364,15 +409,43 @@ module bse_tb;
     end
   end
 
+  // bursts of records
+  // At a fixed bin count the four lanes finish a cell together and every cell takes the same
+  // number of passes, so records come in bursts of four at a fixed spacing. A burst starts
+  // with a record after 16 idle cycles.
+  longint burst_latest = 0;
+  longint burst_previous = 0;
+  int burst_block = -1;
+  int burst_count = 0;
+  int result_idle = 16;
+
+  always @(posedge clk) begin
+    if (res_valid && rst_n) begin
+      if (result_idle >= 16) begin
+        burst_count = burst_block == done_blocks ? burst_count + 1 : 1;
+        burst_block = done_blocks;
+        burst_previous = burst_latest;
+        burst_latest = cycle;
+      end
+      result_idle = 0;
+    end else if (result_idle < 16) begin
+      result_idle++;
+    end
+  end
+
   // AHB-Lite response checker
+  // A held hresetn has no hclk edge in it, so the phase is dropped by counting its falls.
   typedef enum logic [2:0] {PHASE_IDLE, PHASE_WRITE, PHASE_READ, PHASE_ERROR1, PHASE_ERROR2} phase_t;
   phase_t ahb_phase = PHASE_IDLE;
   bit ahb_checks = 1'b0;
+  int hresetn_falls_seen = 0;
 
   always @(posedge hclk) begin
-    automatic phase_t phase = hresetn ? ahb_phase : PHASE_IDLE;
+    automatic phase_t phase = hresetn && hresetn_falls_seen == hresetn_falls ? ahb_phase
+                              : PHASE_IDLE;
+    hresetn_falls_seen <= hresetn_falls;
     if (!hresetn) ahb_checks <= 1'b1;
-    if (ahb_checks) begin
+    if (ahb_checks || held_checks) begin
       case (phase)
         PHASE_ERROR1: begin
           if (hreadyout !== 1'b0 || hresp !== 1'b1)
@@ -613,6 +686,167 @@ module bse_tb;
     if (kind[1]) ahb_owned = 1'b0;
   endtask
 
+  // resets with both clocks held (test mode)
+  // From the clock stop to the fall every output keeps its value. From the fall to 10 ns
+  // after it a reset domain's outputs may change, and from then until the clocks start
+  // they hold their reset values. A domain that is not reset keeps its outputs throughout.
+  typedef enum logic [1:0] {HELD_OFF, HELD_FROZEN, HELD_FALLING, HELD_CLEARED} held_phase_t;
+  held_phase_t held_phase = HELD_OFF;
+  bit held_core = 1'b0;
+  bit held_ahb = 1'b0;
+  bit power_up_held = 1'b0;
+  logic [65:0] held_results = '0;
+  logic [33:0] held_responses = '0;
+  int held_resets = 0;
+
+  task automatic check_held_ports(input string moment);
+    logic [65:0] results;
+    logic [33:0] responses;
+    results = {res_valid, res_last, res_data};
+    responses = {hreadyout, hresp, hrdata};
+    if (held_core && held_phase == HELD_CLEARED) begin
+      if (results !== 66'd0)
+        fail($sformatf("held reset %0d, %s: res_valid %b res_last %b res_data %h during rst_n",
+                       held_resets, moment, res_valid, res_last, res_data));
+    end else if (!held_core || held_phase == HELD_FROZEN) begin
+      if (results !== held_results)
+        fail($sformatf("held reset %0d, %s: res_valid %b res_last %b res_data %h, held %b %b %h",
+                       held_resets, moment, res_valid, res_last, res_data, held_results[65],
+                       held_results[64], held_results[63:0]));
+    end
+    if (held_ahb && held_phase == HELD_CLEARED) begin
+      if (responses !== {2'b10, 32'd0})
+        fail($sformatf("held reset %0d, %s: hreadyout %b hresp %b hrdata %h during hresetn",
+                       held_resets, moment, hreadyout, hresp, hrdata));
+    end else if (!held_ahb || held_phase == HELD_FROZEN) begin
+      if (responses !== held_responses)
+        fail($sformatf("held reset %0d, %s: hreadyout %b hresp %b hrdata %h, held %b %b %h",
+                       held_resets, moment, hreadyout, hresp, hrdata, held_responses[33],
+                       held_responses[32], held_responses[31:0]));
+    end
+  endtask
+
+  always @(res_valid or res_last or res_data or hreadyout or hresp or hrdata)
+    if (held_phase != HELD_OFF) check_held_ports("as an output changed");
+
+  // waits until the hold will leave the last rising edge `lead` cycles before the next burst
+  task automatic wait_burst(input int lead);
+    longint period;
+    longint target;
+    automatic longint deadline = cycle + 50000;
+    while (!(burst_count >= 2 && burst_block == done_blocks && done_blocks < pushed_blocks)
+           && cycle < deadline)
+      @(negedge clk);
+    if (cycle >= deadline) begin
+      fail("no two bursts of records to place a hold by");
+      return;
+    end
+    period = burst_latest - burst_previous;
+    target = burst_latest + period - lead + 1;
+    while (target < cycle) target += period;
+    while (cycle < target) @(negedge clk);
+    $display("held reset %0d: placed %0d cycles before a burst of records (spacing %0d)",
+             held_resets + 1, lead, period);
+  endtask
+
+  task automatic held_reset(input logic [31:0] command, input logic [31:0] timing,
+                            input logic [31:0] read_value);
+    bit core;
+    bit ahb;
+    bit hclk_first;
+    real phase;
+    real length;
+    realtime last_rise;
+    realtime fall_time;
+    real first_delay;
+    string resets;
+    string first;
+    core = command[0];
+    ahb = command[1];
+    hclk_first = command[2];
+    phase = real'(command[8:4]);
+    length = real'(command[23:12]);
+    if (!test_mode) begin
+      fail("held reset in functional mode");
+      return;
+    end
+    ahb_claim(1'b0);
+
+    // hold
+    if (!power_up_held) begin
+      repeat (int'(timing[7:0])) @(negedge clk);
+      repeat (int'(timing[15:8])) @(negedge hclk);
+      if (timing[24]) wait_burst(int'(signed'(timing[23:16])));
+
+      // a read of NORM is left in its data phase when hclk stops
+      if (command[3]) begin
+        @(negedge hclk);
+        hsel = 1'b1;
+        htrans = 2'b10;
+        hwrite = 1'b0;
+        haddr = REG_NORM;
+        hsize = 3'd2;
+        @(negedge hclk);
+        hsel = 1'b0;
+        htrans = 2'b00;
+        haddr = 12'd0;
+        hsize = 3'd0;
+        if (hreadyout !== 1'b1 || hrdata !== read_value)
+          fail($sformatf("read of NORM before a held reset: hreadyout %b hrdata %h, expected %h",
+                         hreadyout, hrdata, read_value));
+      end
+
+      clk_hold = 1'b1;
+      hclk_hold = 1'b1;
+      wait (clk_stopped && hclk_stopped);
+      held_results = {res_valid, res_last, res_data};
+      held_responses = {hreadyout, hresp, hrdata};
+      held_phase = HELD_FROZEN;
+    end
+    held_resets++;
+    held_core = core;
+    held_ahb = ahb;
+
+    // pulse
+    last_rise = clk_rise_time > hclk_rise_time ? clk_rise_time : hclk_rise_time;
+    fall_time = last_rise + 10.0 + $urandom_range(0, 99) * 0.1;
+    if (fall_time > $realtime) #(fall_time - $realtime);
+    if (held_phase == HELD_FROZEN) check_held_ports("before the fall");
+    held_phase = HELD_FALLING;
+    if (core) rst_n = 1'b0;
+    if (ahb) hresetn = 1'b0;
+    #10.0;
+    held_phase = HELD_CLEARED;
+    check_held_ports("10 ns after the fall");
+    if (core) drop_blocks();
+    held_checks = 1'b1;
+    #(length - 10.0);
+    check_held_ports("as the reset rises");
+    if (core) rst_n = 1'b1;
+    if (ahb) hresetn = 1'b1;
+    #(40.0 + $urandom_range(0, 99) * 0.1);
+    check_held_ports("as the clocks start");
+    held_phase = HELD_OFF;
+    power_up_held = 1'b0;
+
+    // start, with the next command's first transfer on each port taken by the first edge
+    first_delay = hclk_first ? hclk_period / 2.0 : clk_period / 2.0;
+    clk_start_delay = hclk_first ? first_delay + phase : first_delay;
+    hclk_start_delay = hclk_first ? first_delay : first_delay + phase;
+    if (list_settle_time < $realtime + first_delay + phase + 4.0 * clk_period + list_bound())
+      list_settle_time = $realtime + first_delay + phase + 4.0 * clk_period + list_bound();
+    resets = core && ahb ? "rst_n and hresetn" : core ? "rst_n" : "hresetn";
+    first = hclk_first ? "hclk" : "clk";
+    $display("held reset %0d: %s for %0.0f ns after cycle %0d, %s first, the other %0.0f ns later",
+             held_resets, resets, length, cycle - 1, first, phase);
+    idle_sums();
+    sums_aligned_time = $realtime;
+    aligned_time = $realtime;
+    clk_hold = 1'b0;
+    hclk_hold = 1'b0;
+    ahb_owned = 1'b0;
+  endtask
+
   // schedule player
   bit figure_armed = 1'b0;
   int figure_bin_count = 0;
@@ -663,6 +897,10 @@ module bse_tb;
         OP_TEST_MODE: begin
           @(negedge clk);
           test_mode = command[0];
+        end
+        OP_HELD: begin
+          held_reset(command, schedule[pointer], schedule[pointer + 1]);
+          pointer += 2;
         end
         default: begin
           fail($sformatf("schedule word %0d: unknown command %h", pointer - 1, command));
@@ -801,8 +1039,6 @@ module bse_tb;
 
   // sequence
   initial begin
-    rst_n = 1'b0;
-    hresetn = 1'b0;
     hready_hold = 1'b0;
     sum_valid = 1'b0;
     sum_epoch = 1'b0;
@@ -814,7 +1050,6 @@ module bse_tb;
     hwrite = 1'b0;
     hsize = 3'd0;
     hwdata = 32'd0;
-    test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 20'd0;
 
@@ -824,14 +1059,25 @@ module bse_tb;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "normal";
     load_cases();
+
+    // A schedule that opens with a held reset starts in test mode with both clocks held,
+    // and that reset is the first. The clocks see the hold before their first edge.
+    power_up_held = schedule[0][31:28] == OP_HELD;
+    clk_hold = power_up_held;
+    hclk_hold = power_up_held;
+    rst_n = power_up_held;
+    hresetn = power_up_held;
+    test_mode = power_up_held;
     $display("test %s, clk %0.3f ns, hclk %0.3f ns", test_name, clk_period, hclk_period);
 
-    #200;
-    @(negedge hclk);
-    hresetn = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
-    repeat (8) @(negedge clk);
+    if (!power_up_held) begin
+      #200;
+      @(negedge hclk);
+      hresetn = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (8) @(negedge clk);
+    end
 
     play();
     if (test_name == "overrun") register_checks();
