@@ -577,6 +577,20 @@ lets `rst_n` reach the core registers directly. Scan chains 0 to 3 are the top's
 (0 to 2 in `clk`, 3 in `hclk`), and chains `4 + 4k` to `7 + 4k` are in lane `k`.
 Shift mode runs both clocks at 40 ns.
 
+The tester applies a reset in test mode with the clocks held (Interface, section Test).
+With `test_mode` 1 and `scan_en` 0 it stops `clk` and `hclk` low, and at least 10 ns
+after the last rising edge of either it pulls `rst_n` low, with `hresetn` where the
+register file is to be cleared as well. The reset stays low for at least 100 ns and needs
+no clock edge, since every register with a clear is cleared from the port through the
+reset multiplexers. Both clocks stay low for at least 40 ns after the last reset rises and
+may then start in either order. The first rising edge of each clock is then its domain's
+first edge out of reset, with no synchronizer delay, and a beat on the first `clk` edge is
+counted as an epoch. The held words of the two transfers and the SRAM contents have no
+clear and are not read before they are loaded again. `test_mode` may change only while
+both resets are high, once `rst_n` has been high for four `clk` edges and `hresetn` for
+one `hclk` edge. The bench runs `+test=reset_held` and `+test=reset_held_core` apply this
+sequence from power-up and in mid-traffic.
+
 Read-back
 ---------
 

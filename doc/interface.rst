@@ -460,10 +460,10 @@ every lane chain is in `clk`. The SRAMs are disabled while `scan_en` is 1. `scan
 defined only while `scan_en` is 1; at other times it shows the ends of the chains and is
 not part of the function.
 
-`test_mode` may change while both resets are low, or once `rst_n` has been high for at
-least four rising edges of `clk` and `hresetn` for at least one rising edge of `hclk`
+`test_mode` may change only while both resets are high, once `rst_n` has been high for
+at least four rising edges of `clk` and `hresetn` for at least one rising edge of `hclk`
 (the reset registers then all hold 1, so the multiplexers pass 1 on both inputs). A
-reset begun in one mode ends in the same mode.
+reset therefore begins and ends in the same mode.
 
 Reset with the clocks held
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
