@@ -104,6 +104,14 @@ class Schedule:
         self.last_window = 0
         self.top = []
 
+    def _reset_register_file_by(self, kind):
+        # the list and LAST_WINDOW follow the core again after one status transfer
+        kept = (self.list_known, self.list_valid, self.last_window, self.top)
+        self._reset_register_file()
+        self.status_known[STATUS_INCOMPLETE] = True
+        if kind == RESET_AHB:
+            self.list_known, self.list_valid, self.last_window, self.top = kept
+
     def _reset_core(self):
         self.engine_enable = False
         self.engine_norm = RESET_VALUES[REG_NORM]
@@ -393,12 +401,7 @@ class Schedule:
         self._emit(OP_RESET << 28 | length_ns << 8 | (4 if hold_hready else 0) | kind)
         self._advance(int(length_ns / 9.775) + 4, int(length_ns / 9.775) + 12)
         if kind & RESET_AHB:
-            # the list and LAST_WINDOW follow the core again after one status transfer
-            kept = (self.list_known, self.list_valid, self.last_window, self.top)
-            self._reset_register_file()
-            self.status_known[STATUS_INCOMPLETE] = True
-            if kind == RESET_AHB:
-                self.list_known, self.list_valid, self.last_window, self.top = kept
+            self._reset_register_file_by(kind)
         if kind == RESET_CORE:
             self._reset_core()
             self.outstanding = []
@@ -450,11 +453,7 @@ class Schedule:
                           + (8 if read_in_flight else 0))
 
         if kind & RESET_AHB:
-            kept = (self.list_known, self.list_valid, self.last_window, self.top)
-            self._reset_register_file()
-            self.status_known[STATUS_INCOMPLETE] = True
-            if kind == RESET_AHB:
-                self.list_known, self.list_valid, self.last_window, self.top = kept
+            self._reset_register_file_by(kind)
         if kind & RESET_CORE:
             self._reset_core()
             self.list_known = True
