@@ -1,7 +1,7 @@
 .PHONY: ci ci-lane-function ci-top-function ci-top-early
 
 # each step logs to build/ci/STEP.log; the runner prints the pass and fail count
-CI_STEPS := ci-lane-function ci-top-function latency xcheck lane-ci-place lane-early lane-abstract ci-top-early
+CI_STEPS := ci-lane-function ci-top-function top-function-measure latency xcheck lane-ci-place lane-early lane-abstract ci-top-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -51,7 +51,7 @@ top-signoffs: top-final top-eco-final top-clock-report top-scan-shift
 # checks across the levels. Each step runs even when an earlier one fails, and make fails at
 # the end if any did.
 SIGNOFF_STEPS := lane-signoff top-signoffs top-check-floorplan flat-timing top-clock-hops worst-paths top-eco-correlation \
-  tm2-spacing top-bus-plan-routed top-antenna-strict top-ir-end-fed top-ir-end-fed-typical top-strap-meeting xcheck-netlist latency xcheck \
+  tm2-spacing top-bus-plan-routed top-antenna-strict top-ir-end-fed top-ir-end-fed-typical top-strap-meeting xcheck-netlist top-function-measure latency xcheck \
   handoff handoff-readback
 
 signoff:

@@ -7,7 +7,7 @@ bse_lane,excepted_endpoints,0
 bse_lane,exceptions,2
 bse_lane,hold_slack_ns,0.046576
 bse_lane,period_ns,9.775
-bse_lane,power_mw,26.4343
+bse_lane,power_mw,21.3216
 bse_lane,setup_slack_ns,0.494592
 bse_lane,synth_cells,14722
 bse_lane,timed_endpoints,11390
@@ -21,7 +21,7 @@ bse_top,exceptions,8
 bse_top,hold_slack_ns,0.046067
 bse_top,max_delays_ns,9.775
 bse_top,period_ns,9.775
-bse_top,power_mw,113.299
+bse_top,power_mw,91.4125
 bse_top,setup_slack_ns,0.067228
 bse_top,synth_cells,13180
 bse_top,timed_endpoints,12147
@@ -35,7 +35,7 @@ bse_top_eco,exceptions,8
 bse_top_eco,hold_slack_ns,0.046067
 bse_top_eco,max_delays_ns,9.775
 bse_top_eco,period_ns,9.775
-bse_top_eco,power_mw,113.299
+bse_top_eco,power_mw,91.4125
 bse_top_eco,setup_slack_ns,0.067228
 bse_top_eco,synth_cells,13180
 bse_top_eco,timed_endpoints,12147

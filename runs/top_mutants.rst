@@ -94,11 +94,16 @@ The official check cannot count mutants while a run fails::
            error run: with no mutant on, run test=reset_held_core,seed=11 of bse_tb does not
            pass on the RTL as Yosys reads it
 
-In a scratch copy of the project whose top bench leaves out `reset_held_core` and keeps
-`reset_held`, the same check reaches the bar::
+In a copy of the project whose top bench leaves out `reset_held_core` and keeps
+`reset_held`, the same check reaches the bar. The copy was first made by hand, where the
+pending row still stood; `make top-function-measure` now makes it, without the top's
+pending rows, and runs design, bench, coverage and mutants there (in CI too)::
 
-   FAIL  mutants      2 of 3 items passed, 271 s
+   FAIL  mutants      2 of 3 items passed, 271 s                 (copy by hand)
            fail pending/*: nothing fails under the pending row bse_top:mutants: remove the row
+   PASS  mutants      2 of 2 items passed, 196 s                 (make top-function-measure)
+           86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 2 set aside)
+           95 % (at least 70), 19 of 20 caught (3 others proved equivalent, 1 set aside)
            note: survivor 3 (all): rtl/bse_combiner.sv:77: u_lane1.u_combiner.data_valid[0] stuck at 1
            note: survivor 12 (all): rtl/bse_lane_capture.sv:43: u_lane3.u_capture.sout_mark stuck at 1
            note: survivor 17 (all): rtl/bse_sync.sv:11: u_cfg_sync.u_status_acknowledge_sync.stage1 is never reset
@@ -116,7 +121,7 @@ In a scratch copy of the project whose top bench leaves out `reset_held_core` an
      - 25
      - 19
      - 3, 12, 17, 30, 31
-   * - with `reset_held` (scratch copy)
+   * - with `reset_held` (copy without `reset_held_core`)
      - 26
      - 19
      - 3, 12, 17, 31
@@ -138,8 +143,8 @@ before the stop. In `reset_held` the register file's acknowledge is cleared as w
 that value can only make the synchronizer show 1 on the first `clk` edge after the start,
 which holds the first status transfer back by one edge. That transfer then runs as usual,
 and `STATUS` shows the same values one `clk` cycle later, within the two transfers that the
-interface allows. This was read from the RTL, and the scratch check's run of the mutant
-passed. Survivors 3, 12 and 31 are not reached by the new runs and keep the reasons above.
+interface allows. This was read from the RTL, and the copy's run of the mutant passed. The copy's target was seen to fail when told to leave out `reset_held` instead
+(bench FAIL, make exit 1). Survivors 3, 12 and 31 are not reached by the new runs and keep the reasons above.
 
 Design fault found
 ~~~~~~~~~~~~~~~~~~
