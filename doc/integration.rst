@@ -9,7 +9,8 @@ the AHB-Lite fabric reaching it from the north. The layout of the lanes is part 
 
 Figures below name the run that made them, as listed in Runs. Figures marked
 "read-back" come from `make handoff-readback` on the views of the Release 1.2 run,
-unless a table names the Release 1.1 run.
+unless a table names the Release 1.1 run. The Release 1.3 run rebuilt the same views, equal
+but for the dates in the GDS and SPEF headers, and its read-back gave the same results.
 They are kept in the tables and are refreshed with each release build.
 
 Hand-off views
@@ -174,31 +175,39 @@ specification, section Power).
    * - strap meeting (`make top-strap-meeting`), a 100 um chip strap on each of the 70 strap ends
      - 140 shapes, 3,570 wide pairs, none closer than 5 um; the kit's deck on TopMetal1, TopVia2 and TopMetal2, 0 markers
      - Release 1.2 run
-   * - static drop inside the lane, VDD and VSS
-     - 1.417% (17.0 mV) and 1.398% (16.8 mV), limit 1.5%
-     - Lane sign-off run (1.415% for VDD in the Release 1.2 run)
-   * - static drop inside the top, pins as ideal sources, worse rail
-     - 0.101% (1.21 mV), limit 1.5%
-     - Release 1.2 run
-   * - static drop inside the top, fed at the 70 strap ends alone, VDD and VSS
-     - 0.429% (5.15 mV) and 0.438% (5.26 mV)
-     - Release 1.2 run
-   * - the same with the lane's 1.415% added
-     - 1.845% and 1.854%, of the 3% allowed per rail
-     - Release 1.2 run
+   * - static drop inside the lane, VDD and VSS, slow corner
+     - 1.407% (15.2 mV) and 1.390% (15.0 mV), limit 1.5%
+     - Release 1.3 run
+   * - static drop inside the top, pins as ideal sources, worse rail, slow corner
+     - 0.099% (1.07 mV), limit 1.5%
+     - Release 1.3 run
+   * - static drop inside the top, fed at the 70 strap ends alone, VDD and VSS, slow corner
+     - 0.427% (4.62 mV) and 0.436% (4.71 mV)
+     - Release 1.3 run
+   * - the same with the lane's 1.407% added
+     - 1.834% and 1.843%, of the 3% allowed per rail
+     - Release 1.3 run
+   * - the same at the typical corner, with the lane's 1.415%
+     - 1.845% and 1.854% (top 0.429% and 0.438%)
+     - Release 1.3 run
+   * - power of the sustained workload, slow corner
+     - 21.3 mW a lane, 91.4 mW for the block with its four lanes
+     - Release 1.3 run
    * - power of the sustained workload, typical corner
      - 26.4 mW a lane, 113.3 mW for the block with its four lanes
-     - Release 1.2 run
+     - Release 1.3 run
 
 Sign-off takes each level's supply pins on their highest layer as ideal sources at the
-typical corner's 1.2 V, over their full length, and draws the power of the sustained
-workload. At the top each lane adds the power of its own run. Since the chip feeds the
-straps only at their ends, `make top-ir-end-fed` measures the top again with a 10 um square
-source at each end of each strap and nothing else, at the same power and with the kit's
-sheet resistances, and adds the lane's own drop. The worst node is at the middle of the
-row, inside lane 1, where the solver draws each lane's current at its TopMetal1 pins.
-Whatever the chip's grid loses before the strap ends adds to these figures, and it must
-fit in the 1.15% of the 3% that the block leaves on each rail.
+slow corner's 1.08 V, over their full length, and draws the power of the sustained
+workload at that corner. At the top each lane adds the power of its own run. Since the
+chip feeds the straps only at their ends, `make top-ir-end-fed` measures the top again with
+a 10 um square source at each end of each strap and nothing else, at the same power and
+with the kit's sheet resistances, and adds the lane's own drop. `make
+top-ir-end-fed-typical` does the same at the typical corner from power runs of its own.
+The worst node is at the middle of the row, inside lane 1, where the solver draws each
+lane's current at its TopMetal1 pins. Whatever the chip's grid loses before the strap ends
+adds to these figures, and it must fit in the 1.157% of the 3% that the block leaves on
+the worse rail at the slow corner.
 
 Clocks and resets
 -----------------
@@ -633,8 +642,8 @@ Not checked
      - the views and the read-back are in func mode, where the budgets are tight. Shift mode runs at 40 ns, with 2.693 ns of flat setup slack (Release 1.1 run). The other table points come from the same sweep of flat timing but are not compared
    * - the lane's Liberty view against flat timing
      - the chip never sees the lane's ports, and the lanes' boundaries are covered by flat timing of the whole block
-   * - the static drop at the slow corner, and TopMetal2 density
-     - both levels' drop is judged at the typical corner, as sign-off does, and sign-off's DRC leaves density out; TM2.c is a global rule that the chip's own TopMetal2 must meet (Power)
+   * - TopMetal2 density, and the drop fed from one edge alone at the slow corner
+     - sign-off's DRC leaves density out, and TM2.c is a global rule that the chip's own TopMetal2 must meet (Power). The drop fed from one edge was run at the typical corner only (Strap ECO run)
    * - the chip's drop up to the TopMetal2 straps, and current density in the block
      - the first lies outside the block, and sign-off does not judge the second
    * - DRC and LVS of the block inside a chip, and the chip's routing at the strip below y = 4.475 um

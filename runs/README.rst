@@ -377,3 +377,30 @@ file named in the first column.
      - 0
      - 0
      - 307,664 (top cells)
+   * - `release_1_3.rst` (Release 1.3 run, commit `fbd3668`)
+     - `bse_lane`
+     - sign-off at the slow corner's power, SIGNOFF PASS, `--release` PASS
+     - +0.495
+     - 0.00
+     - +0.047
+     - 0
+     - 0
+     - 333,661 (lane cells)
+   * - `release_1_3.rst` (Release 1.3 run, commit `fbd3668`)
+     - `bse_top` and its strap ECO
+     - sign-off, both SIGNOFF OPEN (bench, coverage, mutants, gatesim on `reset_held_core`), ECO `--release` FAIL (the same four)
+     - +0.067
+     - 0.00
+     - +0.046
+     - 0
+     - 0
+     - 307,664 (top cells)
+   * - `top_mutants.rst` (working build of `fbd3668`)
+     - `bse_top`
+     - held-clock reset runs; 26 of 30 mutants without `reset_held_core`
+     -
+     -
+     -
+     -
+     -
+     -

@@ -139,12 +139,17 @@ random start through the power-up held reset, and lane 1 forwards a record of ze
 
 Mutant 8 (`reg_window` never reset) is now also caught first by `reset_held`. Survivor 17
 leaves the core's acknowledge synchronizer with the value it took at the last `clk` edge
-before the stop. In `reset_held` the register file's acknowledge is cleared as well, so
+before the stop. In the resets of both domains in `reset_held` the register file's
+acknowledge is cleared as well (with `hresetn` alone the stage is not reset in the design
+either), so
 that value can only make the synchronizer show 1 on the first `clk` edge after the start,
 which holds the first status transfer back by one edge. That transfer then runs as usual,
-and `STATUS` shows the same values one `clk` cycle later, within the two transfers that the
-interface allows. This was read from the RTL, and the copy's run of the mutant passed. The copy's target was seen to fail when told to leave out `reset_held` instead
-(bench FAIL, make exit 1). Survivors 3, 12 and 31 are not reached by the new runs and keep the reasons above.
+and `STATUS` shows the same values one `clk` cycle later, within the two transfers that
+the interface allows. This was read from the RTL, and the copy's run of the mutant passed.
+With `rst_n` alone the design itself loses the transfer (below), so `reset_held_core`
+fails without any mutant and cannot count as catching this one. The copy's target was seen to fail
+when told to leave out `reset_held` instead (bench FAIL, make exit 1). Survivors 3, 12 and 31 are not reached by the new runs and keep the
+reasons above.
 
 Design fault found
 ~~~~~~~~~~~~~~~~~~

@@ -16,15 +16,39 @@ west column for the sum input and normalizer, the narrow east column for the res
 register, and the north band with the register file, the crossings and the
 eight-strongest list at its east end. The routed lane is in `runs/bse_lane_routed.png`.
 
-**Release 1.2 is not signed off.** The lane passes a whole `signoff run` and its
-`--release` run (SIGNOFF PASS). The top and its strap ECO pass every check of their whole
-runs but the mutant bar, 25 of 30 caught against 26, so both runs end SIGNOFF OPEN and the
-ECO's `--release` run fails. None of the five survivors reached a port in three kinds of
-test (Top mutants run), and the item is in `signoff/pending` for both configurations.
-Every project check of `make signoff` passes. The figures below are those of a clean build
-of commit `28fb9ef` (Release 1.2 run).
+**Release 1.3 is not signed off.** The lane passes a whole `signoff run` and its
+`--release` run (SIGNOFF PASS), with power and static drop now judged at the slow corner.
+The top's bench found a fault of the frozen RTL: after a test-mode reset of `rst_n` alone
+with both clocks held, applied while a status transfer is open, `STATUS.CORE_RESET` is
+never set (Top mutants run, section Design fault found). The failing run stays in the
+bench, so the top and its strap ECO end SIGNOFF OPEN on bench, coverage, mutants and
+gatesim, all listed in `signoff/pending`, and the ECO's `--release` run fails. With that
+run left out (`make top-function-measure`), the top's mutant bar is met, 26 of 30. Every
+project check of `make signoff` passes. The figures below are those of a clean build of
+commit `fbd3668` (Release 1.3 run).
 
-## Release 1.2
+## Release 1.3
+
+Release 1.3 keeps Release 1.2's RTL, netlists and layout. It changes the bench, the
+documents and the sign-off configurations.
+
+- The interface's section Test specifies a reset in test mode applied as a tester does,
+  with both clocks held, and the integration notes give the sequence. Two bench runs apply
+  it from power-up and in mid-traffic: `reset_held` (both resets, and `hresetn` alone)
+  passes and catches the top's survivor 30, and `reset_held_core` (`rst_n` alone) fails on
+  the design fault above.
+- Sign-off judges power and static drop at the slow corner (1.08 V, 125 C) at both levels.
+  `make power-typical` measures the typical corner in runs of its own, and the drop fed at
+  the strap ends is run at both corners.
+
+| | |
+|---|---|
+| commit | `fbd3668`, built from a clean clone with `build/` empty by `make signoff`, the clone not advanced while it ran (Release 1.3 run) |
+| closed | lane SIGNOFF PASS and `--release` pass; top and strap ECO every check of their whole runs but those below (27 and 28 passed); the ECO's frozen items and goals; the static drop at the slow corner at both levels and fed at the strap ends; every project check of `make signoff` (19 of 19) |
+| open | `bse_top` and `bse_top_eco`: bench, coverage, mutants and gatesim, on the design fault of `reset_held_core`; the ECO's `--release` run fails on the same four |
+| rebuild | `make signoff` from a clean clone (115 minutes on 15 cores), which also writes the views (`make handoff`) and reads them back |
+
+### Release 1.2
 
 Release 1.2 keeps Release 1.1's netlist, placement, signal routing, port budgets and
 timing. Its SPEF differs only at 147 nets near the west and east edges, which gain at most
@@ -50,6 +74,8 @@ timing. Its SPEF differs only at 147 nets near the west and east edges, which ga
 | open | `bse_top:mutants` and `bse_top_eco:mutants`, 25 of 30 against 26 |
 | rebuild | `make signoff` from a clean clone (115 minutes on 15 cores, shared with other runs), which also writes the views (`make handoff`) and reads them back |
 
+## Hand-off views
+
 The hand-off views, in `build/handoff/`, are written from the strap ECO's database:
 
 | View | Files |
@@ -68,7 +94,7 @@ views and their port timing against flat timing, and what was not checked.
 
 ## Targets
 
-| Target | Specification's limit | Measured (Release 1.2 run) |
+| Target | Specification's limit | Measured (Release 1.3 run) |
 |---|---|---|
 | core clock, lane | 102.3 MHz (9.775 ns) at the slow corner with 5% OCV, hold also at the fast corner | setup +0.495 ns, hold +0.047 ns (sign-off, extracted) |
 | core and AHB-Lite clocks, top | 102.3 and 50 MHz, as above | setup +0.067 ns (func, slow), hold +0.046 ns (fast); both modes, all corners pass |
@@ -82,13 +108,14 @@ views and their port timing against flat timing, and what was not checked.
 | top's own size | about 12,000 cells (bar 24,000) | 12,426 cells, buffers and ties aside |
 | whole design | about 72,000 cells and 16 SRAMs | 68,242 cells over both levels, 16 SRAMs |
 | utilization | 52% at the floorplan | lane 51.8% at the floorplan (Lane synthesis count run), 57.6% routed; top regions 51.5% |
-| static IR drop | 1.5% in the lane, 1.5% in the top | lane 1.415%; top 0.101% (sign-off, supply pins as ideal sources) |
-| static IR drop fed at the strap ends | 3% per rail, lane and top added | VDD 1.845%, VSS 1.854% (top 0.429% and 0.438%, `make top-ir-end-fed`) |
-| power | not limited | lane 26.43 mW, whole design 113.3 mW on the sustained workload (typical) |
+| static IR drop, slow corner (1.08 V) | 1.5% in the lane, 1.5% in the top | lane 1.407% (VDD) and 1.390% (VSS); top 0.099% (sign-off, supply pins as ideal sources) |
+| static IR drop, typical corner (1.2 V) | not a sign-off corner | lane 1.415% (VDD); top 0.101% with each lane at its slow-corner power (`make power-typical`) |
+| static IR drop fed at the strap ends | 3% per rail, lane and top added | slow: VDD 1.834%, VSS 1.843% (top 0.427% and 0.436%); typical: VDD 1.845%, VSS 1.854% (top 0.429% and 0.438%) |
+| power | not limited | sustained workload, slow corner: lane 21.32 mW, whole design 91.41 mW (top's own cells 6.13 mW); typical corner: lane 26.43 mW, top's own cells 7.56 mW, whole design 113.30 mW |
 | DRC and LVS | clean | clean at both levels |
 | antennas | none over the kit's rules | sign-off's check clean at both levels; the kit's deck made stricter, 0 markers on the top's GDS with its four lanes |
-| mutants caught | 26 of 30 | lane 27, top 25 (open) |
-| coverage | 90% of lines and branches | lane 98.9% and 98.7%; top 99.3% and 99.2% |
+| mutants caught | 26 of 30 | lane 27; top not counted by the tool while `reset_held_core` fails (open), 26 without that run (`make top-function-measure`) |
+| coverage | 90% of lines and branches | lane 98.9% and 98.7%; top not measured by the tool (open), 99.3% and 99.2% without `reset_held_core` |
 | bus plan | matches the routed top | 4,001 items, 0 failed; longest channel wire 21.36 um |
 | TopMetal2 spacing (TM2.bR) | 5 um where a line is wider than 5 um and runs over 50 um beside another | 70 shapes, 2,380 wide pairs, none closer; with a chip strap on each strap end, 140 shapes, 3,570 pairs, none closer, and the kit's deck clean on the supply layers |
 | timing views | no port optimistic by more than 10 ps, three corners | none; largest pessimism 83 ps (`scan_in[1]` setup), every other port within 42 ps |
@@ -99,8 +126,22 @@ cells.
 
 ## Known gaps
 
-- The top's mutant bar is open (25 of 30 against 26). No legal sequence reaches a port
-  from any survivor in the tests run, which is simulation and argument, not a proof.
+- The frozen RTL loses `STATUS.CORE_RESET` after a test-mode reset of `rst_n` alone with
+  both clocks held, when the hold falls in an open status transfer (about half of the
+  hold instants of `reset_held_core`). The register file's status acknowledge is not
+  cleared by `rst_n`, so the core's first transfer after the release, which carries the
+  reset flag, is taken as acknowledged and never loaded. In functional mode the rule of
+  both clocks running prevents it. The run stays in the bench as a listed miss, so the
+  tool measures neither coverage nor mutants at the top; `make top-function-measure` gives
+  both without that run (26 of 30 mutants, lines 99.3%, branches 99.2%).
+- Four of the top's mutants survive even so (3, 12, 17 and 31). No legal sequence reaches
+  a port from any of them in the tests run, which is simulation and argument, not a proof.
+- The held-clock runs place their holds between milliseconds, never with a beat held at
+  the sum port, and reach the transfers' phases by stepping the hold instant, since the
+  bench sees only ports. The 10 ns clear of the specification is met trivially, because
+  the simulations have no delays. `reset_held_core` stops at its tenth error, so its later
+  trials and its last window are not reached. Whether a window cut by `rst_n` sets
+  `STATUS.INCOMPLETE` is not specified, and the model takes it as not set.
 - The router's checker reads an SRAM data input up to 5% and a cell input about 1% under
   the kit's deck, so both levels put a diode at every routed pin above 90% of a limit
   (22 in the lane, 166 at the top with the 83 below). The margin is taken from the
@@ -119,10 +160,14 @@ cells.
 - The lane ECO's own extraction still scales resistance with capacitance and gives the fast
   corner 0.79 of the extracted capacitance, since it was left as signed off. The lane
   passes sign-off on sign-off's extraction.
-- The end-fed drop is static, at the typical corner, with each strap end an ideal source at
-  1.2 V and no chip grid or package, and it takes the lane's worse rail (VDD, 1.415%) for
-  both rails. The slow corner's drop is not measured at either level. Fed from one edge
-  alone the block reaches 2.902%, so the chip must feed both ends.
+- The end-fed drop is static, with each strap end an ideal source and no chip grid or
+  package, and it takes the lane's worse rail (VDD) for both rails. Fed from one edge alone
+  the block reached 2.902% at the typical corner (Strap ECO run), so the chip must feed both
+  ends; that case was not run at the slow corner.
+- The typical corner's run of the ECO counts each lane at the power of the lane's sign-off
+  run, which is now the slow corner's, so its total and its drop with ideal sources are
+  for the top's own cells at the typical corner only. The end-fed drop at the typical corner
+  takes the lane's typical power from the lane's own typical run.
 - The straps cover 20.3% of the top's outline on TopMetal2, below the kit's global minimum
   of 25% (TM2.c), which the chip's own TopMetal2 must make up. Sign-off's DRC leaves
   density out. The kit's deck did not flag two wide chip straps 4 um apart at the strap
@@ -130,7 +175,8 @@ cells.
 - The RTL repeats its local reset block (a reset register and its test bypass mux) in
   each unit, and `duplicates` lists these and the port lists of the top and the lane.
   The two levels' view scripts and the floorplan and bus-plan checks also share a few
-  short blocks (view writing, pass and fail reporting, the lane lookup).
+  short blocks (view writing, pass and fail reporting, the lane lookup), and the bench's
+  two clock generators have the same shape.
 
 ## RTL freeze
 
@@ -143,10 +189,12 @@ channels, and the columns and the band at 52% fill).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of both levels through `signoff`, the latency and reset benches, the lane through global placement with its floorplan check, and the early check of both levels |
-| `make signoff` | every level from its sources to GDS, the strap ECO, `signoff run` on the lane, the top and the ECO, and the project's own checks on the ECO's database: flat timing, clock hops, worst paths, ECO correlation, TopMetal2 spacing, routed bus plan, strict antennas, the drop fed at the strap ends, the strap meeting, the reset check on the netlists, the benches, the hand-off views and their read-back; each step runs and make fails at the end if any did |
+| `make ci` | the test command: bench, coverage and mutants of both levels through `signoff` (at the top also without the failing run), the latency and reset benches, the lane through global placement with its floorplan check, and the early check of both levels |
+| `make signoff` | every level from its sources to GDS, the strap ECO, `signoff run` on the lane, the top and the ECO, and the project's own checks on the ECO's database: flat timing, clock hops, worst paths, ECO correlation, TopMetal2 spacing, routed bus plan, strict antennas, the drop fed at the strap ends at both corners, the strap meeting, the reset check on the netlists, the top's coverage and mutants without the failing run, the benches, the hand-off views and their read-back; each step runs and make fails at the end if any did |
 | `make top-eco-final`, `make top-eco-signoff` | the strap ECO on a copy of the routed top, with its GDS, and its sign-off run |
-| `make top-ir-end-fed`, `make top-strap-meeting` | the top's static drop with the supply fed at the strap ends alone, added to the lane's, and a chip strap on every strap end under the kit's deck and the TopMetal2 spacing check |
+| `make top-ir-end-fed`, `make top-ir-end-fed-typical`, `make top-strap-meeting` | the top's static drop with the supply fed at the strap ends alone, added to the lane's, at the slow corner (from the sign-off runs) and at the typical corner (from `make power-typical`), and a chip strap on every strap end under the kit's deck and the TopMetal2 spacing check |
+| `make power-typical` | power and static drop of the lane and the ECO at the typical corner, in run folders of their own |
+| `make top-function-measure` | design, bench, coverage and mutants of the top on a copy of the project whose bench leaves out `reset_held_core`, the run that fails on the design |
 | `make top-timing-views` | the top's early and late Liberty views of each corner from flat timing |
 | `make lane-views`, `make top-final` | one level to its final database and GDS (the lane also to its views for the top) |
 | `make handoff`, `make handoff-readback` | the hand-off views of both levels in `build/handoff/`, and those views read as a chip reads them |
