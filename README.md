@@ -48,7 +48,7 @@ documents and the sign-off configurations.
 | open | `bse_top` and `bse_top_eco`: bench, coverage, mutants and gatesim, on the design fault of `reset_held_core`; the ECO's `--release` run fails on the same four |
 | rebuild | `make signoff` from a clean clone (115 minutes on 15 cores), which also writes the views (`make handoff`) and reads them back |
 
-### Release 1.2
+## Release 1.2
 
 Release 1.2 keeps Release 1.1's netlist, placement, signal routing, port budgets and
 timing. Its SPEF differs only at 147 nets near the west and east edges, which gain at most
