@@ -132,3 +132,7 @@ Release 1.2 against 1.3
 
 Not run: the top configuration's own `--release` run, the drop fed from one edge alone at
 the slow corner, and density rules at either level.
+
+`.ci/run` passed on fresh clones of `fbd3668` and of `99fa84b` (records only since), each
+with an empty HOME: 9 of 9 steps in 481 s, with the top's coverage and mutants measured
+without `reset_held_core` (199 s).
