@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed five times by reviewers who had only the requirements and the
+The plan was reviewed six times by reviewers who had only the requirements and the
 plan of the time. Each finding below was shown by a failing case. The test or run that
 covers it is named by its bench run (`+test=...`), its make target or its run record.
 
@@ -262,9 +262,9 @@ of the straps of its own and with the kit's DRC deck on layouts of its own.
    * - S3. The plan names no corner for the static drop, while timing is held at the slow
        corner, where 3% is 32.4 mV.
      - minor
-     - None. The drop is judged at the typical corner, as sign-off does by default, and the
-       slow corner's drop is not measured. Listed in the README's known gaps.
-     - not covered
+     - Since Release 1.3 sign-off judges power and drop at the slow corner, and the
+       end-fed drop is measured at both the slow and the typical corner.
+     - sign-off's `ir` check; `make top-ir-end-fed` and `make top-ir-end-fed-typical`
    * - S4. The kit's deck passed two wide TopMetal2 lines 4 um apart (TM2.bR), so it
        cannot judge a chip strap drawn too close to a block strap.
      - minor
@@ -279,3 +279,72 @@ of the straps of its own and with the kit's DRC deck on layouts of its own.
        the die to 25%. Stated in the integration notes.
      - not covered (sign-off's DRC leaves density out)
 
+Status handshake ECO
+--------------------
+
+Release 1.3's testbench found a fault of the frozen RTL (row E1), which Release 1.4 fixes
+by a functional ECO on the routed top. The sixth review covered that change. The reviewer
+had the requirements, the plan's sections on clocks, resets and the transfers between
+clocks, the interface's sections on resets and test, and the patched `bse_cfg_sync`, and
+showed each case in a testbench of `bse_cfg_sync` of its own (`make status-handshake`).
+It reviewed the fix as first written (row E1's receiver clear alone, then with the core-reset
+marker). Rows E2 to E6 are its findings. Cases that the interface leaves out stay in the
+testbench as listed misses and run under `make status-handshake-limits`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1. After a test-mode reset of `rst_n` alone with both clocks held, applied while a
+       status transfer is open, `STATUS.CORE_RESET` is never set. The register file's
+       `status_acknowledge` still holds 1, so the core's first transfer after the
+       release, which carries the reset flag, is taken as acknowledged on its second
+       `clk` edge and never loaded (held reset 7 of `reset_held_core`, clocks stopped after
+       core cycle 38697, `STATUS` read 0x2000 for 0x2800 at cycle 38992).
+     - serious
+     - In test mode `rst_n` also clears the `hclk` side of the status transfer
+       (`u_hclk_handshake_reset_mux`), so both sides leave the reset idle and the core's
+       first acknowledge answers its own request.
+     - `+test=reset_held_core` (passes on the ECO's RTL and both netlists);
+       `make status-handshake` (`held_core_reset`, 110 holds, fails on the frozen RTL)
+   * - E2. The mirror case: after `hresetn` alone with the clocks held, while the core holds
+       a request that it has already seen acknowledged, the register file loads the stale
+       request on its third `hclk` edge while the core starts a new transfer and changes
+       the held words (46 of 801 `clk` start offsets from -20 to +60 ns).
+     - moderate
+     - In test mode either reset clears both sides of both transfers: `hresetn` also clears
+       the core side (`u_clk_handshake_reset_mux`), and `rst_n` the register file's side.
+     - `make status-handshake` (`held_ahb_reset_status_words`, `held_ahb_reset_sweep`)
+   * - E3. In test mode with the clocks running, `rst_n` falling 0.2 ns before the `hclk`
+       edge that takes a pending status load changes `status_load` and `core_reset_seen`
+       at that edge, ahead of registers that only `hresetn` clears.
+     - minor
+     - The interface now requires a test-mode reset to be applied with both clocks held
+       (section Reset with the clocks held), as a tester does.
+     - listed miss, `make status-handshake-limits` (`test_core_reset_near_hclk_edge`)
+   * - E4. In functional mode, `rst_n` alone falling 5 ns after `hresetn` alone has ended
+       never sets `STATUS.CORE_RESET`: with no status transfer since `hresetn`, the register
+       file cannot tell the core reset from a reset of both.
+     - minor
+     - None in the design. The interface states that a core reset before the register
+       file's first status transfer after `hresetn` is reported as part of a reset of both.
+       In test mode the core-reset marker reports it.
+     - listed miss, `make status-handshake-limits` (`core_reset_after_ahb_reset`);
+       `make status-handshake` (`test_core_reset_after_ahb_reset`)
+   * - E5. With the core-reset marker, one held core reset set `STATUS.CORE_RESET` twice:
+       on the first `hclk` edge, and again after software had cleared it, by the fresh
+       status transfer.
+     - minor
+     - The test-mode clear also drops the register file's baseline, so the fresh transfer
+       counts the events from zero without reporting the reset again.
+     - `make status-handshake` (`held_core_reset_cleared_once`)
+   * - E6. In test mode with the clocks running, both resets low and `hresetn` rising 60 ns
+       before `rst_n`, the marker sets `STATUS.CORE_RESET`.
+     - moderate
+     - As E3: a test-mode reset is applied with both clocks held, so both resets have
+       risen before the first clock edge.
+     - listed miss, `make status-handshake-limits` (`test_both_resets_ahb_first`)

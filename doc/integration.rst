@@ -586,7 +586,9 @@ lets `rst_n` reach the core registers directly. Scan chains 0 to 3 are the top's
 (0 to 2 in `clk`, 3 in `hclk`), and chains `4 + 4k` to `7 + 4k` are in lane `k`.
 Shift mode runs both clocks at 40 ns.
 
-The tester applies a reset in test mode with the clocks held (Interface, section Test).
+In test mode the tester applies every reset with the clocks held (Interface, section
+Test), since a reset pulsed with the clocks running can change a transfer's registers at a
+clock edge there.
 With `test_mode` 1 and `scan_en` 0 it stops `clk` and `hclk` low, and at least 10 ns
 after the last rising edge of either it pulls `rst_n` low, with `hresetn` where the
 register file is to be cleared as well. The reset stays low for at least 100 ns and needs
@@ -598,7 +600,9 @@ counted as an epoch. The held words of the two transfers and the SRAM contents h
 clear and are not read before they are loaded again. `test_mode` may change only while
 both resets are high, once `rst_n` has been high for four `clk` edges and `hresetn` for
 one `hclk` edge. The bench runs `+test=reset_held` and `+test=reset_held_core` apply this
-sequence from power-up and in mid-traffic.
+sequence from power-up and in mid-traffic. In test mode either reset also clears both sides
+of the configuration and status transfers, and after `rst_n` alone `STATUS.CORE_RESET` is set
+on the first rising edge of `hclk`.
 
 Read-back
 ---------

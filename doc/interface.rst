@@ -416,8 +416,8 @@ cycles after release is taken and counted as an epoch but opens no window. `hres
 `hclk`, and the register file leaves reset on that edge. In functional mode
 (`test_mode` 0) each reset must be held low for at least 5 `hclk` periods (100 ns), with
 both clocks running. That is long enough for the other domain's synchronizers to see the
-configuration and status transfers drop. In test mode a reset may also be applied with
-both clocks held, as a tester applies it (section Test).
+configuration and status transfers drop. In test mode a reset is applied with both clocks
+held, as a tester applies it (section Test).
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +432,9 @@ both clocks held, as a tester applies it (section Test).
        transfer arrives with those values. Within two status transfers `STATUS.CORE_RESET`
        is set, and `LAST_WINDOW`, `LIST_VALID`, `ENABLED`, `TOP_POWER` and `TOP_INFO`
        show the core's reset values (0) until the engine sets them again. The epoch count
-       restarts from the first epoch after release.
+       restarts from the first epoch after release. Events that the core had counted but
+       not yet sent are lost, and a window cut by the reset does not set
+       `STATUS.INCOMPLETE`.
    * - `hresetn` alone
      - The register file returns to its reset values and `hreadyout` is 1 with OKAY.
        `STATUS` and the list read 0 until the next status transfer brings the core's
@@ -443,6 +445,16 @@ both clocks held, as a tester applies it (section Test).
    * - Both
      - Both sides return to their reset values. `STATUS.CORE_RESET` stays 0, because it
        reports a reset of the core domain alone.
+
+The register file learns of a core reset from the first status transfer after it, which
+is marked as coming from a core in its reset state. In functional mode it sets
+`STATUS.CORE_RESET` for such a transfer only if it has taken a status transfer since
+`hresetn` last rose. A reset of `rst_n` that falls before that is reported as part of a
+reset of both. In test mode either reset clears both sides of the configuration and status
+transfers, and `STATUS.CORE_RESET` is set on the first rising edge of `hclk` after a reset
+of `rst_n` alone, once `hresetn` has been high for at least one rising edge of `hclk`. The
+fresh status transfer then counts the core's events from zero without setting it again. The core starts its first status transfer on the second rising edge of `clk`
+after it leaves reset, in either mode.
 
 No port takes a transfer while the logic behind it is in reset: beats arriving during
 `rst_n` or before the core leaves reset are ignored and not counted, and no AHB-Lite
@@ -468,9 +480,11 @@ reset therefore begins and ends in the same mode.
 Reset with the clocks held
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In test mode (`test_mode` 1, `scan_en` 0) the resets may be applied as a tester's reset
+In test mode (`test_mode` 1, `scan_en` 0) the resets are applied as a tester's reset
 pattern does: clocks held, reset pulsed, clocks started again. The rule of both clocks
-running (section Resets) applies to functional mode only.
+running (section Resets) applies to functional mode only. A reset pulsed in test mode with
+the clocks running is outside this interface, because it can change a transfer's registers
+at a clock edge.
 
 1. Both clocks stop low. The reset (`rst_n`, `hresetn` or both) falls at least 10 ns
    after the last rising edge of either clock.
@@ -485,7 +499,8 @@ During the pulse, with no clock edge:
   `res_valid`, `res_last` and `res_data` are 0 from then until a record is sent after the
   clocks start.
 - With `hresetn` low, every register-file register and the `hclk` side of the
-  configuration and status transfers are cleared. `hreadyout` is 1, `hresp` is 0 (OKAY)
+  configuration and status transfers are cleared. Either reset clears both sides of both
+  transfers, so a transfer in flight is dropped and each transfer starts again from idle. `hreadyout` is 1, `hresp` is 0 (OKAY)
   and `hrdata` is 0, and stay so until the first transfer after the clocks start.
 - A domain that is not reset keeps its outputs as they were when its clock stopped.
   With `rst_n` alone this holds for the AHB-Lite outputs, and with `hresetn` alone for

@@ -1,4 +1,4 @@
-ANTENNA_GDS ?= build/top_eco/6_final.gds
+ANTENNA_GDS ?= $(RELEASE_BUILD)/6_final.gds
 ANTENNA_TOP ?= bse_top
 ANTENNA_BLOCK ?= bse_lane
 ANTENNA_OUT ?= build/antenna

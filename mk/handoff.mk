@@ -87,7 +87,7 @@ readback-ports: $(READBACK_OUT)/bse_top_readback.v
 # An early and a late Liberty view a corner, from flat timing of both levels with the sign-off
 # derates, one sta session a corner. Two corners can run side by side (make -j2) within four
 # threads.
-TOP_TIMING_VIEWS ?= $(ECO_BUILD)/views
+TOP_TIMING_VIEWS ?= $(RELEASE_BUILD)/views
 TIMING_VIEWS_THREADS ?= 2
 TIMING_VIEWS_SCRIPTS := scripts/timing_views.tcl scripts/flat_design.tcl scripts/common.tcl
 

@@ -1,14 +1,14 @@
-POWER_ODB ?= build/top_eco/6_final.odb
-POWER_GDS ?= build/top_eco/6_final.gds
-POWER_OUT ?= build/top_eco/power
+POWER_ODB ?= $(RELEASE_BUILD)/6_final.odb
+POWER_GDS ?= $(RELEASE_BUILD)/6_final.gds
+POWER_OUT ?= $(RELEASE_BUILD)/power
 
 # The sign-off runs judge power and drop at the slow corner. The typical corner's figures
-# come from power-only runs of their own.
+# come from runs of their own.
 IR_CORNER ?= slow
 POWER_TYPICAL_LANE ?= build/signoff/bse_lane_typical
-POWER_TYPICAL_TOP ?= build/signoff/bse_top_eco_typical
+POWER_TYPICAL_TOP ?= build/signoff/bse_top_eco_status_typical
 ifeq ($(IR_CORNER),slow)
-POWER_TOP_SIGNOFF ?= build/signoff/bse_top_eco
+POWER_TOP_SIGNOFF ?= $(RELEASE_SIGNOFF_DIR)
 POWER_LANE_SIGNOFF ?= build/signoff/bse_lane
 IR_VOLTAGE ?= 1.08
 else ifeq ($(IR_CORNER),typ)
@@ -34,26 +34,42 @@ STRAP_LENGTH ?= 100
 STRAP_SHIFT ?=
 STRAP_OUT := $(POWER_OUT)/strap_meeting
 
-.PHONY: top-ir-end-fed top-ir-end-fed-typical power-typical top-strap-meeting
+.PHONY: top-ir-end-fed top-ir-one-edge top-ir-end-fed-typical power-typical top-strap-meeting
 
-# The lane's run counts with its own corner. The top's run counts each lane with the power of
-# the lane's sign-off run (slow corner), so only its own cells are at the typical corner there.
+# Typical corner
+# The top counts each lane with the power of the lane run that its lane_report names, but only
+# if that run judged the same GDS. A run of power and ir alone is passed over and the lanes then
+# count as nothing, so the lane's typical run includes lvs. For the frozen configurations,
+# sign-off takes the latest run found in build/ that judged the lane's GDS, and with this one
+# they would count the lanes at the typical corner and fail levels. The lane's typical run is
+# therefore removed once the end-fed drop at the typical corner has read it, and its log stays.
+POWER_TYPICAL_CONFIG ?= signoff/bse_top_eco_status.toml
+POWER_TYPICAL_CORES ?= 6
+
 power-typical:
-	@mkdir -p build/signoff
-	@signoff run signoff/bse_lane.toml --only power,ir -D power_corner=typ_1p20V_25C -j 4 --out $(POWER_TYPICAL_LANE) \
-	  > $(POWER_TYPICAL_LANE).log 2>&1 & lane=$$!; \
-	signoff run signoff/bse_top_eco.toml --only power,ir -D power_corner=typ_1p20V_25C -j 4 --out $(POWER_TYPICAL_TOP) \
-	  > $(POWER_TYPICAL_TOP).log 2>&1 & top=$$!; \
-	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
+	@mkdir -p $(dir $(POWER_TYPICAL_LANE)) $(dir $(POWER_TYPICAL_TOP))
+	@signoff run signoff/bse_lane.toml --only power,ir,lvs -D power_corner=typ_1p20V_25C -j $(POWER_TYPICAL_CORES) \
+	  --out $(POWER_TYPICAL_LANE) > $(POWER_TYPICAL_LANE).log 2>&1; \
+	lane_status=$$?; \
+	signoff run $(POWER_TYPICAL_CONFIG) --only power,ir -D power_corner=typ_1p20V_25C \
+	  -D lane_report=$(POWER_TYPICAL_LANE)/report.json -j $(POWER_TYPICAL_CORES) --out $(POWER_TYPICAL_TOP) \
+	  > $(POWER_TYPICAL_TOP).log 2>&1; \
+	top_status=$$?; \
 	failed=0; \
 	for log in $(POWER_TYPICAL_LANE).log $(POWER_TYPICAL_TOP).log; do \
-	  grep -E '^(PASS|FAIL|ERROR) |^figures:|^SIGNOFF' $$log; \
+	  grep -E '^[A-Z/]+ +(power|ir|lvs) |^SIGNOFF' $$log; \
 	  ! grep -qE '^(FAIL|ERROR) ' $$log && [ $$(grep -cE '^PASS  (power|ir) ' $$log) -eq 2 ] || failed=1; \
 	done; \
-	[ $$lane_status -eq 0 ] && [ $$top_status -eq 0 ] && [ $$failed -eq 0 ]
+	lane_power=$$(python3 -c 'import json, sys; print("%.2f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(POWER_TYPICAL_LANE)/report.json) \
+	  && grep -F "each bse_lane counts with the $$lane_power mW of its own run" $(POWER_TYPICAL_TOP).log \
+	  || { failed=1; echo "FAIL the top's typical run does not count bse_lane at the lane's typical power ($(POWER_TYPICAL_TOP).log)"; }; \
+	[ $$lane_status -eq 0 ] && [ $$top_status -eq 0 ] && [ $$failed -eq 0 ] \
+	  && $(MAKE) --no-print-directory top-ir-end-fed IR_CORNER=typ || failed=1; \
+	rm -rf $(POWER_TYPICAL_LANE); \
+	exit $$failed
 
 top-ir-end-fed-typical: power-typical
-	@$(MAKE) --no-print-directory top-ir-end-fed IR_CORNER=typ
 
 # static drop of the top with the supply fed only at the two ends of each TopMetal2 strap
 top-ir-end-fed:
@@ -70,6 +86,14 @@ top-ir-end-fed:
 	  tail -5 $(IR_OUT)/ir_end_fed.log; echo "FAIL end-fed drop: openroad exited with $$status ($(IR_OUT)/ir_end_fed.log)"; \
 	fi; \
 	exit $$status
+
+# the same drop at the slow corner with every strap fed from the west or the east end alone
+top-ir-one-edge:
+	@failed=0; \
+	for edge in west east; do \
+	  $(MAKE) --no-print-directory top-ir-end-fed IR_CORNER=slow IR_ENDS=$$edge IR_OUT=$(POWER_OUT)/ir_$${edge}_fed || failed=1; \
+	done; \
+	exit $$failed
 
 # A chip TopMetal2 strap of the same width continues each strap end outward. The meeting is
 # checked by the kit's deck on the supply layers of the top's GDS, and by the project's

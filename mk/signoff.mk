@@ -1,12 +1,12 @@
 .PHONY: signoff top-clock-report top-scan-shift top-signoff top-signoffs lane-record top-record
 
 # clock trees of the final top at every corner and mode, one clock port at a time
-TOP_CLOCK_DIR ?= $(ECO_BUILD)/clock
-top-clock-report: $(ECO_BUILD)/6_final.odb
+TOP_CLOCK_DIR ?= $(RELEASE_BUILD)/clock
+top-clock-report: $(RELEASE_BUILD)/6_final.odb
 	mkdir -p $(TOP_CLOCK_DIR)
 	for port in clk hclk; do for mode in func shift; do for corner in slow typ fast; do \
 	  CLOCK_LEVEL=bse_top CLOCK_PORTS=$$port CLOCK_BLOCK_LIBS=$(TOP_LANE_VIEWS)/bse_lane_CORNER.lib \
-	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_ODB=$(ECO_BUILD)/6_final.odb CLOCK_REPORT_DIR=$(TOP_CLOCK_DIR) \
+	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_ODB=$(RELEASE_BUILD)/6_final.odb CLOCK_REPORT_DIR=$(TOP_CLOCK_DIR) \
 	    openroad -exit -threads 2 -no_init scripts/clock_report.tcl > $(TOP_CLOCK_DIR)/$${port}_$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(TOP_CLOCK_DIR)/$${port}_$${mode}_$$corner.log; exit 1; }; \
 	  grep "^clock" $(TOP_CLOCK_DIR)/$${port}_$${mode}_$$corner.log; \
@@ -30,49 +30,55 @@ top-clock-hops:
 	cat $(TOP_CLOCK_HOPS_DIR)/insertion.rst $(TOP_CLOCK_HOPS_DIR)/hops.rst
 
 # shift through the top's four chains and, through the lanes' netlists, all sixteen of theirs
-top-scan-shift: $(ECO_BUILD)/6_final.odb
-	python3 scripts/scan_shift.py --top bse_top --netlist $(ECO_BUILD)/6_final.v --chains $(TOP_BUILD)/scan_chains.txt \
+TOP_SCAN_SHIFT_DIR ?= $(TOP_BUILD)/scan_shift
+top-scan-shift: $(RELEASE_BUILD)/6_final.odb
+	python3 scripts/scan_shift.py --top bse_top --netlist $(RELEASE_BUILD)/6_final.v --chains $(TOP_BUILD)/scan_chains.txt \
 	  --block-netlist $(TOP_LANE_VIEWS)/bse_lane.v --block-chains $(LANE_BUILD)/scan_chains.txt \
-	  --work $(TOP_BUILD)/scan_shift
+	  --work $(TOP_SCAN_SHIFT_DIR)
 
 top-signoff: top-final top-clock-report top-scan-shift
 	signoff run signoff/bse_top.toml -j 6 --out build/signoff/bse_top
 
-# the routed top and its strap ECO, judged side by side
-top-signoffs: top-final top-eco-final top-clock-report top-scan-shift
+# The routed top, its strap ECO and the released top, judged side by side at five cores each.
+# Only mutants and DRC were still running after 542 s of the strap ECO's 1763 s run at six
+# cores, so the three are not run one after another.
+top-signoffs: top-final top-eco-final status-final top-clock-report top-scan-shift
 	@mkdir -p build/signoff
-	signoff run signoff/bse_top.toml -j 6 --out build/signoff/bse_top > build/signoff/bse_top.log 2>&1 & top=$$!; \
-	signoff run signoff/bse_top_eco.toml -j 6 --out $(ECO_SIGNOFF_DIR) > build/signoff/bse_top_eco.log 2>&1 & eco=$$!; \
-	wait $$top; top_status=$$?; wait $$eco; eco_status=$$?; \
-	tail -n 3 build/signoff/bse_top.log build/signoff/bse_top_eco.log; \
-	[ $$top_status -eq 0 ] && [ $$eco_status -eq 0 ]
+	failed=0; \
+	signoff run signoff/bse_top.toml -j 5 --out build/signoff/bse_top > build/signoff/bse_top.log 2>&1 & top=$$!; \
+	signoff run signoff/bse_top_eco.toml -j 5 --out $(ECO_SIGNOFF_DIR) > build/signoff/bse_top_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/bse_top_eco_status.toml -j 5 --out $(STATUS_SIGNOFF_DIR) > build/signoff/bse_top_eco_status.log 2>&1 & status=$$!; \
+	wait $$top || failed=1; wait $$eco || failed=1; wait $$status || failed=1; \
+	tail -n 3 build/signoff/bse_top.log build/signoff/bse_top_eco.log build/signoff/bse_top_eco_status.log; \
+	exit $$failed
 
 # Every level from its sources to GDS, the sign-off command on each, then the project's own
 # checks across the levels. Each step runs even when an earlier one fails, and make fails at
 # the end if any did.
 SIGNOFF_STEPS := lane-signoff top-signoffs top-check-floorplan flat-timing top-clock-hops worst-paths top-eco-correlation \
-  tm2-spacing top-bus-plan-routed top-antenna-strict top-ir-end-fed top-ir-end-fed-typical top-strap-meeting xcheck-netlist top-function-measure latency xcheck \
+  tm2-spacing top-bus-plan-routed top-antenna-strict top-ir-end-fed top-ir-one-edge top-ir-end-fed-typical top-strap-meeting \
+  xcheck-netlist top-function-measure latency xcheck \
   handoff handoff-readback
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
-# hand-off views of the top from its strap ECO: SPEF one session a corner, LEF, netlist and GDS
-TOP_VIEWS := $(ECO_BUILD)/views
+# hand-off views of the released top: SPEF one session a corner, LEF, netlist and GDS
+TOP_VIEWS := $(RELEASE_BUILD)/views
 top-views: $(TOP_VIEWS)/done
 
-$(TOP_VIEWS)/done: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds flow/top/views.tcl flow/top/abstract.sdc \
+$(TOP_VIEWS)/done: $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final.gds flow/top/views.tcl flow/top/abstract.sdc \
   flow/common/antenna_lef.py flow/common/extraction.tcl
 	mkdir -p $(TOP_VIEWS)
 	for corner in typ slow fast; do \
-	  $(TOP_ENV) TOP_BUILD=$(abspath $(ECO_BUILD)) TOP_CORNER=$$corner $(TOP_OPENROAD) flow/top/views.tcl \
+	  $(TOP_ENV) TOP_BUILD=$(abspath $(RELEASE_BUILD)) TOP_CORNER=$$corner $(TOP_OPENROAD) flow/top/views.tcl \
 	    > $(TOP_VIEWS)/$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
 	done
-	python3 flow/common/antenna_lef.py $(TOP_VIEWS)/bse_top.lef $(ECO_BUILD)/6_final.def \
+	python3 flow/common/antenna_lef.py $(TOP_VIEWS)/bse_top.lef $(RELEASE_BUILD)/6_final.def \
 	  $(TOP_VIEWS)/bse_top_antenna.lef $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(TOP_LANE_VIEWS)/bse_lane.lef
 	mv $(TOP_VIEWS)/bse_top_antenna.lef $(TOP_VIEWS)/bse_top.lef
-	cp $(ECO_BUILD)/6_final.gds $(TOP_VIEWS)/bse_top.gds
+	cp $(RELEASE_BUILD)/6_final.gds $(TOP_VIEWS)/bse_top.gds
 	touch $@
 
 # both levels' views in one folder, the Liberty views with their supply pins
@@ -95,7 +101,8 @@ handoff: lane-views top-views
 	  SDC_LEVEL=bse_lane SDC_MODE=$$mode SDC_ODB=$(LANE_BUILD)/6_final.odb SDC_SPEF=$(LANE_BUILD)/views/bse_lane_typ.spef \
 	    SDC_OUTPUT=$(HANDOFF)/bse_lane.$$mode.sdc openroad -threads 2 -no_init -no_splash -exit scripts/write_mode_sdc.tcl \
 	    > $(HANDOFF)/sdc_bse_lane_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/sdc_bse_lane_$$mode.log; exit 1; }; \
-	  SDC_LEVEL=bse_top SDC_MODE=$$mode SDC_ODB=$(ECO_BUILD)/6_final.odb SDC_SPEF=$(TOP_VIEWS)/bse_top_typ.spef \
+	  SDC_LEVEL=bse_top SDC_MODE=$$mode SDC_ODB=$(RELEASE_BUILD)/6_final.odb SDC_SPEF=$(TOP_VIEWS)/bse_top_typ.spef \
+	    SDC_EXTRA="$$( [ $$mode = shift ] && echo $(RELEASE_SDC_shift) || echo $(RELEASE_SDC_func) )" \
 	    SDC_LANE_VIEWS=$(TOP_LANE_VIEWS) SDC_OUTPUT=$(HANDOFF)/bse_top.$$mode.sdc \
 	    openroad -threads 2 -no_init -no_splash -exit scripts/write_mode_sdc.tcl \
 	    > $(HANDOFF)/sdc_bse_top_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/sdc_bse_top_$$mode.log; exit 1; }; \
@@ -105,6 +112,6 @@ handoff: lane-views top-views
 
 # the top's row, channels, regions and port sides
 .PHONY: top-check-floorplan
-top-check-floorplan: $(ECO_BUILD)/6_final.odb
+top-check-floorplan: $(RELEASE_BUILD)/6_final.odb
 	CHECK_STAGE=scan CHECK_ODB=$(TOP_BUILD)/3_scan.odb openroad -exit -no_init scripts/check_top_floorplan.tcl
-	CHECK_STAGE=final CHECK_ODB=$(ECO_BUILD)/6_final.odb openroad -exit -no_init scripts/check_top_floorplan.tcl
+	CHECK_STAGE=final CHECK_ODB=$(RELEASE_BUILD)/6_final.odb openroad -exit -no_init scripts/check_top_floorplan.tcl

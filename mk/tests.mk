@@ -71,7 +71,7 @@ xcheck:
 # Flops get a clock-to-output delay, because with the kit's zero delays a flop behind a deeper
 # clock branch takes its neighbour's new value.
 XCHECK_NETLIST_DIR := $(TESTS_BUILD)/xcheck_netlist
-XCHECK_NETLISTS ?= build/top_eco/6_final.v build/lane/views/bse_lane.v
+XCHECK_NETLISTS ?= $(RELEASE_BUILD)/6_final.v build/lane/views/bse_lane.v
 TESTS_SRAM_MODELS := $(filter $(TESTS_SRAM_DIR)/%,$(TESTS_KIT_MODELS))
 
 .PHONY: xcheck-netlist

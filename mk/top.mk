@@ -170,7 +170,7 @@ top-early: $(TOP_EARLY_INPUT)
 # flat timing across both levels
 # Each level's netlist and parasitics come from its own sign-off run by default. A missing file
 # fails the run.
-FLAT_TOP_DIR ?= build/signoff/bse_top_eco
+FLAT_TOP_DIR ?= $(RELEASE_SIGNOFF_DIR)
 FLAT_LANE_DIR ?= build/signoff/bse_lane
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/layout/final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/parasitics/CORNER.spef
@@ -185,20 +185,20 @@ flat-timing:
 	  PLATFORM_DIR=$(TOP_PLATFORM) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
-	  FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt \
+	  FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt TOP_EXTRA_SDC="$$( [ $$mode = shift ] && echo $(RELEASE_SDC_shift) || echo $(RELEASE_SDC_func) )" \
 	  sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 \
 	    || failed=1; \
 	  grep -E "^(flat|FAIL|PASS)" $(FLAT_OUT)/$${mode}_$$corner.log || { echo "FAIL $$mode $$corner: no result"; failed=1; }; \
 	done; done; exit $$failed
 
-# TopMetal2 spacing of the top's straps and rings, after the strap ECO
-TM2_ODB ?= $(ECO_BUILD)/6_final.odb
+# TopMetal2 spacing of the released top's straps and rings
+TM2_ODB ?= $(RELEASE_BUILD)/6_final.odb
 .PHONY: tm2-spacing
 tm2-spacing:
 	TM2_ODB=$(abspath $(TM2_ODB)) openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl
 
-top-bus-plan-routed: $(ECO_BUILD)/6_final.odb
-	$(TOP_ENV) TOP_ODB=$(abspath $(ECO_BUILD)/6_final.odb) BUS_PLAN=$(abspath doc/bus_plan.rst) BUS_PLAN_ROUTED=1 \
+top-bus-plan-routed: $(RELEASE_BUILD)/6_final.odb
+	$(TOP_ENV) TOP_ODB=$(abspath $(RELEASE_BUILD)/6_final.odb) BUS_PLAN=$(abspath doc/bus_plan.rst) BUS_PLAN_ROUTED=1 \
 		$(TOP_OPENROAD) scripts/check_bus_plan.tcl
 
 # picture of the routed top for runs/
