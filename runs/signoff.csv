@@ -40,3 +40,13 @@ bse_top_eco,setup_slack_ns,0.067228
 bse_top_eco,synth_cells,13180
 bse_top_eco,timed_endpoints,12147
 bse_top_eco,wire_length_um,1.57364e+06
+bse_top_eco_status,bench_cycles_per_cell_bin,162
+bse_top_eco_status,cell_area_um2,307838
+bse_top_eco_status,core_area_um2,8.87031e+06
+bse_top_eco_status,die_area_um2,9.02315e+06
+bse_top_eco_status,hold_slack_ns,0.046177
+bse_top_eco_status,period_ns,9.775
+bse_top_eco_status,power_mw,91.4093
+bse_top_eco_status,setup_slack_ns,0.068923
+bse_top_eco_status,synth_cells,13338
+bse_top_eco_status,wire_length_um,1.57485e+06

@@ -24,11 +24,11 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_cfg_sync.core_reset_marker$_DFF_PN0_", "u_ahb_regs._1925_", "u_cfg_sync._230_"]
 reason = "the core-reset marker is the ECO's one new register and hangs on the hclk tree leaf of its neighbours, and the two gates that computed the old core_reset_seen and STATUS.CORE_RESET input lose their last load and are removed"
 
-# Counts derived from the patch (section Status handshake ECO of the design review): nine
-# cells that the resynthesized patch adds (two reset multiplexers, the AND of the two resets
-# as a NAND and an inverter, the marker and its tie cell, and three gates of the new
-# core_reset_seen and STATUS.CORE_RESET input), two old gates left without a load, and no cell
-# resized or moved.
+# Counts derived from the patch (Status handshake ECO run): nine cells that the resynthesized
+# patch adds (two reset multiplexers, the AND of the two resets as a NAND and an inverter, the
+# marker and its tie cell, and three gates of the new core_reset_seen and STATUS.CORE_RESET
+# input), two old gates left without a load, no cell resized or moved, and 21 nets: the 19
+# existing nets that gain or lose a pin and the outputs of the two removed gates.
 [[goal]]
 figure = "cells_added"
 max = 9
@@ -47,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 21
 
 [[mode]]
 name = "func"
