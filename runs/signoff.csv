@@ -44,9 +44,13 @@ bse_top_eco_status,bench_cycles_per_cell_bin,162
 bse_top_eco_status,cell_area_um2,307838
 bse_top_eco_status,core_area_um2,8.87031e+06
 bse_top_eco_status,die_area_um2,9.02315e+06
+bse_top_eco_status,excepted_endpoints,2664
+bse_top_eco_status,exceptions,9
 bse_top_eco_status,hold_slack_ns,0.046177
+bse_top_eco_status,max_delays_ns,49.775
 bse_top_eco_status,period_ns,9.775
 bse_top_eco_status,power_mw,91.4093
 bse_top_eco_status,setup_slack_ns,0.068923
 bse_top_eco_status,synth_cells,13338
+bse_top_eco_status,timed_endpoints,12149
 bse_top_eco_status,wire_length_um,1.57485e+06
