@@ -379,18 +379,21 @@ clear is driven from the port in test. The lanes get `test_mode` for this.
 because AHB-Lite releases it synchronously to `hclk`. An access in the first cycle
 after its release is taken.
 
-In `test_mode` the `hclk` side of the status transfer (the request synchronizer and the
-acknowledge register) and a core-reset marker are cleared by `hresetn` and `rst_n`
-together, through one more reset multiplexer (`u_status_receiver_reset_mux`). With both
-clocks held no `hclk` edge comes during a reset of `rst_n` alone, and the acknowledge of a
-transfer that the reset cut would otherwise still stand when the core restarts and
-answer the core's first transfer, whose core-reset flag would then never be loaded. The
-marker (`core_reset_marker`) takes a constant 1 on every `hclk` edge, so a 0 on an edge
-after the register file's first edge out of reset means a reset of `rst_n` alone, which
-sets `STATUS.CORE_RESET` even before the register file has taken a status transfer. In
-functional mode the multiplexer passes `hresetn` alone. This is the status-handshake ECO
-of the released top, made on the routed database (design review, section Status
-handshake ECO).
+In `test_mode` either reset clears both sides of the configuration and status transfers
+(each side's request or acknowledge register and its synchronizer), through two more reset
+multiplexers in `bse_cfg_sync` (`u_hclk_handshake_reset_mux`, `u_clk_handshake_reset_mux`)
+whose test input is `hresetn & rst_n`. A tester holds both clocks while it pulses a reset,
+so no edge lets the other side see a request or an acknowledge fall, and the side that was
+not reset would still hold a transfer that the reset cut. It would then answer the other
+side's first request with an old acknowledge, which lost the core's reset flag, or load
+words that the restarted side is changing. A core-reset marker (`core_reset_marker`) takes
+a constant 1 on every `hclk` edge and is cleared with the `hclk` side, so a 0 on an edge
+after the register file's first edge out of reset means a reset of `rst_n` alone. It sets
+`STATUS.CORE_RESET` even before the register file has taken a status transfer, and the
+register file's baseline is dropped with it, so the fresh transfer does not set it again.
+In functional mode each multiplexer passes its own domain's reset. This is the
+status-handshake ECO of the released top, made on the routed database (design review,
+section Status handshake ECO).
 
 Each reset alone is described in the interface document. The minimum length of 100 ns
 (5 `hclk` periods, over 10 `clk` periods) covers the slower domain's two synchronizer

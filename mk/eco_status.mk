@@ -14,7 +14,7 @@ STATUS_THREADS ?= 8
 STATUS_OPENROAD := openroad -threads $(STATUS_THREADS) -no_init -no_splash -exit
 STATUS_ENV := $(TOP_ENV) STATUS_BUILD=$(abspath $(STATUS_BUILD))
 
-.PHONY: status-rtl status-synth status-eco status-final status-signoff
+.PHONY: status-rtl status-synth status-eco status-final status-signoff status-picture
 
 define status_stamp
 $(STATUS_BUILD)/stamps/$(1): $(2) FORCE
@@ -84,3 +84,8 @@ status-final: $(STATUS_BUILD)/6_final.gds
 
 status-signoff: status-final $(STATUS_RTL)/done
 	signoff run signoff/bse_top_eco_status.toml -j 6 --out $(STATUS_SIGNOFF_DIR)
+
+# the north band around the ECO's cells, for the run record
+status-picture: $(STATUS_BUILD)/6_final.odb
+	PLATFORM_DIR=$(TOP_PLATFORM) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) STATUS_DEF=$(abspath $(STATUS_BUILD)/6_final.def) \
+	  STATUS_LOG=$(abspath $(STATUS_BUILD)/6_1_eco.log) STATUS_IMAGE=$(abspath runs/eco_status_area.png) klayout -zz -r eco/status_picture.py

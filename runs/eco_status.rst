@@ -108,3 +108,125 @@ the marker joins the `hclk` tree leaf of its neighbours.
 
 The marker is a plain flop outside the scan chains, as the reset registers are. The chains
 keep their order and length.
+
+Routing
+-------
+
+The touched nets are 28: the nine new cells' outputs and 19 existing nets that gain or lose
+a pin. Among the latter is `test_mode`, which gains both multiplexers' select and so is
+routed again across the die, from its port to every reset multiplexer and lane. Its new
+route read above 90% of the antenna limit at the select pins of 11 reset multiplexers (up
+to 323.8 against 200 at `u_result_out/u_local_reset_mux/u_cell/S`), and two rounds put a
+diode at each (10 and 1). Sign-off counts diodes and fill as neither added nor removed
+cells::
+
+   eco: 9 cells added, 14 register pins rewired
+   eco: 2 cells swept
+   eco: 28 nets rerouted: cfg_sync_rst_n clknet_5_25__leaf_hclk_registers net1197 net1215 ...
+   eco: 2 cells removed: u_ahb_regs/_1925_ u_cfg_sync/_230_
+   antenna diodes: 10 placed on 1 nets
+   antenna diodes: 1 placed on 1 nets
+   eco: 0 cells resized
+
+The detailed router started from 141 shorts and spacing faults between the new routes and
+old wires and cleared them by ripping up and rerouting neighbours, so sign-off counts 75
+rerouted nets against the 21 that the patch derives (the 19 existing nets and the two
+removed gates' outputs). Two other ways were tried on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way
+     - Outcome
+   * - incremental route of the touched nets (released)
+     - clean, 75 nets rerouted
+   * - the wires of nets that only gain a pin kept, the others rerouted
+     - the detailed router's connectivity check failed (DRT-0206): the new pin of
+       `u_ahb_regs/_0688_` was left unconnected
+   * - every other routed net held as special wiring, with a copy of its segments, vias (as
+       vias, and again as the rectangles of their layers) and patches, so that the routers
+       treat it as fixed
+     - the detailed router routed the touched nets down to 5 faults at held wires and then
+       ended with a double free, in a Python and in a Tcl session alike
+
+The third would have rerouted only the touched nets and the few held ones in the way. A
+last measurement put back the start database's wires of the 52 moved neighbours whose pins
+did not change, in a DEF of the routed ECO, and ran the detailed router's check on it: 29
+shorts and spacing faults between the new routes (`test_mode`, `cfg_sync_rst_n`,
+`u_cfg_sync/eco_status_177__Y` and others) and 11 of those neighbours. The other 41 could
+have kept their wires, which would give about 32 rerouted nets, still above the 21 that the
+patch derives. That step is not part of the flow. The count stays open in
+`signoff/pending` as `bse_top_eco_status:goals:nets_rerouted`.
+
+.. image:: eco_status_area.png
+   :width: 600
+   :alt: north band around the ECO's cells, new cells ringed in green
+
+The north band from (4030, 1495) to (4180, 1640) um, with the nine new cells ringed
+(`make status-picture`).
+
+Sign-off
+--------
+
+The whole `signoff run` of `signoff/bse_top_eco_status.toml` on the working build of
+commit `35039e5` (the lane signed off again first, since its GDS had been streamed anew)::
+
+   PASS  bench        15 of 15 items passed, 75 s
+   PASS  coverage     3 of 3 items passed, 130 s
+   PASS  gatesim      22 of 22 items passed, 614 s
+   PASS  mutants      2 of 2 items passed, 1216 s
+   PASS  frozen       7 of 7 items passed, 130 s
+   OPEN  goals        7 of 8 items passed
+           fail nets_rerouted: 75 (at most 21) [open: ...]
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN bse_top_eco_status (not signed off): 31 passed; open: goals; not applicable: rebuilt, faults
+
+Every other check passed, DRC with 0 markers and LVS among them.
+
+.. list-table:: before and after
+   :header-rows: 1
+
+   * - Figure
+     - Strap ECO (`bse_top_eco`, Release 1.3 run)
+     - Status handshake ECO
+   * - bench
+     - 14 of 15, `reset_held_core` fails on the fault
+     - 15 of 15, and on both netlists from every start
+   * - mutants caught
+     - not measured by the tool (26 of 30 and 19 of 20 without `reset_held_core`)
+     - 26 of 30 (bar 26) and 19 of 20 in control logic (bar 14)
+   * - coverage, lines and branches
+     - not measured by the tool (99.317% and 99.202% without `reset_held_core`)
+     - 99.330% and 99.229%
+   * - worst setup, slow corner
+     - +0.067228 ns
+     - +0.068923 ns
+   * - worst hold, fast corner
+     - +0.046067 ns
+     - +0.046177 ns
+   * - power, slow corner
+     - 91.41 mW
+     - 91.41 mW
+   * - static drop, slow corner
+     - 0.099% (VSS)
+     - 0.099% (VSS)
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 9, 2, 0, 0 (goals 9, 2, 0, 0)
+   * - nets rerouted
+     - 2 (VDD, VSS)
+     - 75 (goal 21, open)
+
+The mutants that survive are 3, 12, 17 and 31 of the draw over all modules, as in the frozen
+design without `reset_held_core`, and control mutant 100 (`u_lane3.u_peak.merge` never
+reset). Mutant 17 (`u_cfg_sync.u_status_acknowledge_sync.stage1` never reset) stands in
+the synchronizer that the ECO moves to the handshake clear, and survives for the reason the
+top mutants record gives: the stage takes the acknowledge on the first edge and only
+delays it by one edge.
+
+The frozen table keeps ports, pins, pin order, outline, clock tree and placement against
+the strap ECO's database. Its three exceptions are the marker, which the clock tree
+gains, and the two removed gates, which placement counts. Nothing else changed.
+
+Not run here: the hand-off views, flat timing, the strict antenna deck and the drops fed
+at the strap ends on this database, which the Release 1.4 run makes from a clean clone.
