@@ -500,11 +500,17 @@ def main():
         cell = new.cells[name]
         if new_patterns.is_cut(cell["type"]) and name not in added_cuts:
             raise SystemExit(f"new net {net} comes from old register {name}")
-        # registers and cells that the RTL names keep their names, synthesis's own get the prefix
-        base = name.rsplit("/", 1)[-1]
-        keep = new_patterns.is_cut(cell["type"]) or not base.startswith(("_", "$"))
-        joiner = "" if base.startswith("_") else "_"
-        copy = name if keep and name not in old.cells else re.sub(r'([^/]+)$', arguments.prefix + joiner + base, name)
+        # A new register keeps its name, which equivalence matches. A gate takes the prefix
+        # under the unit's first level, with any deeper levels joined into its own name,
+        # since the database's hierarchy holds no new module instance and a timer reads a
+        # deeper path as one.
+        if new_patterns.is_cut(cell["type"]) and name not in old.cells:
+            copy = name
+        else:
+            unit, _, rest = name.partition("/")
+            rest = rest.replace("/", "_")
+            joiner = "" if rest.startswith("_") else "_"
+            copy = f"{unit}/{arguments.prefix}{joiner}{rest}" if rest else f"{arguments.prefix}{joiner}{unit}"
         net_name = f"{copy}_{pin}"
         reference = {"new": net_name}
         resolved[net] = reference

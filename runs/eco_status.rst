@@ -84,10 +84,10 @@ the marker joins the `hclk` tree leaf of its neighbours.
    * - Cell
      - Master
      - Role
-   * - `u_cfg_sync/u_hclk_handshake_reset_mux/u_cell`
+   * - `u_cfg_sync/eco_status_u_hclk_handshake_reset_mux_u_cell`
      - `sg13g2_mux2_1`
      - clear of the `hclk` side of both transfers, the marker and `baseline_valid`
-   * - `u_cfg_sync/u_clk_handshake_reset_mux/u_cell`
+   * - `u_cfg_sync/eco_status_u_clk_handshake_reset_mux_u_cell`
      - `sg13g2_mux2_1`
      - clear of the `clk` side of both transfers
    * - `u_cfg_sync/eco_status_237_`, `u_cfg_sync/eco_status_238_`
