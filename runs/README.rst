@@ -404,3 +404,21 @@ file named in the first column.
      -
      -
      -
+   * - `eco_status.rst` (working build of `35039e5` and `dcfb3e6`)
+     - `bse_top`, status handshake ECO
+     - functional ECO on the routed database, SIGNOFF OPEN (goals: 75 nets rerouted against 21)
+     - +0.069
+     - 0.00
+     - +0.046
+     - 0
+     - 0
+     - 307,838 (top cells)
+   * - `release_1_4.rst` (Release 1.4 run, commit `35039e5`)
+     - `bse_lane` and `bse_top`'s three configurations
+     - lane SIGNOFF PASS and `--release` PASS; released top SIGNOFF OPEN (goals: nets_rerouted), `--release` FAIL (goals); frozen top and strap ECO OPEN as in Release 1.3
+     - +0.069
+     - 0.00
+     - +0.046
+     - 0
+     - 0
+     - 307,838 (top cells)

@@ -169,7 +169,10 @@ Sign-off
 --------
 
 The whole `signoff run` of `signoff/bse_top_eco_status.toml` on the working build of
-commit `35039e5` (the lane signed off again first, since its GDS had been streamed anew)::
+commit `35039e5` (the lane signed off again first, since its GDS had been streamed anew).
+That build named the two multiplexers by their RTL path, which commit `dcfb3e6` changed
+(Release 1.4 run). A rerun of the logic and timing checks and the goals after the rename
+gave the same figures::
 
    PASS  bench        15 of 15 items passed, 75 s
    PASS  coverage     3 of 3 items passed, 130 s

@@ -16,16 +16,51 @@ west column for the sum input and normalizer, the narrow east column for the res
 register, and the north band with the register file, the crossings and the
 eight-strongest list at its east end. The routed lane is in `runs/bse_lane_routed.png`.
 
-**Release 1.3 is not signed off.** The lane passes a whole `signoff run` and its
-`--release` run (SIGNOFF PASS), with power and static drop now judged at the slow corner.
-The top's bench found a fault of the frozen RTL: after a test-mode reset of `rst_n` alone
-with both clocks held, applied while a status transfer is open, `STATUS.CORE_RESET` is
-never set (Top mutants run, section Design fault found). The failing run stays in the
-bench, so the top and its strap ECO end SIGNOFF OPEN on bench, coverage, mutants and
-gatesim, all listed in `signoff/pending`, and the ECO's `--release` run fails. With that
-run left out (`make top-function-measure`), the top's mutant bar is met, 26 of 30. Every
-project check of `make signoff` passes. The figures below are those of a clean build of
-commit `fbd3668` (Release 1.3 run).
+**Release 1.4 is not signed off.** Its released top is a functional ECO of the frozen
+design (`build/top_eco_status`), which fixes the fault that Release 1.3's bench found: after
+a test-mode reset of `rst_n` alone with both clocks held, `STATUS.CORE_RESET` was never set.
+In test mode either reset now clears both sides of the configuration and status
+transfers, and a core-reset marker reports a reset of `rst_n` alone (Status handshake ECO
+run). Every bench run passes on the patched RTL and on both of the ECO's netlists, and the
+tool measures its coverage and mutants. The ECO's configuration is OPEN on one item: the
+router rerouted 75 nets for the 21 that the patch touches (`signoff/pending`). The lane is
+unchanged and signed off. The frozen design's configurations (`bse_top`, `bse_top_eco`)
+still describe the frozen RTL and stay OPEN on its fault. The figures below are those of
+the Release 1.4 run.
+
+## Release 1.4
+
+Release 1.4 keeps the frozen RTL, scripts and databases of Release 1.3, which make still
+rebuilds byte for byte, and adds the status handshake ECO as the released top.
+
+- The patch in `eco/status_handshake.patch` is applied by make to a copy of `rtl/`. In test
+  mode either reset clears both sides of the configuration and status transfers, and a
+  core-reset marker reports a reset of `rst_n` alone on the next `hclk` edge (interface,
+  section Resets). Functional mode is unchanged.
+- The patched copy is synthesized with the frozen settings, and `eco/cone_patch.py` carries
+  the register inputs that differ in function into a copy of the strap ECO's routed
+  database: nine cells added, two removed, 14 register pins moved, no other cell moved or
+  resized (`make status-final`, in `build/top_eco_status`).
+- `signoff/bse_top_eco_status.toml` judges it with the top's locked limits, a frozen table
+  against the strap ECO's database and goals derived from the patch. `make signoff` runs it
+  beside the frozen design's two configurations, and every project check of `make signoff`
+  (flat timing, scan shift, reset check, TopMetal2 spacing, bus plan, strict antennas,
+  drops fed at the strap ends, strap meeting, hand-off views and their read-back) now reads
+  the released top.
+- The design review's sixth review covered the fix and found five more cases, shown in a
+  testbench of the handshake (`make status-handshake`), of which two were fixed in the
+  design and three are left to the interface (rows E2 to E6).
+- The top's typical-corner power run counts each lane at the lane's typical power
+  (`make power-typical`).
+
+The north band around the ECO's cells is in `runs/eco_status_area.png`.
+
+| | |
+|---|---|
+| commit | `dcfb3e6`, built from a clean clone with `build/` empty by `make signoff`, the clone not advanced while it ran (Release 1.4 run) |
+| closed | lane SIGNOFF PASS and `--release` pass; the released top's every check but one, with bench, coverage (99.3%, 99.2%), mutants (26 of 30), gatesim, equivalence, timing in both modes at every corner (setup +0.069 ns, hold +0.046 ns), DRC, LVS, antennas and the drop at the slow corner; its frozen items and four of its five ECO goals; every project check of `make signoff` (20 of 20), among them flat timing, scan shift through 20 chains, the reset check, the bus plan, TopMetal2 spacing, the strict antenna deck, the drops fed at the strap ends at both corners and from one edge, and the read-back of the hand-off views (228 PASS, no FAIL) |
+| open | `bse_top_eco_status:goals:nets_rerouted`, 75 against 21, so its `--release` run fails; `bse_top` and `bse_top_eco`, which describe the frozen RTL: bench, coverage, mutants and gatesim on `reset_held_core` |
+| rebuild | `make signoff` from a clean clone (133 minutes on 15 cores), which builds both ECOs, writes the views (`make handoff`) from the released top and reads them back |
 
 ## Release 1.3
 
@@ -76,7 +111,8 @@ timing. Its SPEF differs only at 147 nets near the west and east edges, which ga
 
 ## Hand-off views
 
-The hand-off views, in `build/handoff/`, are written from the strap ECO's database:
+The hand-off views, in `build/handoff/`, are written from the released top's database, the
+status handshake ECO (`build/top_eco_status`):
 
 | View | Files |
 |---|---|
@@ -94,31 +130,31 @@ views and their port timing against flat timing, and what was not checked.
 
 ## Targets
 
-| Target | Specification's limit | Measured (Release 1.3 run) |
+| Target | Specification's limit | Measured (Release 1.4 run) |
 |---|---|---|
 | core clock, lane | 102.3 MHz (9.775 ns) at the slow corner with 5% OCV, hold also at the fast corner | setup +0.495 ns, hold +0.047 ns (sign-off, extracted) |
-| core and AHB-Lite clocks, top | 102.3 and 50 MHz, as above | setup +0.067 ns (func, slow), hold +0.046 ns (fast); both modes, all corners pass |
-| flat timing across both levels | no negative slack, both modes | func: setup +0.067 ns (slow), hold +0.043 ns (fast); shift: setup +2.693 ns, hold +0.043 ns |
+| core and AHB-Lite clocks, top | 102.3 and 50 MHz, as above | released top: setup +0.069 ns (func, slow), hold +0.046 ns (fast); both modes, all corners pass (frozen design +0.067 and +0.046 ns) |
+| flat timing across both levels | no negative slack, both modes | released top, func: setup +0.069 ns (slow), hold +0.043 ns (fast); shift: setup +2.676 ns, hold +0.043 ns |
 | port registers' spread | sign-off's port-skew bar | top 0.365 ns, lane 0.508 ns from the mean; the clocks check passes at both levels |
 | cycles per cell-bin | at most 190 | 162 at `BIN_COUNT` 3 (sustained workload) |
 | survivors after the last millisecond | within 2 ms (204,600 cycles) | 164,020 cycles at `BIN_COUNT` 32 (bench `+test=withheld`) |
 | west port to SRAM write, every lane | at most 8 cycles | 5 + k in lane k (8 in lane 3, `make latency`) |
 | survivor to east port, every lane | at most 8 cycles plus waiting | 5 - k plus waiting (`make latency`) |
 | lane size | about 15,000 cells (bar 30,000) | 13,954 cells, buffers and ties aside, at `PATTERNS_PER_CYCLE` 2 (25,831 at 4, Lane synthesis count run) |
-| top's own size | about 12,000 cells (bar 24,000) | 12,426 cells, buffers and ties aside |
+| top's own size | about 12,000 cells (bar 24,000) | 12,426 cells in the frozen design, buffers and ties aside; the ECO adds 9 and removes 2 |
 | whole design | about 72,000 cells and 16 SRAMs | 68,242 cells over both levels, 16 SRAMs |
 | utilization | 52% at the floorplan | lane 51.8% at the floorplan (Lane synthesis count run), 57.6% routed; top regions 51.5% |
 | static IR drop, slow corner (1.08 V) | 1.5% in the lane, 1.5% in the top | lane 1.407% (VDD) and 1.390% (VSS); top 0.099% (sign-off, supply pins as ideal sources) |
-| static IR drop, typical corner (1.2 V) | not a sign-off corner | lane 1.415% (VDD); top 0.101% with each lane at its slow-corner power (`make power-typical`) |
-| static IR drop fed at the strap ends | 3% per rail, lane and top added | slow: VDD 1.834%, VSS 1.843% (top 0.427% and 0.436%); typical: VDD 1.845%, VSS 1.854% (top 0.429% and 0.438%) |
-| power | not limited | sustained workload, slow corner: lane 21.32 mW, whole design 91.41 mW (top's own cells 6.13 mW); typical corner: lane 26.43 mW, top's own cells 7.56 mW, whole design 113.30 mW |
+| static IR drop, typical corner (1.2 V) | not a sign-off corner | lane 1.415% (VDD); top 0.101% (VSS) with each lane at its typical power (`make power-typical`) |
+| static IR drop fed at the strap ends | 3% per rail, lane and top added | slow: VDD 1.834%, VSS 1.843% (top 0.427% and 0.436%); typical: VDD 1.845%, VSS 1.854% (top 0.429% and 0.438%); fed from the west ends alone at the slow corner 2.888% and 2.863%, from the east ends alone 2.799% and 2.786% |
+| power | not limited | sustained workload, slow corner: lane 21.32 mW, whole design 91.41 mW (top's own cells 6.12 mW); typical corner: lane 26.43 mW, whole design 113.30 mW with each lane at its typical power (top's own cells 7.56 mW) |
 | DRC and LVS | clean | clean at both levels |
 | antennas | none over the kit's rules | sign-off's check clean at both levels; the kit's deck made stricter, 0 markers on the top's GDS with its four lanes |
-| mutants caught | 26 of 30 | lane 27; top not counted by the tool while `reset_held_core` fails (open), 26 without that run (`make top-function-measure`) |
-| coverage | 90% of lines and branches | lane 98.9% and 98.7%; top not measured by the tool (open), 99.3% and 99.2% without `reset_held_core` |
+| mutants caught | 26 of 30 | lane 27; released top 26 (19 of 20 in control logic); frozen top not counted by the tool while `reset_held_core` fails (open), 26 without that run |
+| coverage | 90% of lines and branches | lane 98.9% and 98.7%; released top 99.3% and 99.2%; frozen top not measured by the tool (open) |
 | bus plan | matches the routed top | 4,001 items, 0 failed; longest channel wire 21.36 um |
 | TopMetal2 spacing (TM2.bR) | 5 um where a line is wider than 5 um and runs over 50 um beside another | 70 shapes, 2,380 wide pairs, none closer; with a chip strap on each strap end, 140 shapes, 3,570 pairs, none closer, and the kit's deck clean on the supply layers |
-| timing views | no port optimistic by more than 10 ps, three corners | none; largest pessimism 83 ps (`scan_in[1]` setup), every other port within 42 ps |
+| timing views | no port optimistic by more than 10 ps, three corners | none; largest pessimism 85 ps (`scan_in[1]` setup at the slow corner) |
 | scan | four chains a lane and four at the top, shift through every chain | 20 chains, 5,983 bits compared, 0 mismatches |
 
 `PATTERNS_PER_CYCLE` is 2, because its lane count lies nearest the estimate of 15,000
@@ -126,22 +162,28 @@ cells.
 
 ## Known gaps
 
-- The frozen RTL loses `STATUS.CORE_RESET` after a test-mode reset of `rst_n` alone with
-  both clocks held, when the hold falls in an open status transfer (about half of the
-  hold instants of `reset_held_core`). The register file's status acknowledge is not
-  cleared by `rst_n`, so the core's first transfer after the release, which carries the
-  reset flag, is taken as acknowledged and never loaded. In functional mode the rule of
-  both clocks running prevents it. The run stays in the bench as a listed miss, so the
-  tool measures neither coverage nor mutants at the top; `make top-function-measure` gives
-  both without that run (26 of 30 mutants, lines 99.3%, branches 99.2%).
-- Four of the top's mutants survive even so (3, 12, 17 and 31). No legal sequence reaches
-  a port from any of them in the tests run, which is simulation and argument, not a proof.
+- The released top's ECO rerouted 75 nets for the 21 that its patch touches, since the
+  detailed router moves neighbouring wires to clear its faults, and `test_mode`, which gains
+  two pins, is routed again across the die. The goal stays open (Status handshake ECO run).
+- The frozen RTL keeps its fault: `bse_top` and `bse_top_eco` describe it, so their bench,
+  coverage, mutants and gatesim stay open on `reset_held_core` and `make top-function-measure`
+  measures them without that run. The released top is the status handshake ECO.
+- Test-mode resets are specified with both clocks held only. With the clocks running,
+  `rst_n` near an `hclk` edge can change a transfer's registers at that edge, and a reset
+  of both with `hresetn` released first sets `STATUS.CORE_RESET`. In functional mode a
+  core reset that falls before the register file's first status transfer after `hresetn`
+  is reported as part of a reset of both. These cases stay in the handshake testbench as
+  listed misses (`make status-handshake-limits`, design review rows E3, E4 and E6).
+- The core-reset marker is a plain flop outside the scan chains, as the reset registers
+  are.
+- Four of the released top's mutants survive (3, 12, 17 and 31), and control mutant 100
+  (`u_lane3.u_peak.merge` never reset). For the four, no legal sequence reached a port in
+  the tests of the Top mutants run, which is simulation and argument, not a proof. Mutant
+  100 was not probed beyond the bench.
 - The held-clock runs place their holds between milliseconds, never with a beat held at
   the sum port, and reach the transfers' phases by stepping the hold instant, since the
   bench sees only ports. The 10 ns clear of the specification is met trivially, because
-  the simulations have no delays. `reset_held_core` stops at its tenth error, so its later
-  trials and its last window are not reached. Whether a window cut by `rst_n` sets
-  `STATUS.INCOMPLETE` is not specified, and the model takes it as not set.
+  the simulations have no delays.
 - The router's checker reads an SRAM data input up to 5% and a cell input about 1% under
   the kit's deck, so both levels put a diode at every routed pin above 90% of a limit
   (22 in the lane, 166 at the top with the 83 below). The margin is taken from the
@@ -153,21 +195,17 @@ cells.
   (20 fF) only, in func mode. Their 2 ps driver margin comes from the read-back's worst
   residue, and a chip driver much stronger or weaker than the read-back's on the long
   `scan_in` port nets may see another lumped-against-distributed difference.
-- The top's smallest setup margin, +0.067 ns at the slow corner, is the eight-strongest
-  list's power compare of entry 6, fed by the result register's `res_data[63]` (Release
-  1.1 run). Sizing that compare needs cell changes, which the metal-only ECO of Release
-  1.2 excludes, so it was not tried.
+- The top's smallest setup margin, +0.067 ns at the slow corner in the frozen design and
+  +0.069 ns in the released top, is the eight-strongest list's power compare of entry 6,
+  fed by the result register's `res_data[63]` (Release 1.1 run). Sizing that compare was
+  not tried, since no ECO was asked to touch it.
 - The lane ECO's own extraction still scales resistance with capacitance and gives the fast
   corner 0.79 of the extracted capacitance, since it was left as signed off. The lane
   passes sign-off on sign-off's extraction.
 - The end-fed drop is static, with each strap end an ideal source and no chip grid or
   package, and it takes the lane's worse rail (VDD) for both rails. Fed from one edge alone
-  the block reached 2.902% at the typical corner (Strap ECO run), so the chip must feed both
-  ends; that case was not run at the slow corner.
-- The typical corner's run of the ECO counts each lane at the power of the lane's sign-off
-  run, which is now the slow corner's, so its total and its drop with ideal sources are
-  for the top's own cells at the typical corner only. The end-fed drop at the typical corner
-  takes the lane's typical power from the lane's own typical run.
+  it comes within 0.2 points of the 3% limit (`make top-ir-one-edge`), so the chip must feed
+  both ends.
 - The straps cover 20.3% of the top's outline on TopMetal2, below the kit's global minimum
   of 25% (TM2.c), which the chip's own TopMetal2 must make up. Sign-off's DRC leaves
   density out. The kit's deck did not flag two wide chip straps 4 um apart at the strap
@@ -175,8 +213,9 @@ cells.
 - The RTL repeats its local reset block (a reset register and its test bypass mux) in
   each unit, and `duplicates` lists these and the port lists of the top and the lane.
   The two levels' view scripts and the floorplan and bus-plan checks also share a few
-  short blocks (view writing, pass and fail reporting, the lane lookup), and the bench's
-  two clock generators have the same shape.
+  short blocks (view writing, pass and fail reporting, the lane lookup), the bench's
+  two clock generators have the same shape, and the ECO's area picture loads the layout as
+  the top's picture does.
 
 ## RTL freeze
 
@@ -189,11 +228,14 @@ channels, and the columns and the band at 52% fill).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of both levels through `signoff` (at the top also without the failing run), the latency and reset benches, the lane through global placement with its floorplan check, and the early check of both levels |
-| `make signoff` | every level from its sources to GDS, the strap ECO, `signoff run` on the lane, the top and the ECO, and the project's own checks on the ECO's database: flat timing, clock hops, worst paths, ECO correlation, TopMetal2 spacing, routed bus plan, strict antennas, the drop fed at the strap ends at both corners, the strap meeting, the reset check on the netlists, the top's coverage and mutants without the failing run, the benches, the hand-off views and their read-back; each step runs and make fails at the end if any did |
+| `make ci` | the test command: bench, coverage and mutants of both levels through `signoff` (at the top also without the failing run), the released top's bench and the handshake testbench, the latency and reset benches, the lane through global placement with its floorplan check, and the early check of both levels |
+| `make signoff` | every level from its sources to GDS, the strap ECO and the status handshake ECO, `signoff run` on the lane, the top and both ECOs, and the project's own checks on the released top's database: flat timing, clock hops, worst paths, ECO correlation, TopMetal2 spacing, routed bus plan, strict antennas, the drop fed at the strap ends at both corners, the strap meeting, the reset check on the netlists, the top's coverage and mutants without the failing run, the benches, the hand-off views and their read-back; each step runs and make fails at the end if any did |
 | `make top-eco-final`, `make top-eco-signoff` | the strap ECO on a copy of the routed top, with its GDS, and its sign-off run |
+| `make status-final`, `make status-signoff` | the status handshake ECO, the released top: the patched RTL copy, its synthesis, the changed cones, the edit and incremental route on a copy of the strap ECO's database, fill and GDS; and its sign-off run |
+| `make status-handshake`, `make status-handshake-limits` | the handshake testbench of `bse_cfg_sync` on the patched copy (`STATUS_HANDSHAKE_RTL=rtl` for the frozen one), and its cases outside the interface, which fail |
+| `make top-ir-one-edge` | the top's static drop fed from the west or the east strap ends alone, at the slow corner |
 | `make top-ir-end-fed`, `make top-ir-end-fed-typical`, `make top-strap-meeting` | the top's static drop with the supply fed at the strap ends alone, added to the lane's, at the slow corner (from the sign-off runs) and at the typical corner (from `make power-typical`), and a chip strap on every strap end under the kit's deck and the TopMetal2 spacing check |
-| `make power-typical` | power and static drop of the lane and the ECO at the typical corner, in run folders of their own |
+| `make power-typical` | power and static drop of the lane and the released top at the typical corner, the top counting each lane at the lane's typical power |
 | `make top-function-measure` | design, bench, coverage and mutants of the top on a copy of the project whose bench leaves out `reset_held_core`, the run that fails on the design |
 | `make top-timing-views` | the top's early and late Liberty views of each corner from flat timing |
 | `make lane-views`, `make top-final` | one level to its final database and GDS (the lane also to its views for the top) |
