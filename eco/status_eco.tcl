@@ -75,13 +75,9 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# the incremental route starts before the edit, so that the new nets get guides
+# Fill comes out for the new cells; the routing of the changed nets is eco/held_route.py's.
 remove_fillers
 save_placement
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -start_incremental
 
 # existing nets
 # A reused signal is taken from the net on the first named pin that the database still has:
@@ -281,40 +277,211 @@ while {[llength $waiting]} {
   }
   set waiting $still
 }
+# antenna diodes
+# A pin that an earlier round of held_route.py found near an antenna limit gets a diode at its
+# pin, placed with the new cells. Its net is rerouted in any case, since it is a changed net.
+set diode_pins {}
+if {[file exists $::env(STATUS_DIODE_PINS)]} {
+  set diode_pins [split [string trim [read [open $::env(STATUS_DIODE_PINS)]]] "\n"]
+}
+set diodes {}
+if {[llength $diode_pins]} {
+  foreach net [place_pin_diodes $diode_pins status_eco_antenna] {
+    if {![dict exists $touched [$net getName]]} {
+      error "antenna diode on net [$net getName], which the ECO does not route"
+    }
+  }
+  set diodes $::new_diodes
+}
+
+set targets {}
+foreach inst [concat $new_insts $diodes] {
+  dict set targets [$inst getName] [$inst getLocation]
+}
 legalize_changed_cells
-foreach inst $new_insts {
+
+# pin access
+# The other nets keep their wires, so a new cell must not sit where a kept Metal2 wire covers
+# one of its pins: the router could then reach that pin only by moving the kept wire. A pin
+# counts as reachable when a Via1 of either orientation fits on it with the Metal2 spacing and
+# a margin clear of kept Metal2, and its Metal2 can leave upward or downward along the layer's
+# direction. A cell with an unreachable pin gets a stand-in of its own master, locked on the
+# spot, and is legalized again from its first location; the stand-ins go once every new cell
+# has reachable pins.
+proc via_pads {names layer} {
+  set pads {}
+  foreach name $names {
+    set via [[ord::get_db_tech] findVia $name]
+    foreach box [$via getBoxes] {
+      if {[[$box getTechLayer] getName] eq $layer} {
+        lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $pads
+}
+
+# kept Metal2 shapes, in buckets of 10 um
+set ::bucket [expr {10 * $dbu}]
+proc kept_metal2 {skip} {
+  set pads {}
+  set buckets {}
+  set count 0
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set boxes {}
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            error "net [$net getName] has a via that is not the technology's"
+          }
+          set name [$via getName]
+          if {![dict exists $pads $name]} {
+            dict set pads $name [via_pads [list $name] Metal2]
+          }
+          lassign [$shape getViaXY] x y
+          foreach pad [dict get $pads $name] {
+            lassign $pad x1 y1 x2 y2
+            lappend boxes [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+          }
+        } elseif {[[$shape getTechLayer] getName] eq "Metal2"} {
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          for {set i [expr {$x1 / $::bucket}]} {$i <= $x2 / $::bucket} {incr i} {
+            for {set j [expr {$y1 / $::bucket}]} {$j <= $y2 / $::bucket} {incr j} {
+              dict lappend buckets "$i $j" $box
+            }
+          }
+          incr count
+        }
+      }
+    }
+  }
+  puts "eco: $count kept Metal2 shapes"
+  return $buckets
+}
+
+proc clear_of {box buckets} {
+  lassign $box x1 y1 x2 y2
+  for {set i [expr {$x1 / $::bucket}]} {$i <= $x2 / $::bucket} {incr i} {
+    for {set j [expr {$y1 / $::bucket}]} {$j <= $y2 / $::bucket} {incr j} {
+      if {![dict exists $buckets "$i $j"]} {
+        continue
+      }
+      foreach shape [dict get $buckets "$i $j"] {
+        lassign $shape sx1 sy1 sx2 sy2
+        if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+proc pin_reachable {iterm shapes pads clearance escape step} {
+  set box [$iterm getBBox]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+    for {set y [$box yMin]} {$y <= [$box yMax]} {incr y $step} {
+      foreach pad $pads {
+        lassign $pad x1 y1 x2 y2
+        set left [expr {$x + $x1 - $clearance}]
+        set right [expr {$x + $x2 + $clearance}]
+        set bottom [expr {$y + $y1}]
+        set top [expr {$y + $y2}]
+        if {![clear_of [list $left [expr {$bottom - $clearance}] $right [expr {$top + $clearance}]] $shapes]} {
+          continue
+        }
+        if {[clear_of [list $left $top $right [expr {$top + $escape}]] $shapes]
+            || [clear_of [list $left [expr {$bottom - $escape}] $right $bottom] $shapes]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc unreachable_pins {insts shapes pads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set clearance [expr {round(0.26 * $dbu)}]
+  set escape [expr {round(0.6 * $dbu)}]
+  set step [expr {round(0.05 * $dbu)}]
+  set result {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {![pin_reachable $iterm $shapes $pads $clearance $escape $step]} {
+        dict lappend result [$inst getName] [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $result
+}
+
+set kept [kept_metal2 $touched]
+set via1_pads [via_pads {Via1_XY Via1_YX} Metal2]
+set stand_ins {}
+for {set round 0} {1} {incr round} {
+  set unreachable [unreachable_pins [concat $new_insts $diodes] $kept $via1_pads]
+  if {![dict size $unreachable]} {
+    break
+  }
+  if {$round == 20} {
+    error "new cells with unreachable pins after $round placements: $unreachable"
+  }
+  dict for {name pins} $unreachable {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts [format "eco: %s pins %s unreachable at %.2f %.2f" $name $pins [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set stand_in [odb::dbInst_create $block [$inst getMaster] eco_status_stand_in_[llength $stand_ins]]
+    $stand_in setOrient [$inst getOrient]
+    $stand_in setLocation $x $y
+    $stand_in setPlacementStatus LOCKED
+    lappend stand_ins $stand_in
+    $inst setLocation {*}[dict get $targets $name]
+    $inst setPlacementStatus PLACED
+    dict unset ::placed_state $name
+  }
+  legalize_changed_cells
+}
+foreach stand_in $stand_ins {
+  odb::dbInst_destroy $stand_in
+}
+puts "eco: $round placement rounds for pin access, [llength $stand_ins] spots passed over"
+foreach inst [concat $new_insts $diodes] {
   lassign [$inst getLocation] x y
   puts [format "eco: %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 global_connect
 
-# routing
-# Every net whose pins changed loses its wires and is routed again. The detailed router also
-# moves neighbouring wires to clear its violations.
+# the changed nets
+# Every net whose pins changed loses its wires. eco/held_route.py routes them with every other
+# net held as it is.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets rerouted: [lsort [dict keys $touched]]"
+puts "eco: [dict size $touched] nets to route: [lsort [dict keys $touched]]"
 puts "eco: [llength $removed] cells removed: [lsort $removed]"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-for {set round 0} {$round < 3} {incr round} {
-  set pins [antenna_pins_near_limit 0.9]
-  if {![llength $pins]} {
-    break
-  }
-  antenna_diode_round $pins status_eco_antenna_$round
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
-puts "eco: $round antenna rounds"
-if {[file size $reports/eco_drc.rpt] > 0} {
-  error "detailed routing left violations, see $reports/eco_drc.rpt"
-}
+puts "eco: [llength $diodes] antenna diodes"
 
 set resized 0
 foreach inst [$block getInsts] {
@@ -324,4 +491,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $resized cells resized"
-write_db $build/6_1_eco.odb
+set out [open $build/6_1_edit.nets w]
+puts $out [join [lsort [dict keys $touched]] "\n"]
+close $out
+write_db $build/6_1_edit.odb
+write_def $build/6_1_edit.def

@@ -59,15 +59,15 @@ $(STATUS_BUILD)/cones.json: $(STATUS_BUILD)/stamps/cones
 	  || { cat $(STATUS_BUILD)/cones.log; rm -f $@; exit 1; }
 	@cat $(STATUS_BUILD)/cones.log
 
-# the edit on a copy of the strap ECO's routed database, the new cells' placement and the
-# incremental routing
-$(eval $(call status_stamp,eco,$(STATUS_BUILD)/cones.json $(STATUS_START) eco/status_eco.tcl flow/top/libraries.tcl flow/top/regions.tcl flow/top/antennas.tcl flow/common/antenna_margin.tcl $(TOP_SDC) $(TOP_LANE_FILES)))
+# the edit on a copy of the strap ECO's routed database, the new cells' placement, and the
+# changed nets routed with every other net held, in rounds for antenna diodes (eco/status_eco.sh)
+$(eval $(call status_stamp,eco,$(STATUS_BUILD)/cones.json $(STATUS_START) eco/status_eco.sh eco/status_eco.tcl eco/held_route.py eco/status_splice.py flow/top/libraries.tcl flow/top/regions.tcl flow/top/antennas.tcl flow/common/antenna_margin.tcl $(TOP_SDC) $(TOP_LANE_FILES)))
 
 $(STATUS_BUILD)/6_1_eco.odb: $(STATUS_BUILD)/stamps/eco
-	$(STATUS_ENV) STATUS_STEP=eco STATUS_START=$(abspath $(STATUS_START)) STATUS_CONES=$(abspath $(STATUS_BUILD)/cones.json) \
-	  $(STATUS_OPENROAD) eco/status_eco.tcl > $(STATUS_BUILD)/6_1_eco.log 2>&1 \
-	  || { tail -20 $(STATUS_BUILD)/6_1_eco.log; exit 1; }
-	@grep "^eco:\|antenna diodes:" $(STATUS_BUILD)/6_1_eco.log | cut -c1-300
+	rm -f $@
+	$(STATUS_ENV) STATUS_START=$(abspath $(STATUS_START)) STATUS_CONES=$(abspath $(STATUS_BUILD)/cones.json) \
+	  STATUS_THREADS=$(STATUS_THREADS) eco/status_eco.sh
+	@grep "^eco:\|^status_eco:\|^held_route:\|^status_splice:\|antenna diodes:" $(STATUS_BUILD)/6_1_eco.log | cut -c1-300
 
 status-eco: $(STATUS_BUILD)/6_1_eco.odb
 
@@ -88,4 +88,4 @@ status-signoff: status-final $(STATUS_RTL)/done
 # the north band around the ECO's cells, for the run record
 status-picture: $(STATUS_BUILD)/6_final.odb
 	PLATFORM_DIR=$(TOP_PLATFORM) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) STATUS_DEF=$(abspath $(STATUS_BUILD)/6_final.def) \
-	  STATUS_LOG=$(abspath $(STATUS_BUILD)/6_1_eco.log) STATUS_IMAGE=$(abspath runs/eco_status_area.png) klayout -zz -r eco/status_picture.py
+	  STATUS_LOG=$(abspath $(STATUS_BUILD)/6_1_edit.log) STATUS_IMAGE=$(abspath runs/eco_status_area.png) klayout -zz -r eco/status_picture.py

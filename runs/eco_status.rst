@@ -74,9 +74,9 @@ netlist's gate, resolved the same way back to existing nets::
 (`build/top_eco/6_final.odb`): it adds the nine cells, moves the 14 register pins (the
 clears of the 12 handshake registers and `baseline_valid`, and the input of
 `STATUS.CORE_RESET`), sweeps the two gates left without a load, places the new cells at the
-mean of their new nets' pins, legalizes them beside the locked old cells, and routes the
-touched nets incrementally. The tie cell and the marker take the places of fill cells, and
-the marker joins the `hclk` tree leaf of its neighbours.
+mean of their new nets' pins and legalizes them beside the locked old cells. The tie cell
+and the marker take the places of fill cells, and the marker joins the `hclk` tree leaf of
+its neighbours. The routing is described below (`eco/status_eco.sh` runs the steps).
 
 .. list-table:: cells
    :header-rows: 1
@@ -112,51 +112,89 @@ keep their order and length.
 Routing
 -------
 
-The touched nets are 28: the nine new cells' outputs and 19 existing nets that gain or lose
-a pin. Among the latter is `test_mode`, which gains both multiplexers' select and so is
-routed again across the die, from its port to every reset multiplexer and lane. Its new
-route read above 90% of the antenna limit at the select pins of 11 reset multiplexers (up
-to 323.8 against 200 at `u_result_out/u_local_reset_mux/u_cell/S`), and two rounds put a
-diode at each (10 and 1). Sign-off counts diodes and fill as neither added nor removed
-cells::
+The patch changes the pins of 30 nets: 19 existing nets gain or lose a pin, the nine new
+cells drive nine new nets, and the two removed gates' outputs go. Those are the nets that
+the ECO may route, and the goal `nets_rerouted` is 30: sign-off counts a net that only one
+of the two layouts has, as the two removed nets show. (The first derivation gave 21 and left
+out the nine new nets; the count is corrected here, with the same derivation for the other
+21.) Among the existing nets is `test_mode`, which gains both multiplexers' select and is
+routed again across the die, from its port to every reset multiplexer and lane.
+
+The first released route (Release 1.4 run, commit `dcfb3e6`) was an incremental route of
+the changed nets. The detailed router started from 141 shorts and spacing faults between the
+new routes and old wires and cleared them by ripping up and rerouting neighbours, so sign-off
+counted 75 rerouted nets. The ECO now routes the changed nets with every other net held:
+
+1. Pin access. A new cell must not sit where a kept Metal2 wire covers one of its pins. The
+   edit step reads every kept Metal2 segment and via pad, and takes a pin as reachable when a
+   Via1 of either orientation fits on it 0.26 um clear of them and its Metal2 can leave
+   0.6 um up or down. A cell with an unreachable pin gets a locked stand-in of its own master
+   on that spot and is legalized again from its first location. Two cells moved so:
+   `u_ahb_regs/eco_status_1925_` (pin `A_N`, then `Y`) to (4110.72, 1617.84) and
+   `u_cfg_sync/eco_status_176_` (pin `A`) to (4093.92, 1572.48). These were the two pins
+   where a first held route stopped with shorts against kept wires.
+2. Held route (`eco/held_route.py`, in a session of its own from the edited DEF, as an
+   OpenROAD session on the database itself ended in a double free). Pin access is computed
+   while every net is still a plain net, so that the pins of kept nets get the access points
+   that their kept wires use. (Computed after the hold, it gave `test_mode` a new access
+   point at `u_reset_sync/g_consumer_mux[1].u_consumer_mux/u_cell/S` that left a spacing
+   fault against the kept `u_reset_sync/result_out_distribution`.) Then each of the 18,502
+   routed nets that the ECO keeps becomes special wiring with the same 123,210 vias, its
+   segments and 26,999 patches, the global router's guides of the 19 existing changed nets
+   are widened by the gcells of their old wires, and the detailed router routes the 28 nets
+   with a wire. It must end with no violation (130 at the first pass of round 0, none after
+   the third).
+3. Antenna rounds. The routed nets read seven select pins of reset multiplexers on
+   `test_mode` above 90% of the antenna limit (up to 341.31 against 200 at
+   `u_sum_in/u_local_reset_mux/u_cell/S`). The next round starts again from the same
+   database with a diode at each of the seven pins, placed and checked for pin access with
+   the new cells, and its route reads no pin above 90%. Sign-off counts diodes and fill as
+   neither added nor removed cells.
+4. Splice (`eco/status_splice.py`). The routed wires of the 28 nets are copied into the
+   edited database opcode by opcode, and the step stops unless each copy has the same
+   segments, vias and patches as its source, the other nets' wires are unchanged, and no
+   pin of any routed net reads above 90% of an antenna limit.
+
+::
 
    eco: 9 cells added, 14 register pins rewired
    eco: 2 cells swept
-   eco: 28 nets rerouted: cfg_sync_rst_n clknet_5_25__leaf_hclk_registers net1197 net1215 ...
+   eco: 187094 kept Metal2 shapes
+   eco: 2 placement rounds for pin access, 4 spots passed over
+   eco: 28 nets to route: cfg_sync_rst_n clknet_5_25__leaf_hclk_registers net1197 ...
    eco: 2 cells removed: u_ahb_regs/_1925_ u_cfg_sync/_230_
-   antenna diodes: 10 placed on 1 nets
-   antenna diodes: 1 placed on 1 nets
-   eco: 0 cells resized
+   eco: 7 antenna diodes
+   held_route: 18502 nets held as special wiring, 123210 vias, 26999 patches
+   held_route: guides of 19 nets widened by their old wires
+   held_route: routed with no violation
+   held_route: 0 pins near an antenna limit
+   status_splice: 28 nets copied with their shapes unchanged
 
-The detailed router started from 141 shorts and spacing faults between the new routes and
-old wires and cleared them by ripping up and rerouting neighbours, so sign-off counts 75
-rerouted nets against the 21 that the patch derives (the 19 existing nets and the two
-removed gates' outputs). Two other ways were tried on the same database:
+Each round's held route takes about 11 minutes on 8 threads, most of it in pin access. The
+checks that these steps make were seen to fail: a copy of the held route with six router
+passes, run on the edit without the pin-access placement, stopped with 3 violations left
+(shorts at the two new pins against the kept `u_ahb_regs/_0907_` and `net2690`), the
+splice stopped on the round-0 route, which has seven pins above 90% of the antenna limit,
+and a copy of the splice that leaves the patches out stopped with
+`net cfg_sync_rst_n: copied shapes differ from the routed ones`.
 
-.. list-table::
+.. list-table:: ways tried
    :header-rows: 1
 
    * - Way
      - Outcome
-   * - incremental route of the touched nets (released)
+   * - incremental route of the changed nets (first release)
      - clean, 75 nets rerouted
    * - the wires of nets that only gain a pin kept, the others rerouted
      - the detailed router's connectivity check failed (DRT-0206): the new pin of
        `u_ahb_regs/_0688_` was left unconnected
-   * - every other routed net held as special wiring, with a copy of its segments, vias (as
-       vias, and again as the rectangles of their layers) and patches, so that the routers
-       treat it as fixed
-     - the detailed router routed the touched nets down to 5 faults at held wires and then
-       ended with a double free, in a Python and in a Tcl session alike
-
-The third would have rerouted only the touched nets and the few held ones in the way. A
-last measurement put back the start database's wires of the 52 moved neighbours whose pins
-did not change, in a DEF of the routed ECO, and ran the detailed router's check on it: 29
-shorts and spacing faults between the new routes (`test_mode`, `cfg_sync_rst_n`,
-`u_cfg_sync/eco_status_177__Y` and others) and 11 of those neighbours. The other 41 could
-have kept their wires, which would give about 32 rerouted nets, still above the 21 that the
-patch derives. That step is not part of the flow. The count stays open in
-`signoff/pending` as `bse_top_eco_status:goals:nets_rerouted`.
+   * - every other routed net held as special wiring, in a session on the database
+     - 5 faults left at held wires, then a double free, in a Python and in a Tcl session alike
+   * - the same from the DEF, pin access after the hold
+     - 5 faults left: the two new pins under kept Metal2 and the `test_mode` access above
+   * - the same with pin access before the hold, the new cells placed for pin access, and
+       antenna rounds (released)
+     - clean, 30 nets rerouted, which the goal allows
 
 .. image:: eco_status_area.png
    :width: 600

@@ -27,8 +27,9 @@ reason = "the core-reset marker is the ECO's one new register and hangs on the h
 # Counts derived from the patch (Status handshake ECO run): nine cells that the resynthesized
 # patch adds (two reset multiplexers, the AND of the two resets as a NAND and an inverter, the
 # marker and its tie cell, and three gates of the new core_reset_seen and STATUS.CORE_RESET
-# input), two old gates left without a load, no cell resized or moved, and 21 nets: the 19
-# existing nets that gain or lose a pin and the outputs of the two removed gates.
+# input), two old gates left without a load, no cell resized or moved, and 30 nets: the 19
+# existing nets that gain or lose a pin, the nine outputs of the new cells and the outputs of
+# the two removed gates. A net that only one of the two layouts has counts as rerouted.
 [[goal]]
 figure = "cells_added"
 max = 9
@@ -47,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 21
+max = 30
 
 [[mode]]
 name = "func"
