@@ -404,16 +404,16 @@ file named in the first column.
      -
      -
      -
-   * - `eco_status.rst` (working build of `35039e5` and `dcfb3e6`)
+   * - `eco_status.rst` (working builds of `35039e5`, `dcfb3e6` and `ea91559`; Release 1.4 run)
      - `bse_top`, status handshake ECO
-     - functional ECO on the routed database, SIGNOFF OPEN (goals: 75 nets rerouted against 21)
+     - functional ECO on the routed database; first an incremental route (75 nets rerouted, goal open), then the changed nets routed with every other net held, SIGNOFF PASS (30 nets rerouted, goal 30)
      - +0.069
      - 0.00
      - +0.046
      - 0
      - 0
-     - 307,838 (top cells)
-   * - `release_1_4.rst` (Release 1.4 run, commit `35039e5`)
+     - 307,817 (top cells)
+   * - `release_1_4.rst` (Release 1.4 run, first of commit `dcfb3e6`)
      - `bse_lane` and `bse_top`'s three configurations
      - lane SIGNOFF PASS and `--release` PASS; released top SIGNOFF OPEN (goals: nets_rerouted), `--release` FAIL (goals); frozen top and strap ECO OPEN as in Release 1.3
      - +0.069
@@ -422,3 +422,12 @@ file named in the first column.
      - 0
      - 0
      - 307,838 (top cells)
+   * - `release_1_4.rst` (Release 1.4 run, commit `ea91559`)
+     - `bse_lane` and `bse_top`'s three configurations
+     - lane and released top SIGNOFF PASS and `--release` PASS; frozen top and strap ECO OPEN as in Release 1.3
+     - +0.069
+     - 0.00
+     - +0.046
+     - 0
+     - 0
+     - 307,817 (top cells)
