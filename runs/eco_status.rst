@@ -170,7 +170,8 @@ counted 75 rerouted nets. The ECO now routes the changed nets with every other n
    held_route: 0 pins near an antenna limit
    status_splice: 28 nets copied with their shapes unchanged
 
-Each round's held route takes about 11 minutes on 8 threads, most of it in pin access. The
+Each round's held route took about 9 minutes on 8 threads in the Release 1.4 run, 4 of them
+in pin access, which runs on one thread. The
 checks that these steps make were seen to fail: a copy of the held route with six router
 passes, run on the edit without the pin-access placement, stopped with 3 violations left
 (shorts at the two new pins against the kept `u_ahb_regs/_0907_` and `net2690`), the

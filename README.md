@@ -169,8 +169,8 @@ cells.
 - The released top's ECO routes its changed nets in a session in which every other net is
   special wiring. The new cells' placement for pin access is a rule of thumb on Metal2 (a
   Via1 clear by 0.26 um with 0.6 um of escape), which the router then judges; it held for
-  this patch, and a later patch may need more rounds. Pin access of that session takes most
-  of its 11 minutes a round.
+  this patch, and a later patch may need more rounds. Pin access of that session runs on one
+  thread, 4 of its 9 minutes a round (Release 1.4 run).
 - The frozen RTL keeps its fault: `bse_top` and `bse_top_eco` describe it, so their bench,
   coverage, mutants and gatesim stay open on `reset_held_core` and `make top-function-measure`
   measures them without that run. The released top is the status handshake ECO.
