@@ -53,6 +53,7 @@
       "+test=normal +seed=1",
       "+test=workload +seed=2",
       "+test=withheld +seed=3",
+      "+test=idle +seed=12",
       "+test=beats +seed=4",
       "+test=config +seed=5",
       "+test=overrun +seed=6",

@@ -486,6 +486,20 @@ Both levels are judged at the slow corner (1.08 V, 125 C), where the targets hol
 the power of the sustained workload at that corner. The typical corner's power and drop
 are measured too, by runs of their own, and are reported beside them.
 
+The engine is idle for most of each window, so the receiver's battery sees the window
+average. Idle power is measured with the bench run `idle` as the workload, over two
+milliseconds in which the next window fills, `STATUS` is polled and no search runs. The
+average over a 120-ms window at `BIN_COUNT` 32 is
+
+.. math::
+
+   P_{window} = \frac{4096 \, E_{cb} + P_{idle} \, (T_{window} - T_{search})}{T_{window}}
+
+where 4,096 is the window's cell-bins (128 cells by 32 bins), `E_cb` is the energy of the
+sustained workload run divided by its 1,152 cell-bins, `T_window` is 120 ms and `T_search`
+is 164,020 cycles (1.603 ms), the bench's time from a window's last beat to its 128th
+record at `BIN_COUNT` 32.
+
 Test
 ----
 

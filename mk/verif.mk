@@ -2,7 +2,7 @@ VERIF_BUILD := build/verif
 VERIF_THREADS ?= 3
 VERIF_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 VERIF_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-VERIF_TESTS ?= normal workload withheld beats config overrun reset_core reset_ahb reset_sweep reset_held reset_held_core
+VERIF_TESTS ?= normal workload withheld idle beats config overrun reset_core reset_ahb reset_sweep reset_held reset_held_core
 
 VERIF_SOURCES := \
 	$(VERIF_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

@@ -4,9 +4,10 @@ import os
 import random
 
 from . import bse_model
-from .stream import (Schedule, REG_CTRL, REG_STATUS, REG_NORM, REG_BIN_COUNT, REG_BIN_START,
+from .stream import (Schedule, ScheduleError, REG_CTRL, REG_STATUS, REG_NORM, REG_BIN_COUNT, REG_BIN_START,
                      REG_BIN_STEP, REG_WINDOW, REG_ID, RESET_CORE, RESET_AHB, RESET_BOTH,
-                     STATUS_ENABLED, STATUS_CORE_RESET, BEATS_GAPS, BEATS_SWAP,
+                     STATUS_ENABLED, STATUS_CORE_RESET, STATUS_LIST_VALID, STATUS_LAST_WINDOW,
+                     BEATS_GAPS, BEATS_SWAP,
                      BEATS_REPEAT, BEATS_DROP_MIDDLE, BEATS_DROP_LAST,
                      BEATS_STRAY_EPOCH, BEATS_HEADLESS)
 
@@ -155,6 +156,39 @@ def withheld(s):
     s.drain()
     s.read_status()
     s.read_top()
+
+
+# sums arrive once per millisecond of the 102.3 MHz core clock
+MS_CYCLES = 102300
+IDLE_MS = 5
+IDLE_POWER_START = 204000
+IDLE_POWER_CYCLES = 2 * MS_CYCLES
+
+
+def idle(s):
+    s.configure(norm=NORM_THREE_QUARTERS, bins=BINS_FULL)
+    s.window_of(1, last=118)
+    s.ms(1, 119, gap=0)
+    window_closed = s.time[0]
+    search_end = s.busy[1]
+
+    # the next window fills while the engine searches and then waits
+    for index in range(IDLE_MS):
+        s.wait(window_closed + (index + 1) * MS_CYCLES - s.time[0] - 1)
+        s.ms(0, index, gap=0)
+        if s.outstanding and s.time[0] > search_end:
+            s.drain()
+        if s.outstanding:
+            s.read_status(mask=~(STATUS_LIST_VALID | STATUS_LAST_WINDOW), during_search=True)
+        else:
+            s.read_status()
+    s.read_top()
+
+    # the power window holds two whole milliseconds after the last record
+    start = window_closed + IDLE_POWER_START
+    if start < search_end or start + IDLE_POWER_CYCLES > s.time[0] - MS_CYCLES // 10:
+        raise ScheduleError(f"{s.name}: the power window is not inside the idle stretch")
+    s.idle_window = (start, start + IDLE_POWER_CYCLES)
 
 
 def beats(s):
@@ -569,6 +603,7 @@ TESTS = {
     "normal": normal,
     "workload": workload,
     "withheld": withheld,
+    "idle": idle,
     "beats": beats,
     "config": config,
     "overrun": overrun,
@@ -616,6 +651,9 @@ def main():
                   "each bin set of each window in cell order")
         print(f"{name}: {len(schedule.words)} words, {len(schedule.blocks)} searched windows, "
               f"about {schedule.time[1]} cycles")
+        if hasattr(schedule, "idle_window"):
+            start, end = schedule.idle_window
+            print(f"{name}: power window from cycle {start} to {end} of the schedule")
 
 
 if __name__ == "__main__":

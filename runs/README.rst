@@ -431,3 +431,12 @@ file named in the first column.
      - 0
      - 0
      - 307,817 (top cells)
+   * - `idle_power.rst` (Release 1.4's databases, commit `ea91559`)
+     - `bse_lane` and the released top
+     - power only, idle workload: 11.08 mW a lane, 50.26 mW whole design
+     -
+     -
+     -
+     -
+     -
+     -

@@ -28,6 +28,12 @@ changes, with every other net held. The frozen design's configurations (`bse_top
 `bse_top_eco`) still describe the frozen RTL and stay OPEN on its fault. The figures below
 are those of the Release 1.4 run (commit `ea91559`).
 
+Release 2.0, which cuts the idle power, is not signed off. At this landing it has reached
+its first step: the bench has an idle run, and the idle power of Release 1.4's final
+netlists is measured (Idle power run, on the databases of `ea91559`). The whole design
+draws 50.26 mW idle at the slow corner, 55% of its busy power, and 51.59 mW over a
+window. The target is at most a third of that idle power.
+
 ## Release 1.4
 
 Release 1.4 keeps the frozen RTL, scripts and databases of Release 1.3, which make still
@@ -83,7 +89,7 @@ documents and the sign-off configurations.
 | | |
 |---|---|
 | commit | `fbd3668`, built from a clean clone with `build/` empty by `make signoff`, the clone not advanced while it ran (Release 1.3 run) |
-| closed | lane SIGNOFF PASS and `--release` PASS; released top SIGNOFF PASS and `--release` PASS, with bench, coverage (99.3%, 99.2%), mutants (26 of 30), gatesim, equivalence, timing in both modes at every corner (setup +0.069 ns, hold +0.046 ns), DRC, LVS, antennas, the drop at the slow corner, its frozen items and its five ECO goals (9 cells added, 2 removed, none resized or moved, 30 nets rerouted); every project check of `make signoff` (20 of 20), among them flat timing, scan shift through 20 chains, the reset check, the bus plan, TopMetal2 spacing, the strict antenna deck, the drops fed at the strap ends at both corners and from one edge, and the read-back of the hand-off views (228 PASS, no FAIL) |
+| closed | lane SIGNOFF PASS and `--release` pass; top and strap ECO every check of their whole runs but those below (27 and 28 passed); the ECO's frozen items and goals; the static drop at the slow corner at both levels and fed at the strap ends; every project check of `make signoff` (19 of 19) |
 | open | `bse_top` and `bse_top_eco`: bench, coverage, mutants and gatesim, on the design fault of `reset_held_core`; the ECO's `--release` run fails on the same four |
 | rebuild | `make signoff` from a clean clone (115 minutes on 15 cores), which also writes the views (`make handoff`) and reads them back |
 
@@ -109,7 +115,7 @@ timing. Its SPEF differs only at 147 nets near the west and east edges, which ga
 | | |
 |---|---|
 | commit | `28fb9ef`, built from a clean clone with `build/` empty by `make signoff`; the clone started at `cc3d6e4` and was fast-forwarded during the top's sign-off step by commits that change only later steps (Release 1.2 run) |
-| closed | lane SIGNOFF PASS and `--release` PASS; released top SIGNOFF PASS and `--release` PASS, with bench, coverage (99.3%, 99.2%), mutants (26 of 30), gatesim, equivalence, timing in both modes at every corner (setup +0.069 ns, hold +0.046 ns), DRC, LVS, antennas, the drop at the slow corner, its frozen items and its five ECO goals (9 cells added, 2 removed, none resized or moved, 30 nets rerouted); every project check of `make signoff` (20 of 20), among them flat timing, scan shift through 20 chains, the reset check, the bus plan, TopMetal2 spacing, the strict antenna deck, the drops fed at the strap ends at both corners and from one edge, and the read-back of the hand-off views (228 PASS, no FAIL) |
+| closed | lane SIGNOFF PASS and `--release` pass; top and strap ECO timing in both modes at every corner, DRC, LVS, antennas as sign-off reads them and under the kit's deck made stricter, IR drop, power, clocks and port skew; the ECO's frozen items and goals; flat timing, bus plan, TopMetal2 spacing, the drop fed at the strap ends, the strap meeting, scan shift, reset check on the netlists, read-back of every hand-off view with no view optimistic at any port and corner |
 | open | `bse_top:mutants` and `bse_top_eco:mutants`, 25 of 30 against 26 |
 | rebuild | `make signoff` from a clean clone (115 minutes on 15 cores, shared with other runs), which also writes the views (`make handoff`) and reads them back |
 
@@ -151,6 +157,8 @@ views and their port timing against flat timing, and what was not checked.
 | static IR drop, slow corner (1.08 V) | 1.5% in the lane, 1.5% in the top | lane 1.407% (VDD) and 1.390% (VSS); top 0.099% (sign-off, supply pins as ideal sources) |
 | static IR drop, typical corner (1.2 V) | not a sign-off corner | lane 1.415% (VDD); top 0.101% (VSS) with each lane at its typical power (`make power-typical`) |
 | static IR drop fed at the strap ends | 3% per rail, lane and top added | slow: VDD 1.834%, VSS 1.843% (top 0.427% and 0.436%); typical: VDD 1.845%, VSS 1.854% (top 0.429% and 0.438%); fed from the west ends alone at the slow corner 2.888% and 2.863%, from the east ends alone 2.799% and 2.786% |
+| idle power, whole design, slow corner | at most a third of Release 1.4's 50.26 mW (16.75 mW) | Release 1.4: 50.26 mW, lane 11.08 mW; typical corner 62.40 mW (Idle power run); Release 2.0 not yet measured |
+| window-average power at `BIN_COUNT` 32 | not limited | Release 1.4: 51.59 mW at the slow corner, 64.06 mW at the typical (Idle power run) |
 | power | not limited | sustained workload, slow corner: lane 21.32 mW, whole design 91.41 mW (top's own cells 6.12 mW); typical corner: lane 26.43 mW, whole design 113.30 mW with each lane at its typical power (top's own cells 7.56 mW) |
 | DRC and LVS | clean | clean at both levels |
 | antennas | none over the kit's rules | sign-off's check clean at both levels; the kit's deck made stricter, 0 markers on the top's GDS with its four lanes |
