@@ -94,6 +94,10 @@ the 100 sliding bit sums and combines them under 16 sign patterns for 20 edges. 
 best of each cell becomes a survivor record that enters the result chain, which runs
 through every lane's result station to `bse_result_out` and `res_*`.
 
+Beats take 16 cycles of every 102,300, and a search at `BIN_COUNT` 32 ends about 1.6 ms
+into the next window, so most of the top's registers are clocked only when they have
+work (section Top clock gating).
+
 Sum bus
 ~~~~~~~
 
@@ -129,6 +133,10 @@ Sum bus
 first beat of the next window (a window closed by an epoch). With `mark` and
 `complete` set, `window` is the number of the closing window.
 
+The bus register loads `valid`, `mark` and `complete` in every cycle. It loads `beat`,
+`ms`, `window` and `data` only with a beat (`valid` set) and holds them in the cycles
+between beats.
+
 Result chain
 ~~~~~~~~~~~~
 
@@ -138,6 +146,91 @@ lane's own records wait in a two-entry queue. A lane makes at most one record ea
 160 cycles, so the queue never fills: a record waits at most one cycle behind each
 upstream record. Lane 0's chain input is tied idle at the top and lane 3's sum-bus
 output is left open.
+
+The top's result register takes lane 3's `rout_*` in every cycle, because `res_last` and
+`res_data` must be 0 in a cycle without a record. The record count behind `res_last` and
+the list control are clocked only in a cycle with a record at `rin_valid` or
+`res_valid`, and each list entry only when it takes a record or the entry above it.
+
+Top clock gating
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enable
+     - Registers
+   * - `u_sum_in.u_timer_gate`
+     - `clk`
+     - `in_valid`, a disable that closes the open window, or reset
+     - window timer, epoch count and active gain (47)
+   * - `u_sum_in.u_gain_gate`
+     - `clk`
+     - `sum_valid` at the port
+     - gain register that the normalizer starts from (18)
+   * - `u_sum_in.u_bus_data_gate`
+     - `clk`
+     - a beat of an open window
+     - bus register's `beat`, `ms`, `window` and `data` (147)
+   * - `u_result_out.u_record_gate`
+     - `clk`
+     - `rin_valid` or `res_valid`
+     - record count and list control (25)
+   * - `u_result_out.g_entry[n].u_gate`
+     - `clk`
+     - entry `n` takes a record or moves down
+     - list entry `n` (53 each)
+   * - `u_cfg_sync.u_timer_event_gate`
+     - `clk`
+     - a beat error or an incomplete window
+     - counts of those two events (8)
+   * - `u_cfg_sync.u_config_gate`
+     - `clk`
+     - a synchronized configuration request
+     - core-side configuration (56)
+   * - `u_cfg_sync.u_status_held_gate`
+     - `clk`
+     - a status transfer starts
+     - held status words (13)
+   * - `u_cfg_sync.u_list_held_gate`
+     - `clk`
+     - the first status transfer that starts while the list is complete
+     - held list (432)
+   * - `u_cfg_sync.u_config_held_gate`
+     - `hclk`
+     - a configuration transfer starts
+     - held configuration (56)
+   * - `u_cfg_sync.u_list_gate`
+     - `hclk`
+     - a status load that carries a list
+     - published list and `LAST_WINDOW` (432)
+   * - `u_ahb_regs.u_register_gate`
+     - `hclk`
+     - the data phase of a write, or reset
+     - writable registers and the committed bin set (94)
+
+Every gate is a `bse_clock_gate` (`sg13g2_slgcp_1`) with its test enable on `scan_en`,
+so every gate is transparent in scan shift. The gate's latch samples the enable while
+the clock is low, so an enable formed in a cycle passes the edge that ends it. Each
+enable covers every cycle in which its registers can change, and the registers hold the
+same values as ungated ones whenever they are read. The gain is read only with a beat in
+the input register, so its gate takes `sum_valid` straight from the port and loads the
+gain as the beat enters. A complete list does not change until the next window's first
+record, so the held list is copied by the first status transfer that starts while it is
+complete and later transfers keep that copy.
+
+The timer gate and the register file's gate are also open in reset. A reset that is low
+from the start of a two-state simulation has no falling edge, and `window_number`
+(0xff) and the register file's non-zero reset values would otherwise never be set.
+
+The port registers stay on the clock tree: the input register, the result register, the
+AHB-Lite slave's address-phase and response registers, and the registers that drive the
+lanes' `sin_*` and `cfg_*` or count `stat_overrun`. So do the synchronizers, the reset
+registers and the handshake registers. In synthesis 317 of the top's 2,069 registers are
+clocked in every cycle (265 on `clk` and 52 on `hclk`), against 508 without the timer,
+gain, record, event and register-file gates.
 
 Lane partition
 --------------
@@ -172,6 +265,9 @@ Lane partition
    * - `u_result_station`
      - `bse_result_station`
      - result-chain register and own-record queue
+   * - `u_search_gate`
+     - `bse_clock_gate`
+     - clock gate of the search pipeline (`search_clk`)
 
 Capture
 ~~~~~~~
@@ -235,6 +331,10 @@ Ties keep the first in order of bin, edge and pattern. With two bins a pass, the
 keeps the best of each bin of the pass and merges them in bin order when the pass
 ends.
 
+The sequencer, the rotator, the bit sums, the combiner and the peak run on
+`search_clk`, which has edges only from `search_start` to the search's last record
+(section Lane clock gating).
+
 Cycles
 ~~~~~~
 
@@ -291,6 +391,84 @@ Widths
    * - power
      - 0 to 2,548,980,000
      - 32 unsigned
+
+Lane clock gating
+~~~~~~~~~~~~~~~~~
+
+The search pipeline of each lane runs on `search_clk`, which the coarse gate
+`u_search_gate` derives from `clk`. A search takes about 1.6 ms of each 120-ms window,
+and for the rest of the window the gate stops the pipeline's registers and the clock
+tree below them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - On `search_clk`
+     - On `clk`
+   * - `bse_lane`
+     - `search_window`
+     - local reset register
+   * - `u_capture`
+     -
+     - every register
+   * - `u_buffer`
+     - `capture_enable`, `capture_select`
+     - `fill_select`, `u_sram0`, `u_sram1`, read capture registers behind their own gates
+   * - `u_addr_gen`
+     - every register but the status
+     - `stat_busy`, `stat_overrun`
+   * - `u_rotator`, `u_combiner`, `u_peak`
+     - every register
+     -
+   * - `u_bit_sum`
+     - every register, `u_sram_even`, `u_sram_odd`
+     -
+   * - `u_result_station`
+     -
+     - every register
+
+In the synthesized lane 1,886 of the 2,432 registers are on `search_clk`, 680 of them
+also behind a fine gate, and 405 more are behind a fine gate on `clk`. The registers that take every edge of `clk` while the lane is
+idle fall from 1,347 to 141.
+
+The enable of `u_search_gate` is `search_start || stat_busy || !local_rst_n`. The cell's latch takes
+the enable while `clk` is low, so the value formed in a cycle decides the edge that ends
+that cycle. `search_start` is 1 in the cycle in which the marker is in the station, and
+the edge that ends it loads the bin set, the sequencer's start state and
+`search_window`. The same edge sets `stat_busy`, which holds the gate open from the
+next cycle on, and the first SRAM read follows one cycle later.
+
+`u_peak` sets `search_done` together with the record of cell 31's last pass, and
+`stat_busy` falls on the edge that ends that cycle. That edge still reaches the gated
+registers and returns `record_valid` and `search_done` to 0, and the gate is closed
+from the next cycle. The back end's last slot ended 9 cycles earlier, so by then no
+valid tag and no SRAM enable of the pipeline is 1, and every data register holds the
+value that a free-running clock would leave in it. The ports show the same values in
+every cycle as without the gate. A search keeps the gate open for
+``160 * (32 * passes + 1) + 10`` cycles, where `passes` is the number of passes of a
+cell (164,010 at `BIN_COUNT` 32 and two patterns a cycle). The gate is also open
+while the lane's reset is asserted. The gated registers are cleared asynchronously, but a
+reset that is already low when a simulation starts has no falling edge, and a gated
+register would then keep its start value (a record valid at 1 sent records with no
+window due, in runs from a random start). After a reset the gate stays closed until the
+next `search_start`.
+
+The fine gates of the delay lines and of the combiner's fetch and term registers take
+`search_clk` as their clock. The read capture gates stay on `clk`, because each window
+SRAM is clocked from the branch of its capture gate, and the registers that enable them
+are on `search_clk` and hold 0 while it is stopped. No flop is more than two gates below
+`clk`, and `scan_en`, the test enable of every gate, opens both levels in scan shift.
+
+The window SRAMs stay on `clk`, because the filling buffer is written while the lane
+is idle. Their chip select (`A_MEN`) is 1 only in a cycle with a write or a search read.
+The two-port SRAMs are used only in a search, so they take `search_clk`, and their chip
+selects are 1 only for a bit-sum write or a combiner fetch. Every chip select is held at
+0 while `scan_en` is 1. The wrappers tie the two-port SRAMs' port A write enable and
+port B read enable to 1 and drive a window SRAM's `A_REN` as the inverse of its write,
+so a deselected macro still has one enable at 1. The kit's Liberty charges a clock edge
+of such a macro 0.61 pJ (window SRAM), 0.50 pJ (two-port, port A) and 0.32 pJ (port B) at
+the slow corner, and nothing with both enables at 0.
 
 Latency
 -------
@@ -391,9 +569,9 @@ a constant 1 on every `hclk` edge and is cleared with the `hclk` side, so a 0 on
 after the register file's first edge out of reset means a reset of `rst_n` alone. It sets
 `STATUS.CORE_RESET` even before the register file has taken a status transfer, and the
 register file's baseline is dropped with it, so the fresh transfer does not set it again.
-In functional mode each multiplexer passes its own domain's reset. This is the
-status-handshake ECO of the released top, made on the routed database (design review,
-section Status handshake ECO).
+In functional mode each multiplexer passes its own domain's reset. Release 1.4 made this
+change as an ECO on the routed top, and the RTL now holds it (design review, section
+Status handshake ECO).
 
 Each reset alone is described in the interface document. The minimum length of 100 ns
 (5 `hclk` periods, over 10 `clk` periods) covers the slower domain's two synchronizer
@@ -505,8 +683,10 @@ Test
 
 Full scan with four chains in each lane and four at the top, each within one clock
 domain. The lane declares `scan_in[3:0]` and `scan_out[3:0]` in its RTL. Clock gates
-are `sg13g2_slgcp_1`, with the test enable on `scan_en`. SRAM enables are held off
-while `scan_en` is 1. No chain ends on a synchronizer's first stage.
+are `sg13g2_slgcp_1`, with the test enable on `scan_en`. In the lane they are at
+most two deep (`u_search_gate` and a fine gate below it), and `scan_en` opens both.
+SRAM enables are held off while `scan_en` is 1. No chain ends on a synchronizer's
+first stage.
 
 Lane ports
 ----------

@@ -1,7 +1,7 @@
-.PHONY: ci ci-lane-function ci-top-function ci-status-function ci-top-early
+.PHONY: ci ci-lane-function ci-top-function ci-top-early
 
 # each step logs to build/ci/STEP.log; the runner prints the pass and fail count
-CI_STEPS := ci-lane-function ci-top-function ci-status-function status-handshake top-function-measure latency xcheck \
+CI_STEPS := ci-lane-function ci-top-function status-handshake latency xcheck \
   lane-ci-place lane-early lane-abstract ci-top-early
 
 ci:
@@ -12,11 +12,6 @@ ci-lane-function:
 
 ci-top-function:
 	signoff run signoff/bse_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bse_top.function
-
-# the released top's RTL: the frozen RTL with the status handshake patch. Its coverage and
-# mutants take longer than CI allows and run in make signoff.
-ci-status-function: build/top_eco_status/rtl/done
-	signoff run signoff/bse_top_eco_status.toml --only lock,design,bench -j 6 --out build/signoff/bse_top_eco_status.function
 
 # CI synthesises the top against the views of the placed lane, since routing the lane takes
 # longer than CI allows

@@ -6,7 +6,7 @@ POWER_OUT ?= $(RELEASE_BUILD)/power
 # come from runs of their own.
 IR_CORNER ?= slow
 POWER_TYPICAL_LANE ?= build/signoff/bse_lane_typical
-POWER_TYPICAL_TOP ?= build/signoff/bse_top_eco_status_typical
+POWER_TYPICAL_TOP ?= build/signoff/bse_top_typical
 ifeq ($(IR_CORNER),slow)
 POWER_TOP_SIGNOFF ?= $(RELEASE_SIGNOFF_DIR)
 POWER_LANE_SIGNOFF ?= build/signoff/bse_lane
@@ -43,7 +43,7 @@ STRAP_OUT := $(POWER_OUT)/strap_meeting
 # sign-off takes the latest run found in build/ that judged the lane's GDS, and with this one
 # they would count the lanes at the typical corner and fail levels. The lane's typical run is
 # therefore removed once the end-fed drop at the typical corner has read it, and its log stays.
-POWER_TYPICAL_CONFIG ?= signoff/bse_top_eco_status.toml
+POWER_TYPICAL_CONFIG ?= signoff/bse_top.toml
 POWER_TYPICAL_CORES ?= 6
 
 power-typical:
@@ -120,4 +120,32 @@ top-strap-meeting:
 	grep '^\(PASS\|FAIL\)' $(STRAP_OUT)/drc_check.log >> $(STRAP_OUT)/strap_meeting.rpt \
 	  || { failed=1; tail -5 $(STRAP_OUT)/drc_check.log; echo "FAIL strap meeting DRC: no verdict ($(STRAP_OUT)/drc_check.log)" >> $(STRAP_OUT)/strap_meeting.rpt; }; \
 	cat $(STRAP_OUT)/strap_meeting.rpt; \
+	exit $$failed
+
+# Idle power
+# The idle run's two milliseconds without a search, at both corners. The lane's runs include
+# lvs, so that the top counts each lane at the lane's idle power of the same corner. The goal
+# of the idle configuration holds at the slow corner, so the typical run leaves it out.
+POWER_IDLE_DIR ?= build/signoff/idle
+POWER_IDLE_CORES ?= 6
+.PHONY: power-idle
+power-idle:
+	@mkdir -p $(POWER_IDLE_DIR)
+	@failed=0; \
+	for corner in slow_1p08V_125C typ_1p20V_25C; do \
+	  lane=$(POWER_IDLE_DIR)/bse_lane_$$corner; top=$(POWER_IDLE_DIR)/bse_top_$$corner; \
+	  signoff run signoff/bse_lane_idle.toml --only power,lvs -D power_corner=$$corner -j $(POWER_IDLE_CORES) \
+	    --out $$lane > $$lane.log 2>&1 || failed=1; \
+	  checks=power; [ $$corner = slow_1p08V_125C ] && checks=power,goals; \
+	  signoff run signoff/bse_top_idle.toml --only $$checks -D power_corner=$$corner \
+	    -D lane_report=$$lane/report.json -j $(POWER_IDLE_CORES) --out $$top > $$top.log 2>&1 || failed=1; \
+	  for log in $$lane.log $$top.log; do \
+	    grep -E '^[A-Z/]+ +(power|lvs|goals) |^figures|^SIGNOFF' $$log; \
+	    ! grep -qE '^(FAIL|ERROR) ' $$log && grep -qE '^PASS  power ' $$log || failed=1; \
+	  done; \
+	  lane_power=$$(python3 -c 'import json, sys; print("%.2f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	    $$lane/report.json) \
+	    && grep -qF "each bse_lane counts with the $$lane_power mW of its own run" $$top.log \
+	    || { failed=1; echo "FAIL the top's idle run at $$corner does not count bse_lane at the lane's idle power ($$top.log)"; }; \
+	done; \
 	exit $$failed

@@ -1,4 +1,4 @@
-.PHONY: signoff top-clock-report top-scan-shift top-signoff top-signoffs lane-record top-record
+.PHONY: signoff top-clock-report top-scan-shift top-signoff lane-record top-record
 
 # clock trees of the final top at every corner and mode, one clock port at a time
 TOP_CLOCK_DIR ?= $(RELEASE_BUILD)/clock
@@ -37,27 +37,16 @@ top-scan-shift: $(RELEASE_BUILD)/6_final.odb
 	  --work $(TOP_SCAN_SHIFT_DIR)
 
 top-signoff: top-final top-clock-report top-scan-shift
-	signoff run signoff/bse_top.toml -j 6 --out build/signoff/bse_top
-
-# The routed top, its strap ECO and the released top, judged side by side at five cores each.
-# Only mutants and DRC were still running after 542 s of the strap ECO's 1763 s run at six
-# cores, so the three are not run one after another.
-top-signoffs: top-final top-eco-final status-final top-clock-report top-scan-shift
 	@mkdir -p build/signoff
-	failed=0; \
-	signoff run signoff/bse_top.toml -j 5 --out build/signoff/bse_top > build/signoff/bse_top.log 2>&1 & top=$$!; \
-	signoff run signoff/bse_top_eco.toml -j 5 --out $(ECO_SIGNOFF_DIR) > build/signoff/bse_top_eco.log 2>&1 & eco=$$!; \
-	signoff run signoff/bse_top_eco_status.toml -j 5 --out $(STATUS_SIGNOFF_DIR) > build/signoff/bse_top_eco_status.log 2>&1 & status=$$!; \
-	wait $$top || failed=1; wait $$eco || failed=1; wait $$status || failed=1; \
-	tail -n 3 build/signoff/bse_top.log build/signoff/bse_top_eco.log build/signoff/bse_top_eco_status.log; \
-	exit $$failed
+	signoff run signoff/bse_top.toml -j 8 --out build/signoff/bse_top > build/signoff/bse_top.log 2>&1; \
+	status=$$?; tail -n 3 build/signoff/bse_top.log; exit $$status
 
 # Every level from its sources to GDS, the sign-off command on each, then the project's own
 # checks across the levels. Each step runs even when an earlier one fails, and make fails at
 # the end if any did.
-SIGNOFF_STEPS := lane-signoff top-signoffs top-check-floorplan flat-timing top-clock-hops worst-paths top-eco-correlation \
+SIGNOFF_STEPS := lane-signoff top-signoff top-check-floorplan flat-timing top-clock-hops worst-paths top-eco-correlation \
   tm2-spacing top-bus-plan-routed top-antenna-strict top-ir-end-fed top-ir-one-edge top-ir-end-fed-typical top-strap-meeting \
-  xcheck-netlist top-function-measure latency xcheck \
+  xcheck-netlist latency xcheck power-idle \
   handoff handoff-readback
 
 signoff:
@@ -102,7 +91,6 @@ handoff: lane-views top-views
 	    SDC_OUTPUT=$(HANDOFF)/bse_lane.$$mode.sdc openroad -threads 2 -no_init -no_splash -exit scripts/write_mode_sdc.tcl \
 	    > $(HANDOFF)/sdc_bse_lane_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/sdc_bse_lane_$$mode.log; exit 1; }; \
 	  SDC_LEVEL=bse_top SDC_MODE=$$mode SDC_ODB=$(RELEASE_BUILD)/6_final.odb SDC_SPEF=$(TOP_VIEWS)/bse_top_typ.spef \
-	    SDC_EXTRA="$$( [ $$mode = shift ] && echo $(RELEASE_SDC_shift) || echo $(RELEASE_SDC_func) )" \
 	    SDC_LANE_VIEWS=$(TOP_LANE_VIEWS) SDC_OUTPUT=$(HANDOFF)/bse_top.$$mode.sdc \
 	    openroad -threads 2 -no_init -no_splash -exit scripts/write_mode_sdc.tcl \
 	    > $(HANDOFF)/sdc_bse_top_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/sdc_bse_top_$$mode.log; exit 1; }; \

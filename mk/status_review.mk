@@ -1,6 +1,6 @@
 .PHONY: status-handshake status-handshake-limits
 
-STATUS_HANDSHAKE_RTL ?= build/top_eco_status/rtl
+STATUS_HANDSHAKE_RTL ?= rtl
 STATUS_HANDSHAKE_BUILD ?= build/status_handshake
 STATUS_HANDSHAKE_BENCH := tests/status_handshake/status_handshake_tb.sv
 STATUS_HANDSHAKE_MODULES := bse_cfg_sync bse_sync bse_reset_register bse_reset_mux bse_reset_sync bse_clock_gate
@@ -8,10 +8,7 @@ STATUS_HANDSHAKE_SOURCES = $(foreach module,$(STATUS_HANDSHAKE_MODULES),$(STATUS
 STATUS_HANDSHAKE_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-# the patched copy is made first when the bench runs on it
-STATUS_HANDSHAKE_COPY := $(if $(STATUS_RTL),$(filter $(STATUS_RTL),$(STATUS_HANDSHAKE_RTL)))
-
-status-handshake: $(if $(STATUS_HANDSHAKE_COPY),$(STATUS_HANDSHAKE_COPY)/done)
+status-handshake:
 	@for tool in iverilog vvp timeout; do \
 	  command -v $$tool >/dev/null || { echo "$$tool not found on PATH"; exit 1; }; \
 	done

@@ -1,5 +1,4 @@
 TOP_BUILD := build/top
-ECO_BUILD := build/top_eco
 TOP_THREADS ?= 6
 TOP_LANE_VIEWS ?= build/lane/views
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -185,7 +184,7 @@ flat-timing:
 	  PLATFORM_DIR=$(TOP_PLATFORM) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
-	  FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt TOP_EXTRA_SDC="$$( [ $$mode = shift ] && echo $(RELEASE_SDC_shift) || echo $(RELEASE_SDC_func) )" \
+	  FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt \
 	  sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 \
 	    || failed=1; \
 	  grep -E "^(flat|FAIL|PASS)" $(FLAT_OUT)/$${mode}_$$corner.log || { echo "FAIL $$mode $$corner: no result"; failed=1; }; \
@@ -202,6 +201,6 @@ top-bus-plan-routed: $(RELEASE_BUILD)/6_final.odb
 		$(TOP_OPENROAD) scripts/check_bus_plan.tcl
 
 # picture of the routed top for runs/
-top-routed-picture: $(ECO_BUILD)/6_final.odb
-	$(TOP_ENV) TOP_DEF=$(abspath $(ECO_BUILD)/6_final.def) TOP_IMAGE=$(abspath runs/top_routed.png) \
+top-routed-picture: $(TOP_BUILD)/6_final.odb
+	$(TOP_ENV) TOP_DEF=$(abspath $(TOP_BUILD)/6_final.def) TOP_IMAGE=$(abspath runs/top_routed.png) \
 		klayout -zz -r flow/top/image.py

@@ -40,20 +40,3 @@ bench: $(VERIF_BUILD)/obj/Vbse_tb
 		[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || status=1; \
 		! grep -q 'BENCH FAIL\|%Error' $$log || status=1; \
 	done; exit $$status
-
-# The tool measures neither coverage nor mutants of the top while reset_held_core fails on
-# the design (signoff/pending). This measures both on a copy of the project whose top bench
-# leaves that run out, with the top's pending rows taken away so that a pass shows.
-MEASURE_DIR := build/top_measure
-MEASURE_LEFT_OUT := +test=reset_held_core +seed=11
-
-.PHONY: top-function-measure
-top-function-measure:
-	rm -rf $(MEASURE_DIR)
-	mkdir -p $(MEASURE_DIR)/build
-	rsync -a --exclude /build --exclude /.git ./ $(MEASURE_DIR)/
-	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); runs = design["bench"]["plusargs"]; \
-	  runs.remove(sys.argv[2]); json.dump(design, open(path, "w"), indent=2)' $(MEASURE_DIR)/designs/bse_top.json "$(MEASURE_LEFT_OUT)"
-	grep -v '^bse_top:' signoff/pending > $(MEASURE_DIR)/signoff/pending || true
-	cd $(MEASURE_DIR) && signoff run signoff/bse_top.toml --only design,bench,coverage,mutants -j 6 \
-	  --out build/signoff/bse_top.measure

@@ -190,6 +190,16 @@ def idle(s):
         raise ScheduleError(f"{s.name}: the power window is not inside the idle stretch")
     s.idle_window = (start, start + IDLE_POWER_CYCLES)
 
+    # wake-up after the idle stretch, and a new gain for the window that opens right after the
+    # filling one closes
+    s.configure(norm=NORM_HALF, bins=BINS_C)
+    s.window_of(0, first=IDLE_MS, last=118)
+    s.ms(0, 119, gap=0)
+    s.window_of(2, gap=70)
+    s.drain()
+    s.read_status()
+    s.read_top()
+
 
 def beats(s):
     s.configure(norm=NORM_UNITY, bins=BINS_C)

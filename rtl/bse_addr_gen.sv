@@ -2,6 +2,7 @@ module bse_addr_gen #(
   parameter int PATTERNS_PER_CYCLE = 2
 ) (
   input  logic                                   clk,
+  input  logic                                   search_clk,
   input  logic                                   rst_n,
   input  logic                                   search_start,
   input  logic                                   search_refused,
@@ -47,7 +48,7 @@ module bse_addr_gen #(
   logic read_valid_first;
 
   // bin set of the search, sampled straight from the ports
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_count <= 6'd1;
       bin_start <= 16'd0;
@@ -69,7 +70,7 @@ module bse_addr_gen #(
     assign last_pass = 5'(bin_count - 6'd1);
   end
 
-  // status
+  // status, on the free-running clock because stat_busy holds the search gate open
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_busy <= 1'b0;
@@ -89,7 +90,7 @@ module bse_addr_gen #(
   assign slot_end = (edge_slot == 5'd19) && (sub_cycle == 3'd7);
   assign front_last_pass = (front_pass == last_pass);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_slot <= 5'd0;
       sub_cycle <= 3'd0;
@@ -107,7 +108,7 @@ module bse_addr_gen #(
   end
 
   // passes in order of cell, then pass
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       front_active <= 1'b0;
       front_half <= 1'b0;
@@ -150,7 +151,7 @@ module bse_addr_gen #(
   end
 
   // phase step of each bin of the front pass
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       front_step <= '0;
     end else begin
@@ -165,7 +166,7 @@ module bse_addr_gen #(
   end
 
   // window reads, one millisecond a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
       read_first <= 1'b0;
@@ -178,7 +179,7 @@ module bse_addr_gen #(
   end
 
   // tags follow the read through the macro and the capture register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_valid_first <= 1'b0;

@@ -1,6 +1,7 @@
 module bse_ahb_regs (
   input  logic         hclk,
   input  logic         hresetn,
+  input  logic         scan_en,
   input  logic         hsel,
   input  logic [11:0]  haddr,
   input  logic [1:0]   htrans,
@@ -103,7 +104,22 @@ module bse_ahb_regs (
   logic [15:0] bin_start;
   logic [15:0] bin_step;
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // writable registers and the committed set change only in the data phase of a write. the
+  // gate is open in reset too, so that a reset that is low from the start of a two-state
+  // simulation still sets the non-zero reset values.
+  logic register_load;
+  logic register_clk;
+
+  assign register_load = (data_phase & data_write) | ~hresetn;
+
+  bse_clock_gate u_register_gate (
+    .clk         (hclk),
+    .enable      (register_load),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge hresetn) begin
     if (!hresetn) begin
       reg_enable <= 1'b0;
       reg_norm <= 10'h014;
@@ -134,7 +150,7 @@ module bse_ahb_regs (
   end
 
   // committed bin set
-  always_ff @(posedge hclk or negedge hresetn) begin
+  always_ff @(posedge register_clk or negedge hresetn) begin
     if (!hresetn) begin
       reg_bin_count <= 6'd32;
       reg_bin_start <= 16'd0;

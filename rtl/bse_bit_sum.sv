@@ -2,6 +2,7 @@ module bse_bit_sum #(
   parameter int PATTERNS_PER_CYCLE = 2
 ) (
   input  logic                                  clk,
+  input  logic                                  search_clk,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
   input  logic                                  front_half,
@@ -46,7 +47,7 @@ module bse_bit_sum #(
       assign value_i = rotated_i[s];
       assign value_q = rotated_q[s];
     end else begin : g_follow
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge search_clk or negedge rst_n) begin
         if (!rst_n) begin
           valid <= 1'b0;
           first <= 1'b0;
@@ -56,7 +57,7 @@ module bse_bit_sum #(
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge search_clk) begin
         value_i <= rotated_i[s];
         value_q <= rotated_q[s];
       end
@@ -64,7 +65,7 @@ module bse_bit_sum #(
 
     // last 20 rotated values
     bse_clock_gate u_line_gate (
-      .clk         (clk),
+      .clk         (search_clk),
       .enable      (valid),
       .test_enable (scan_en),
       .gated_clk   (line_clk[s])
@@ -84,7 +85,7 @@ module bse_bit_sum #(
     assign base_i[s] = first ? 14'sd0 : sum_i[s];
     assign base_q[s] = first ? 14'sd0 : sum_q[s];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge search_clk or negedge rst_n) begin
       if (!rst_n) begin
         sample_count[s] <= 7'd0;
         sum_write[s] <= 1'b0;
@@ -96,7 +97,7 @@ module bse_bit_sum #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge search_clk) begin
       if (valid) begin
         sum_i[s] <= base_i[s] + 14'(signed'(value_i)) - oldest_i[s];
         sum_q[s] <= base_q[s] + 14'(signed'(value_q)) - oldest_q[s];
@@ -106,7 +107,7 @@ module bse_bit_sum #(
   end
 
   // write registers, one for each parity
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= 2'b00;
     end else begin
@@ -121,7 +122,7 @@ module bse_bit_sum #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int s = 0; s < BINS; s++) begin
         if (sum_write[s] && (sum_index[s][0] == p[0])) begin
@@ -132,8 +133,9 @@ module bse_bit_sum #(
     end
   end
 
+  // both macros are used only in a search, so they take the gated clock
   bse_sram_2p256x32 u_sram_even (
-    .clk          (clk),
+    .clk          (search_clk),
     .scan_en      (scan_en),
     .write_enable (write_enable[0]),
     .write_addr   (write_addr[0]),
@@ -144,7 +146,7 @@ module bse_bit_sum #(
   );
 
   bse_sram_2p256x32 u_sram_odd (
-    .clk          (clk),
+    .clk          (search_clk),
     .scan_en      (scan_en),
     .write_enable (write_enable[1]),
     .write_addr   (write_addr[1]),
@@ -154,7 +156,7 @@ module bse_bit_sum #(
     .read_data    (read_data[1])
   );
 
-  // each macro takes at most one bit sum a cycle
+  // each macro takes at most one bit sum a cycle, checked on the free-running clock
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin

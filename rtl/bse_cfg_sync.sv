@@ -57,6 +57,31 @@ module bse_cfg_sync (
     .rst_n        (local_rst_n)
   );
 
+  // handshake resets
+  // in test mode either reset clears both sides of both transfers. a tester holds both clocks
+  // while it pulses a reset, so the side that was not reset would never see the request or the
+  // acknowledge fall, and would answer or load a transfer that the reset cut. in functional mode
+  // both clocks run through any reset, and each side keeps its own domain's reset.
+  logic handshake_port_rst_n;
+  logic hclk_handshake_rst_n;
+  logic clk_handshake_rst_n;
+
+  assign handshake_port_rst_n = hresetn & rst_n;
+
+  bse_reset_mux u_hclk_handshake_reset_mux (
+    .test_mode    (test_mode),
+    .port_rst_n   (handshake_port_rst_n),
+    .synced_rst_n (hresetn),
+    .rst_n        (hclk_handshake_rst_n)
+  );
+
+  bse_reset_mux u_clk_handshake_reset_mux (
+    .test_mode    (test_mode),
+    .port_rst_n   (handshake_port_rst_n),
+    .synced_rst_n (local_rst_q),
+    .rst_n        (clk_handshake_rst_n)
+  );
+
   // configuration sender (hclk)
   // the held registers have no reset and load only when a transfer starts, so a request that the
   // core caught just before hresetn fell still carries whole data.
@@ -77,9 +102,15 @@ module bse_cfg_sync (
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       config_ready <= 1'b0;
-      config_request <= 1'b0;
     end else begin
       config_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hclk_handshake_rst_n) begin
+    if (!hclk_handshake_rst_n) begin
+      config_request <= 1'b0;
+    end else begin
       if (config_start) begin
         config_request <= 1'b1;
       end else if (config_acknowledge_synced) begin
@@ -112,20 +143,20 @@ module bse_cfg_sync (
 
   bse_sync u_config_request_sync (
     .clk   (clk),
-    .rst_n (local_rst_n),
+    .rst_n (clk_handshake_rst_n),
     .d     (config_request),
     .q     (config_request_synced)
   );
 
   bse_sync u_config_acknowledge_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (hclk_handshake_rst_n),
     .d     (config_acknowledge),
     .q     (config_acknowledge_synced)
   );
 
-  always_ff @(posedge clk or negedge local_rst_n) begin
-    if (!local_rst_n) begin
+  always_ff @(posedge clk or negedge clk_handshake_rst_n) begin
+    if (!clk_handshake_rst_n) begin
       config_acknowledge <= 1'b0;
     end else begin
       config_acknowledge <= config_request_synced;
@@ -185,15 +216,23 @@ module bse_cfg_sync (
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       status_ready <= 1'b0;
-      status_request <= 1'b0;
       core_fresh <= 1'b1;
       list_held_valid <= 1'b0;
     end else begin
       status_ready <= 1'b1;
       if (status_start) begin
-        status_request <= 1'b1;
         core_fresh <= 1'b0;
         list_held_valid <= list_held_valid | list_done;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge clk_handshake_rst_n) begin
+    if (!clk_handshake_rst_n) begin
+      status_request <= 1'b0;
+    end else begin
+      if (status_start) begin
+        status_request <= 1'b1;
       end else if (status_acknowledge_synced) begin
         status_request <= 1'b0;
       end
@@ -203,10 +242,30 @@ module bse_cfg_sync (
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       overrun_count <= 2'd0;
+    end else begin
+      overrun_count <= overrun_count + 2'(overrun_event);
+    end
+  end
+
+  // the window timer's event counts
+  // the gate is also open in reset, so that the counts take their reset values in simulation
+  logic timer_event;
+  logic timer_event_clk;
+
+  assign timer_event = incomplete_event | beat_error_event | ~local_rst_n;
+
+  bse_clock_gate u_timer_event_gate (
+    .clk         (clk),
+    .enable      (timer_event),
+    .test_enable (scan_en),
+    .gated_clk   (timer_event_clk)
+  );
+
+  always_ff @(posedge timer_event_clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       incomplete_count <= 2'd0;
       beat_error_count <= 6'd0;
     end else begin
-      overrun_count <= overrun_count + 2'(overrun_event);
       incomplete_count <= incomplete_count + 2'(incomplete_event);
       beat_error_count <= beat_error_count + 6'(beat_error_event);
     end
@@ -236,15 +295,29 @@ module bse_cfg_sync (
     held_beat_error_count <= beat_error_count;
   end
 
-  // the list is copied only while it is complete, and otherwise the last complete one is kept
+  // the list is copied only while it is complete, and otherwise the last complete one is kept.
+  // a complete list holds still until list_done falls, so it is copied by the first transfer
+  // that starts while it is complete, and later transfers keep that copy.
+  logic         list_copied;
+  logic         list_copy;
   logic         list_held_clk;
   logic [7:0]   held_list_window;
   logic [255:0] held_list_power;
   logic [167:0] held_list_info;
 
+  assign list_copy = status_start & list_done & ~list_copied;
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      list_copied <= 1'b0;
+    end else begin
+      list_copied <= list_done & (list_copied | status_start);
+    end
+  end
+
   bse_clock_gate u_list_held_gate (
     .clk         (clk),
-    .enable      (status_start & list_done),
+    .enable      (list_copy),
     .test_enable (scan_en),
     .gated_clk   (list_held_clk)
   );
@@ -263,14 +336,14 @@ module bse_cfg_sync (
 
   bse_sync u_status_request_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (hclk_handshake_rst_n),
     .d     (status_request),
     .q     (status_request_synced)
   );
 
   bse_sync u_status_acknowledge_sync (
     .clk   (clk),
-    .rst_n (local_rst_n),
+    .rst_n (clk_handshake_rst_n),
     .d     (status_acknowledge),
     .q     (status_acknowledge_synced)
   );
@@ -283,9 +356,16 @@ module bse_cfg_sync (
   logic [1:0] received_incomplete_count;
   logic [5:0] received_beat_error_count;
 
+  always_ff @(posedge hclk or negedge hclk_handshake_rst_n) begin
+    if (!hclk_handshake_rst_n) begin
+      status_acknowledge <= 1'b0;
+    end else begin
+      status_acknowledge <= status_request_synced;
+    end
+  end
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      status_acknowledge <= 1'b0;
       status_loaded <= 1'b0;
       received_fresh <= 1'b0;
       status_enabled <= 1'b0;
@@ -294,7 +374,6 @@ module bse_cfg_sync (
       received_incomplete_count <= 2'd0;
       received_beat_error_count <= 6'd0;
     end else begin
-      status_acknowledge <= status_request_synced;
       status_loaded <= status_load;
       if (status_load) begin
         received_fresh <= held_fresh;
@@ -350,14 +429,22 @@ module bse_cfg_sync (
   logic [5:0] previous_beat_error_count;
   logic       counts_new;
 
+  // a core reset in test mode also drops the baseline, so that its fresh transfer counts the
+  // events from zero without reporting the reset a second time
+  always_ff @(posedge hclk or negedge hclk_handshake_rst_n) begin
+    if (!hclk_handshake_rst_n) begin
+      baseline_valid <= 1'b0;
+    end else if (status_loaded) begin
+      baseline_valid <= 1'b1;
+    end
+  end
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      baseline_valid <= 1'b0;
       previous_overrun_count <= 2'd0;
       previous_incomplete_count <= 2'd0;
       previous_beat_error_count <= 6'd0;
     end else if (status_loaded) begin
-      baseline_valid <= 1'b1;
       previous_overrun_count <= received_overrun_count;
       previous_incomplete_count <= received_incomplete_count;
       previous_beat_error_count <= received_beat_error_count;
@@ -378,6 +465,20 @@ module bse_cfg_sync (
     end
   end
 
-  assign core_reset_seen = status_loaded & received_fresh & baseline_valid;
+  // core reset in test mode
+  // the marker is cleared with the handshakes, so a 0 while config_ready is set is a reset of
+  // rst_n alone. it is reported on the next hclk edge, before any status transfer, because a
+  // transfer alone cannot tell it from a reset of both.
+  logic core_reset_marker;
+
+  always_ff @(posedge hclk or negedge hclk_handshake_rst_n) begin
+    if (!hclk_handshake_rst_n) begin
+      core_reset_marker <= 1'b0;
+    end else begin
+      core_reset_marker <= 1'b1;
+    end
+  end
+
+  assign core_reset_seen = (status_loaded & received_fresh & baseline_valid) | (config_ready & ~core_reset_marker);
 
 endmodule

@@ -39,6 +39,8 @@ module bse_lane #(
   logic local_rst_n;
   logic search_start;
   logic search_refused;
+  logic search_enable;
+  logic search_clk;
   logic search_done;
   logic [7:0] search_window;
   logic fill_select;
@@ -101,7 +103,21 @@ module bse_lane #(
   assign search_start = sout_mark && sout_complete && !stat_busy;
   assign search_refused = sout_mark && sout_complete && stat_busy;
 
-  always_ff @(posedge clk or negedge local_rst_n) begin
+  // search pipeline clock
+  // search_start opens the gate for the edge on which the sequencer loads. stat_busy keeps it
+  // open up to the edge that clears search_done, by which time the pipeline has drained. The
+  // gate is also open in reset, because a reset that is low from the start of a simulation has
+  // no falling edge and the gated registers would keep their start values.
+  assign search_enable = search_start || stat_busy || !local_rst_n;
+
+  bse_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_enable),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       search_window <= 8'd0;
     end else if (search_start) begin
@@ -137,6 +153,7 @@ module bse_lane #(
 
   bse_window_buffer u_buffer (
     .clk          (clk),
+    .search_clk   (search_clk),
     .rst_n        (local_rst_n),
     .scan_en      (scan_en),
     .search_start (search_start),
@@ -154,6 +171,7 @@ module bse_lane #(
     .PATTERNS_PER_CYCLE (PATTERNS_PER_CYCLE)
   ) u_addr_gen (
     .clk               (clk),
+    .search_clk        (search_clk),
     .rst_n             (local_rst_n),
     .search_start      (search_start),
     .search_refused    (search_refused),
@@ -184,7 +202,7 @@ module bse_lane #(
   bse_rotator #(
     .PATTERNS_PER_CYCLE (PATTERNS_PER_CYCLE)
   ) u_rotator (
-    .clk           (clk),
+    .clk           (search_clk),
     .rst_n         (local_rst_n),
     .sample_valid  (sample_valid),
     .sample_first  (sample_first),
@@ -201,6 +219,7 @@ module bse_lane #(
     .PATTERNS_PER_CYCLE (PATTERNS_PER_CYCLE)
   ) u_bit_sum (
     .clk               (clk),
+    .search_clk        (search_clk),
     .rst_n             (local_rst_n),
     .scan_en           (scan_en),
     .front_half        (front_half),
@@ -217,7 +236,7 @@ module bse_lane #(
   bse_combiner #(
     .PATTERNS_PER_CYCLE (PATTERNS_PER_CYCLE)
   ) u_combiner (
-    .clk          (clk),
+    .clk          (search_clk),
     .rst_n        (local_rst_n),
     .scan_en      (scan_en),
     .edge_slot    (edge_slot),
@@ -237,7 +256,7 @@ module bse_lane #(
   bse_peak #(
     .PATTERNS_PER_CYCLE (PATTERNS_PER_CYCLE)
   ) u_peak (
-    .clk              (clk),
+    .clk              (search_clk),
     .rst_n            (local_rst_n),
     .lane_id          (lane_id),
     .search_window    (search_window),

@@ -43,14 +43,33 @@ module bse_result_out (
       res_valid <= 1'b0;
       res_last <= 1'b0;
       res_data <= 64'd0;
-      record_count <= 7'd0;
     end else begin
       res_valid <= rin_valid;
       res_last <= rin_valid & (record_count == 7'd127);
       res_data <= rin_valid ? rin_data : 64'd0;
-      if (rin_valid) begin
-        record_count <= record_count + 7'd1;
-      end
+    end
+  end
+
+  // record count and list control
+  // the count moves with a record at rin_valid and the list control with one at res_valid. the
+  // gate is also open in reset, so that the list control takes its reset values in simulation.
+  logic record_load;
+  logic record_clk;
+
+  assign record_load = rin_valid | res_valid | ~local_rst_n;
+
+  bse_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      record_count <= 7'd0;
+    end else if (rin_valid) begin
+      record_count <= record_count + 7'd1;
     end
   end
 
@@ -110,7 +129,7 @@ module bse_result_out (
   end
 
   // list control
-  always_ff @(posedge clk or negedge local_rst_n) begin
+  always_ff @(posedge record_clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       list_start <= 1'b1;
       list_done <= 1'b0;

@@ -152,8 +152,25 @@ module bse_sum_in (
     );
   end
 
+  // timer clock
+  // every timer register changes only with a beat in the input register, or when a disable
+  // closes the open window. the gate is also open in reset, because a reset that is already low
+  // when a two-state simulation starts has no falling edge, and window_number would then never
+  // take its reset value of 8'hff.
+  logic timer_load;
+  logic timer_clk;
+
+  assign timer_load = in_valid | disable_close | ~local_rst_n;
+
+  bse_clock_gate u_timer_gate (
+    .clk         (clk),
+    .enable      (timer_load),
+    .test_enable (scan_en),
+    .gated_clk   (timer_clk)
+  );
+
   // epochs and beats
-  always_ff @(posedge clk or negedge local_rst_n) begin
+  always_ff @(posedge timer_clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       epoch_seen <= 1'b0;
       last_beat <= 4'd0;
@@ -168,7 +185,7 @@ module bse_sum_in (
   end
 
   // window timer
-  always_ff @(posedge clk or negedge local_rst_n) begin
+  always_ff @(posedge timer_clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       window_open <= 1'b0;
       window_ms <= 7'd0;
@@ -214,7 +231,22 @@ module bse_sum_in (
   assign pending_gain[16:9] = cfg_norm[9] ? 8'd1 << cfg_norm[7:5] : 8'd0;
   assign pending_gain[17] = cfg_norm[9] & cfg_norm[8];
 
-  always_ff @(posedge clk or negedge local_rst_n) begin
+  // the gain is read only with a beat in the input register, so it loads only as a beat enters
+  // it. the gate takes sum_valid from the port, because a registered enable would be a cycle late,
+  // and it is open in reset like the timer gate.
+  logic gain_load;
+  logic gain_clk;
+
+  assign gain_load = sum_valid | ~local_rst_n;
+
+  bse_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (gain_load),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       gain <= 18'h00010;
     end else if (~open_next | (final_ms_next & sum_epoch)) begin

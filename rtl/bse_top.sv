@@ -65,6 +65,7 @@ module bse_top (
   bse_ahb_regs u_ahb_regs (
     .hclk               (hclk),
     .hresetn            (hresetn),
+    .scan_en            (scan_en),
     .hsel               (hsel),
     .haddr              (haddr),
     .htrans             (htrans),

@@ -1,5 +1,6 @@
 module bse_window_buffer (
   input  logic        clk,
+  input  logic        search_clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        search_start,
@@ -64,7 +65,7 @@ module bse_window_buffer (
   );
 
   // read capture, placed at the macro pins with nothing in front
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_enable <= 2'b00;
       capture_select <= 1'b0;
@@ -76,6 +77,8 @@ module bse_window_buffer (
     end
   end
 
+  // The capture gates stay on clk, because the flow clocks each window SRAM from the branch
+  // of its gate. Their enables come from search_clk registers and are 0 while it is stopped.
   bse_clock_gate u_capture_gate0 (
     .clk         (clk),
     .enable      (capture_enable[0]),

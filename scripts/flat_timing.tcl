@@ -12,12 +12,6 @@ proc run {} {
 
   set ::clock_tree_built 1
   read_sdc [require_file constraints/bse_top.$mode.sdc]
-  # the released top's own additions to the mode's constraints
-  if {[info exists ::env(TOP_EXTRA_SDC)]} {
-    foreach file $::env(TOP_EXTRA_SDC) {
-      read_sdc [require_file $file]
-    }
-  }
   set_propagated_clock [all_clocks]
 
   # Every net that a pin loads must carry parasitics, or the run stands for nothing.

@@ -11,10 +11,5 @@ read_db $::env(SDC_ODB)
 read_spef $::env(SDC_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
-if {[info exists ::env(SDC_EXTRA)]} {
-  foreach file $::env(SDC_EXTRA) {
-    read_sdc $file
-  }
-}
 write_sdc -no_timestamp -digits 4 $::env(SDC_OUTPUT)
 puts "sdc: $level $mode written to $::env(SDC_OUTPUT)"

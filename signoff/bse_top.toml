@@ -7,6 +7,7 @@ patience = 4
 [vars]
 power_corner = "slow_1p08V_125C"
 lane_views = "build/lane/views"
+lane_report = "build/signoff/bse_lane/report.json"
 
 [files]
 synth = "build/top/orfs/results/ihp-sg13g2/bse_top/base/1_2_yosys.v"
@@ -33,6 +34,8 @@ name = "bse_lane"
 lef = "$lane_views/bse_lane.lef"
 gds = "$lane_views/bse_lane.gds"
 lib = { slow = "$lane_views/bse_lane_slow.lib", typical = "$lane_views/bse_lane_typ.lib", fast = "$lane_views/bse_lane_fast.lib" }
+# the lane's whole run by default, and its typical-corner or idle run for those powers
+report = "$lane_report"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -50,7 +53,13 @@ reason = "the core reset port is asynchronous and reaches only the synchronizer 
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode routes rst_n around the synchronizer to the clear of the distribution registers"
+reason = "test_mode routes rst_n around the synchronizer to the clear of the distribution registers, and through u_cfg_sync.u_hclk_handshake_reset_mux to the clear of the hclk side of both transfers, which a tester pulses with both clocks held"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["shift"]
+reason = "test_mode routes hresetn through u_cfg_sync.u_clk_handshake_reset_mux to the clear of the clk side of both transfers, which a tester pulses with both clocks held"
 
 [[crossing]]
 scheme = "synchroniser"

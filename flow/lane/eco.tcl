@@ -130,9 +130,22 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+
+# A port buffer that the ECO resized is legalized too, because its larger master can overlap
+# its neighbour. It stays FIRM afterwards, as the bus placement left it.
+set firm {}
+foreach inst $changed {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
 }
 puts "eco: [llength $changed] cells added or resized"
 
