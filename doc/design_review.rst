@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed six times by reviewers who had only the requirements and the
+The plan was reviewed seven times by reviewers who had only the requirements and the
 plan of the time. Each finding below was shown by a failing case. The test or run that
 covers it is named by its bench run (`+test=...`), its make target or its run record.
 
@@ -348,3 +348,59 @@ testbench as listed misses and run under `make status-handshake-limits`.
      - As E3: a test-mode reset is applied with both clocks held, so both resets have
        risen before the first clock edge.
      - listed miss, `make status-handshake-limits` (`test_both_resets_ahb_first`)
+
+Clock gating of Release 2.0
+---------------------------
+
+Release 2.0 stops the clock of each lane's search pipeline between searches, gates the
+top's registers that wait for events, and takes the status handshake fix into the RTL. The
+seventh review covered that change. The reviewer had the requirements, the changed
+specification and the interface, read the RTL to build cases, and ran each case in
+simulation: the gated RTL beside the ungated RTL with the status fix on the same stimulus
+(about 42 million cycles at both pattern counts, with resets, mode changes, overruns and
+disables around the last beat, and no mismatch), and testbenches of its own for the cases
+below. Before the review, runs from a random start had shown that gated registers keep
+their start values when a reset is low from the start of a simulation, so every gate whose
+registers have a reset is also open in reset (section Lane clock gating). Rows G1 to G4 are
+the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1. In test mode, with the clocks held right after the `hclk` edge that loads a
+       status transfer, a pulse of `rst_n` alone sets `STATUS.CORE_RESET` 1.0 ns after the
+       restart, and after software clears it the fresh transfer sets it again 80 ns later.
+       `status_loaded`, cleared only by `hresetn`, restored the baseline on the first edge.
+     - minor
+     - The baseline is restored only by a load while the core-reset marker is set, which
+       it is not on the first edge after the reset.
+     - `make status-handshake` (`held_core_reset_after_load_0` to `_7`; `_0` fails on the
+       RTL before the fix)
+   * - G2. With `NORM` changed during a window and the next window's epoch in the cycle
+       right after beat 15 of millisecond 119, a gain gate with its enable inverted gives
+       the new window's opening beat the old gain, and all 128 records differ. The
+       mutant of that enable survives the bench.
+     - minor
+     - None in the design, which gives the new gain. The bench leaves at least one idle
+       cycle between milliseconds, so no bench run reaches a window boundary without one.
+     - not covered by the bench: listed survivor (Known gaps in the README); shown by the
+       review's own testbench, which is not kept
+   * - G3. The specification gave the lane gate's enable as `search_start || stat_busy`
+       and said that `search_clk` has edges only during a search, while the RTL also opens
+       the gate in reset (57 edges in 57 cycles of reset). The gain, record and event gates
+       were not listed as open in reset.
+     - minor
+     - The specification states every gate's reset term and its reason.
+     - specification, sections Lane clock gating and Top clock gating
+   * - G4. The specification said that 2,014 of the lane's 2,432 registers are on
+       `search_clk`, 808 of them behind a fine gate. The read capture registers are on
+       `clk` behind their own gates.
+     - minor
+     - 1,886 on `search_clk`, 680 of them behind a fine gate, and 405 behind a fine gate
+       on `clk`, counted on the synthesized lane.
+     - specification, section Lane clock gating

@@ -168,7 +168,7 @@ Top clock gating
      - window timer, epoch count and active gain (47)
    * - `u_sum_in.u_gain_gate`
      - `clk`
-     - `sum_valid` at the port
+     - `sum_valid` at the port, or reset
      - gain register that the normalizer starts from (18)
    * - `u_sum_in.u_bus_data_gate`
      - `clk`
@@ -176,7 +176,7 @@ Top clock gating
      - bus register's `beat`, `ms`, `window` and `data` (147)
    * - `u_result_out.u_record_gate`
      - `clk`
-     - `rin_valid` or `res_valid`
+     - `rin_valid` or `res_valid`, or reset
      - record count and list control (25)
    * - `u_result_out.g_entry[n].u_gate`
      - `clk`
@@ -184,7 +184,7 @@ Top clock gating
      - list entry `n` (53 each)
    * - `u_cfg_sync.u_timer_event_gate`
      - `clk`
-     - a beat error or an incomplete window
+     - a beat error or an incomplete window, or reset
      - counts of those two events (8)
    * - `u_cfg_sync.u_config_gate`
      - `clk`
@@ -221,9 +221,11 @@ gain as the beat enters. A complete list does not change until the next window's
 record, so the held list is copied by the first status transfer that starts while it is
 complete and later transfers keep that copy.
 
-The timer gate and the register file's gate are also open in reset. A reset that is low
-from the start of a two-state simulation has no falling edge, and `window_number`
-(0xff) and the register file's non-zero reset values would otherwise never be set.
+The timer, gain, record, event and register-file gates are also open in reset, as is the
+lane's search gate. A reset that is low from the start of a simulation has no falling edge,
+and the gated registers would keep their start values: `window_number` (0xff) and the
+register file's non-zero reset values would never be set, and runs from a random start
+failed on the list control and the event counts.
 
 The port registers stay on the clock tree: the input register, the result register, the
 AHB-Lite slave's address-phase and response registers, and the registers that drive the
@@ -332,8 +334,8 @@ keeps the best of each bin of the pass and merges them in bin order when the pas
 ends.
 
 The sequencer, the rotator, the bit sums, the combiner and the peak run on
-`search_clk`, which has edges only from `search_start` to the search's last record
-(section Lane clock gating).
+`search_clk`, which has edges only from `search_start` to the search's last record and
+while the lane is in reset (section Lane clock gating).
 
 Cycles
 ~~~~~~

@@ -424,17 +424,19 @@ module bse_cfg_sync (
   // the first transfer after hresetn only sets the baseline. a transfer marked fresh counts from
   // zero, and it reports a core reset only to a register file that had a baseline before it.
   logic       baseline_valid;
+  logic       core_reset_marker;
   logic [1:0] previous_overrun_count;
   logic [1:0] previous_incomplete_count;
   logic [5:0] previous_beat_error_count;
   logic       counts_new;
 
-  // a core reset in test mode also drops the baseline, so that its fresh transfer counts the
-  // events from zero without reporting the reset a second time
+  // A core reset in test mode also drops the baseline, so that its fresh transfer counts the
+  // events from zero without reporting the reset a second time. A load that the held clocks left
+  // in status_loaded must not restore it on the first edge, while the marker is still 0.
   always_ff @(posedge hclk or negedge hclk_handshake_rst_n) begin
     if (!hclk_handshake_rst_n) begin
       baseline_valid <= 1'b0;
-    end else if (status_loaded) begin
+    end else if (status_loaded & core_reset_marker) begin
       baseline_valid <= 1'b1;
     end
   end
@@ -469,8 +471,6 @@ module bse_cfg_sync (
   // the marker is cleared with the handshakes, so a 0 while config_ready is set is a reset of
   // rst_n alone. it is reported on the next hclk edge, before any status transfer, because a
   // transfer alone cannot tell it from a reset of both.
-  logic core_reset_marker;
-
   always_ff @(posedge hclk or negedge hclk_handshake_rst_n) begin
     if (!hclk_handshake_rst_n) begin
       core_reset_marker <= 1'b0;

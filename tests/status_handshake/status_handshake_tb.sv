@@ -938,6 +938,61 @@ module status_handshake_tb;
            "hresetn alone ends, rst_n alone falls 5 ns later for 5 hclk periods: CORE_RESET set within two transfers");
   endtask
 
+  // clocks held 0 to 7 hclk edges after the edge that loads a status transfer, then rst_n
+  // alone; the stale load must not restore the baseline, or the fresh transfer sets
+  // CORE_RESET a second time
+  task automatic case_held_core_reset_after_load(int extra_edges);
+    bit ok;
+    realtime started;
+    realtime deadline;
+    realtime first_report;
+    string outcome;
+    bit loaded_at_stop;
+    bit fresh_at_stop;
+    bring_up(1'b1);
+    settle(ok);
+    traffic = 1'b1;
+    repeat (200) begin
+      @(posedge hclk);
+      #0.1;
+      if (dut.status_loaded === 1'b1) begin
+        break;
+      end
+    end
+    repeat (extra_edges) begin
+      @(posedge hclk);
+      #0.1;
+    end
+    loaded_at_stop = dut.status_loaded;
+    fresh_at_stop = dut.received_fresh;
+    clk_run = 1'b0;
+    hclk_run = 1'b0;
+    #(HCLK_PERIOD + 5.0);
+    traffic = 1'b0;
+    rst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    #40;
+    start_clocks(0.0, 0.0, started);
+    wait_core_reset(started + TWO_TRANSFERS);
+    first_report = $realtime;
+    ok = ok && core_reset_bit === 1'b1;
+    $display("  stop with status_loaded=%0b received_fresh=%0b; CORE_RESET seen %0.1f ns after start, baseline_valid=%0b",
+             loaded_at_stop, fresh_at_stop, first_report - started, dut.baseline_valid);
+    clear_status();
+    deadline = $realtime + 2 * TWO_TRANSFERS;
+    while (core_reset_bit !== 1'b1 && $realtime < deadline) begin
+      #1;
+    end
+    if (core_reset_bit === 1'b1) begin
+      outcome = $sformatf("set again %0.1f ns later with no second reset", $realtime - first_report);
+    end else begin
+      outcome = "stays 0";
+    end
+    report($sformatf("held_core_reset_after_load_%0d", extra_edges), ok && core_reset_bit === 1'b0,
+           $sformatf("status_loaded %0b at the stop, CORE_RESET cleared by W1C, %s", loaded_at_stop, outcome));
+  endtask
+
   initial begin
     #20ms;
     $display("STATUS HANDSHAKE FAIL: time limit reached after %0d cases", cases);
@@ -965,6 +1020,9 @@ module status_handshake_tb;
       case_held_ahb_reset_status_words();
       case_held_ahb_reset_sweep();
       case_held_core_reset_cleared_once();
+      for (int edges = 0; edges < 8; edges++) begin
+        case_held_core_reset_after_load(edges);
+      end
     end
     if (failures == 0) begin
       $display("STATUS HANDSHAKE PASS: %0d cases", cases);
