@@ -137,15 +137,23 @@ $(LANE_BUILD)/6_2_route.odb: $(LANE_BUILD)/hash/route
 
 lane-route: $(LANE_BUILD)/6_2_route.odb
 
-# the ECO round runs only where the routed database still has violations
+# ECO rounds run only while the routed database still has violations, three at most
 $(LANE_BUILD)/hash/eco: $(LANE_BUILD)/6_2_route.odb lane-force
 	$(call lane_hash,$(LANE_BUILD)/6_2_route.odb flow/lane/eco.tcl flow/common/antenna_margin.tcl $(LANE_COMMON) constraints/bse_lane.func.sdc)
 
 $(LANE_BUILD)/6_3_eco.odb: $(LANE_BUILD)/hash/eco
-	LANE_ECO_STEP=extract $(LANE_ROUTE_OPENROAD) flow/lane/eco.tcl > $(LANE_BUILD)/6_3_eco_extract.log 2>&1 \
-	  || (tail -20 $(LANE_BUILD)/6_3_eco_extract.log; exit 1)
-	LANE_ECO_STEP=repair $(LANE_ROUTE_OPENROAD) flow/lane/eco.tcl > $(LANE_BUILD)/6_3_eco.log 2>&1 || (tail -20 $(LANE_BUILD)/6_3_eco.log; exit 1)
-	@grep -E "^eco" $(LANE_BUILD)/6_3_eco.log
+	@input=$(LANE_BUILD)/6_2_route.odb; \
+	for round in 0 1 2; do \
+	  LANE_ECO_STEP=extract LANE_ECO_INPUT=$$input $(LANE_ROUTE_OPENROAD) flow/lane/eco.tcl \
+	    > $(LANE_BUILD)/6_3_eco_extract_$$round.log 2>&1 || { tail -20 $(LANE_BUILD)/6_3_eco_extract_$$round.log; exit 1; }; \
+	  LANE_ECO_STEP=repair LANE_ECO_ROUND=$$round LANE_ECO_INPUT=$$input LANE_ECO_OUTPUT=$(LANE_BUILD)/6_3_eco_$$round.odb \
+	    $(LANE_ROUTE_OPENROAD) flow/lane/eco.tcl > $(LANE_BUILD)/6_3_eco_$$round.log 2>&1 \
+	    || { tail -20 $(LANE_BUILD)/6_3_eco_$$round.log; exit 1; }; \
+	  grep -E "^eco" $(LANE_BUILD)/6_3_eco_$$round.log | sed "s/^/round $$round: /"; \
+	  input=$(LANE_BUILD)/6_3_eco_$$round.odb; \
+	  grep -q "^eco result: clean" $(LANE_BUILD)/6_3_eco_$$round.log && break; \
+	done; \
+	cp $$input $@
 
 lane-eco: $(LANE_BUILD)/6_3_eco.odb
 

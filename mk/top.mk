@@ -34,9 +34,9 @@ $(eval $(call top_stamp,scan,$(TOP_BUILD)/2_floorplan.odb flow/top/scan.tcl))
 $(eval $(call top_stamp,pdn,$(TOP_BUILD)/3_scan.odb flow/top/pdn.tcl))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/4_pdn.odb flow/top/place.tcl flow/top/regions.tcl $(TOP_SDC) flow/top/libraries.tcl $(TOP_LANE_FILES)))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/6_1_cts.odb flow/top/route.tcl flow/top/antennas.tcl flow/common/antenna_margin.tcl flow/top/regions.tcl $(TOP_SDC) flow/top/libraries.tcl $(TOP_LANE_FILES)))
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/6_2_route.odb flow/top/eco.tcl flow/top/antennas.tcl flow/common/antenna_margin.tcl flow/top/port_registers.tcl flow/top/regions.tcl flow/common/extraction.tcl $(TOP_SDC) flow/top/libraries.tcl $(TOP_LANE_FILES)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/6_2_route.odb flow/top/eco.tcl flow/top/antennas.tcl flow/common/antenna_margin.tcl flow/common/port_registers.tcl flow/top/regions.tcl flow/common/extraction.tcl $(TOP_SDC) flow/top/libraries.tcl $(TOP_LANE_FILES)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/6_3_eco.odb flow/top/final.tcl $(TOP_SDC) flow/top/libraries.tcl $(TOP_LANE_FILES)))
-$(eval $(call top_stamp,cts,$(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/port_registers.tcl flow/top/scan_chains.tcl flow/top/regions.tcl $(TOP_SDC) flow/top/libraries.tcl $(TOP_LANE_FILES)))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/common/port_registers.tcl flow/top/scan_chains.tcl flow/top/regions.tcl $(TOP_SDC) flow/top/libraries.tcl $(TOP_LANE_FILES)))
 
 # synthesis
 # ORFS synthesises the top against the lane's Liberty view. Its own dates are ignored: the

@@ -70,6 +70,36 @@ set ::clock_tree_built 1
 read_sdc_strictly constraints/bse_lane.func.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# port registers
+# Sign-off holds the registers on port paths to 0.5 ns of their mean arrival. Those behind the
+# capture's beat gate and the result station's gate arrive a gate and its branch after the
+# station's own control registers and the result queue, and routing widened that gap to over
+# 0.5 ns. Each clock net with early port registers gets a delay cell in front of them, a round
+# at a time, until none is more than 0.15 ns ahead at the slow corner.
+source flow/common/port_registers.tcl
+set dbu [$block getDbUnitsPerMicron]
+for {set round 0} {$round < 6} {incr round} {
+  set early [early_port_registers {clk 0.15} slow]
+  if {![llength $early]} {
+    break
+  }
+  set groups {}
+  foreach pin $early {
+    set register [sta::sta_to_db_inst [$pin instance]]
+    dict lappend groups [[[$register findITerm CLK] getNet] getName] $pin
+  }
+  dict for {net pins} $groups {
+    set location [[sta::sta_to_db_inst [[lindex $pins 0] instance]] getLocation]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins $pins \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name port_clock_delay -net_name port_clock_delay_net
+  }
+  puts "port registers round $round: [llength $early] early on [dict size $groups] clock nets"
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

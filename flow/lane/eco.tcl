@@ -4,7 +4,9 @@ source flow/common/checks.tcl
 define_corners slow fast
 read_corner_libraries slow 1
 read_corner_libraries fast 1
-read_db $build/6_2_route.odb
+set input [expr {[info exists ::env(LANE_ECO_INPUT)] ? $::env(LANE_ECO_INPUT) : "$build/6_2_route.odb"}]
+set output [expr {[info exists ::env(LANE_ECO_OUTPUT)] ? $::env(LANE_ECO_OUTPUT) : "$build/6_3_eco.odb"}]
+read_db $input
 set ::clock_tree_built 1
 read_sdc_strictly constraints/bse_lane.func.sdc
 source flow/common/timing_setup.tcl
@@ -54,9 +56,18 @@ if {$::env(LANE_ECO_STEP) eq "extract"} {
   exit
 }
 read_corners
-if {![violations]} {
+
+# port registers still ahead of their clock
+# The tree balances them to 0.15 ns of their mean with placement parasitics. Sign-off allows
+# 0.5 ns, and a register that the routed tree leaves more than 0.4 ns ahead gets a delay cell
+# in front of its clock pin.
+source flow/common/port_registers.tcl
+set early_registers [early_port_registers {clk 0.4} slow]
+
+if {![violations] && ![llength $early_registers]} {
   puts "eco: nothing to repair, the routed database is kept"
-  write_db $build/6_3_eco.odb
+  write_db $output
+  puts "eco result: clean"
   exit
 }
 
@@ -92,6 +103,54 @@ proc upsize_capacitance_drivers {} {
 }
 upsize_capacitance_drivers
 
+# A slow input on the extracted wires is mended at its net's driver: a larger size of the same
+# function, or else a buffer beside the driver that takes over the whole net.
+proc mend_slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -verbose
+  set text [sta::redirect_string_end]
+  set mended {}
+  foreach {line pin} [regexp -all -inline -line {^Pin (\S+) } $text] {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq ""} {
+      continue
+    }
+    set name [get_full_name $net]
+    if {[dict exists $mended $name]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    dict set mended $name 1
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set resized 0
+    if {[regexp {^(.*)_(\d+)$} $master -> function strength]} {
+      foreach larger {2 4 8} {
+        if {$larger > $strength && [get_lib_cells -quiet */${function}_$larger] ne ""} {
+          replace_cell $inst ${function}_$larger
+          puts "eco: $pin slew, driver [get_full_name $inst] resized from $master to ${function}_$larger"
+          set resized 1
+          break
+        }
+      }
+    }
+    if {!$resized} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set location [[sta::sta_to_db_inst $inst] getLocation]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $loads \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -buffer_name eco_slew_buffer -net_name eco_slew_net
+      puts "eco: $pin slew, buffer beside [get_full_name $inst] ($master)"
+    }
+  }
+  return [dict size $mended]
+}
+mend_slew_drivers
+
 # global routing as in the route stage, with TopMetal1 present but empty, so that
 # Metal5 over the SRAMs keeps its tracks
 proc guides_to_metal5 {} {
@@ -116,6 +175,15 @@ set_global_routing_layer_adjustment TopMetal1 1.0
 
 remove_fillers
 global_route -start_incremental
+
+# delay cells go in after the incremental route has started, so that their new nets get guides
+set dbu [$block getDbUnitsPerMicron]
+foreach pin $early_registers {
+  set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects $pin]] \
+    -load_pins $pin -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+    -buffer_name port_skew_delay -net_name port_skew_delay_net
+}
 # The estimate from global routing reads up to 20% under the extracted load on the long
 # nets from the first channel to the rotator's registers, so the limits get that margin.
 repair_design -cap_margin 20 -slew_margin 20
@@ -172,7 +240,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![llength $pins]} {
     break
   }
-  add_pin_diodes $pins eco_antenna_$round legalize_new_diodes
+  add_pin_diodes $pins eco$::env(LANE_ECO_ROUND)_antenna_$round legalize_new_diodes
   guides_to_metal5
   detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
@@ -182,7 +250,9 @@ check_placement -verbose
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
 require_supplies
-write_db $build/6_3_eco.odb
+write_db $output
 extract_corners
 read_corners
-violations
+set left [violations]
+set early_left [llength [early_port_registers {clk 0.4} slow]]
+puts "eco result: [expr {$left || $early_left ? "violations left" : "clean"}]"

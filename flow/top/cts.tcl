@@ -235,7 +235,7 @@ for {set round 0} {$round < 10} {incr round} {
 # A small gated branch can sit far ahead of the rest, so its gate's clock input gets a delay
 # cell, and an early register with no gate gets one in front of its own clock pin, a round at
 # a time, until none is more than 0.25 ns (clk) or 0.35 ns (hclk) ahead at the slow corner.
-source [file join [file dirname [info script]] port_registers.tcl]
+source flow/common/port_registers.tcl
 estimate_parasitics -placement
 for {set round 0} {$round < 6} {incr round} {
   set early [early_port_registers {clk 0.25 hclk 0.35} slow]

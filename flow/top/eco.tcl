@@ -87,7 +87,7 @@ set antenna_pins [antenna_pins_near_limit 0.9]
 # The tree balances the port registers to 0.25 ns (clk) and 0.35 ns (hclk) of their mean, with
 # placement parasitics. Sign-off allows 0.5 and 0.6 ns, and a register that the routed tree
 # leaves more than 0.4 or 0.5 ns ahead gets a delay cell in front of its clock pin.
-source [file join [file dirname [info script]] port_registers.tcl]
+source flow/common/port_registers.tcl
 set early_registers [early_port_registers {clk 0.4 hclk 0.5} slow]
 
 if {![violations] && ![llength $antenna_pins] && ![llength $early_registers]} {

@@ -40,6 +40,30 @@ proc adopt_new_cells {} {
     }
   }
   puts "adopted $adopted new cells into regions, $over_lanes of them from over the lanes"
+
+  # The tree builder moves a clock gate toward its sinks, and a gate whose sinks lie in two
+  # regions can land outside its own, where the legalizer cannot place it. Each such cell goes
+  # to the nearest point of its region.
+  set returned 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+      continue
+    }
+    set boundary [lindex [[$group getRegion] getBoundaries] 0]
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+        && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+      continue
+    }
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {min(max([$box xMin], [$boundary xMin]), [$boundary xMax] - $width)}]
+    set y [expr {min(max([$box yMin], [$boundary yMin]), [$boundary yMax] - $height)}]
+    $inst setLocation $x $y
+    incr returned
+  }
+  puts "cells returned into their regions: $returned"
 }
 
 # The nets between neighbouring lanes cross a 20 um channel that has no rows, so a repeater or
