@@ -137,7 +137,8 @@ $(LANE_BUILD)/6_2_route.odb: $(LANE_BUILD)/hash/route
 
 lane-route: $(LANE_BUILD)/6_2_route.odb
 
-# ECO rounds run only while the routed database still has violations, three at most
+# ECO rounds run only while the routed database still has violations and the last round
+# changed its check, three at most
 $(LANE_BUILD)/hash/eco: $(LANE_BUILD)/6_2_route.odb lane-force
 	$(call lane_hash,$(LANE_BUILD)/6_2_route.odb flow/lane/eco.tcl flow/common/antenna_margin.tcl $(LANE_COMMON) constraints/bse_lane.func.sdc)
 
@@ -152,6 +153,7 @@ $(LANE_BUILD)/6_3_eco.odb: $(LANE_BUILD)/hash/eco
 	  grep -E "^eco" $(LANE_BUILD)/6_3_eco_$$round.log | sed "s/^/round $$round: /"; \
 	  input=$(LANE_BUILD)/6_3_eco_$$round.odb; \
 	  grep -q "^eco result: clean" $(LANE_BUILD)/6_3_eco_$$round.log && break; \
+	  [ $$(grep "^eco check" $(LANE_BUILD)/6_3_eco_$$round.log | sort -u | wc -l) -le 1 ] && break; \
 	done; \
 	cp $$input $@
 

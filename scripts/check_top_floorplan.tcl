@@ -85,9 +85,11 @@ for {set index 1} {$index < [llength $lanes]} {incr index} {
 }
 
 # regions
-# Each region is sized for 52% of the top's own cells, with every flop at the area of its scan
-# twin, so the rule is judged once the flops are replaced, and later stages only report. The
-# east column may hold less, since its width is kept for the record's wires.
+# Each region was sized for 52% of the top's own cells at the RTL freeze of Release 1.0, with
+# every flop at the area of its scan twin, and the outline has been kept since. The rule is
+# judged once the flops are replaced, and later stages only report. A later netlist may fill
+# a region to between 50% and 53%. The east column may hold less, since its width is kept for
+# the record's wires.
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
   set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
@@ -103,8 +105,8 @@ foreach region [$block getRegions] {
   }
   set fill [expr {$used / $area}]
   set text [format "region %s %.2f x %.2f um, fill %.1f%%" [$region getName] [um [$box getDX]] [um [$box getDY]] [expr {100 * $fill}]]
-  if {$stage eq "scan" && ($fill > 0.53 || ($fill < 0.51 && [$region getName] in {west registers}))} {
-    fail "$text, not 52%"
+  if {$stage eq "scan" && ($fill > 0.53 || ($fill < 0.50 && [$region getName] in {west registers}))} {
+    fail "$text, not 50% to 53%"
   } else {
     pass $text
   }

@@ -11,7 +11,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width 0.48
 set row_height 3.78
-set utilization 0.52
 
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
@@ -136,17 +135,23 @@ set margin 10.08
 set margin_y 11.34
 set channel 20.16
 set halo 10.08
-set west_width [snap_up [expr {[dict get $region_area west] / $utilization / $lane_height}] $site_width]
-set east_width [snap_up [expr {[dict get $region_area east] / $utilization / $lane_height}] $site_width]
 
-# The east column also carries the record, its valid and the local reset north to the list, about
-# 70 wires on Metal2 and Metal4, at two usable tracks a micron. It is kept at least 40 um wide
-# for them and the port buffers beside them.
-set east_width [expr {max($east_width, 40.32)}]
+# The column widths and the band height were sized at the RTL freeze of Release 1.0, at 52% fill
+# (the east column at least 40 um wide for the record's 70 wires north to the list and the port
+# buffers beside them). They stay as they were, so that the outline, the lanes' places, the pins
+# and the straps of every release match, and the fill that the cells of this netlist give them is
+# reported.
+set west_width 121.92
+set east_width 40.32
+set band_height 204.12
 set row_width [expr {4 * $lane_width + 3 * $channel}]
 set core_width [snap_up [expr {$west_width + $halo + $row_width + $halo + $east_width}] $site_width]
 set registers_width [snap_up [expr {$lane_width + $halo + $east_width}] $site_width]
-set band_height [snap_up [expr {[dict get $region_area registers] / $utilization / $registers_width}] $row_height]
+foreach {region width height} [list west $west_width $lane_height east $east_width $lane_height \
+    registers $registers_width $band_height] {
+  puts [format "floorplan: %s %.2f x %.2f um, cells at %.1f%% fill" $region $width $height \
+    [expr {100 * [dict get $region_area $region] / ($width * $height)}]]
+}
 set lane_row_height [snap_up [expr {$lane_height + $halo}] $row_height]
 set core_height [expr {$lane_row_height + $band_height}]
 set die_width [expr {$core_width + 2 * $margin}]

@@ -89,8 +89,15 @@ report_tns -digits 3
 # round's diodes, so each round is one iteration and its diodes join their nearest region.
 # With a margin of 10% the routed nets still broke the rule on 12 nets (ratios up to 507
 # against 200), so the margin is 30%, and the rounds after routing mend the rest.
+# repair_antennas legalizes its own diodes, and group-less diodes by a lane pin can find no
+# row (DPL-0036); they are left where it put them and join their regions below.
 for {set round 0} {$round < 3} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30} message]} {
+    if {![string match *DPL-0036* $message]} {
+      error $message
+    }
+    puts "antenna round $round: the repair's own legalization failed, its diodes join their regions"
+  }
   adopt_new_cells
   detailed_placement -max_displacement {3000 1000}
 }
