@@ -1,4 +1,5 @@
 # gate pins near the antenna limit on routed wires
+# Clock nets count too: a delay cell at the end of a long clock leaf can break the limit.
 # On the same net the kit's deck reads up to 5% more than check_antennas, since an SRAM input's
 # gate area in its LEF is larger than in its layout, and a driver joined only on a higher metal
 # protects nothing there. A pin whose routed net reads above the given fraction of any limit
@@ -7,7 +8,7 @@ proc antenna_pins_near_limit {fraction} {
   set pins {}
   set checked 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
       continue
     }
     incr checked

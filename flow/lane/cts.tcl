@@ -76,7 +76,8 @@ estimate_parasitics -placement
 # capture's beat gate and the result station's gate arrive a gate and its branch after the
 # station's own control registers and the result queue, and routing widened that gap to over
 # 0.5 ns. Each clock net with early port registers gets a delay cell in front of them, a round
-# at a time, until none is more than 0.15 ns ahead at the slow corner.
+# at a time, until none is more than 0.15 ns ahead at the slow corner. A buffer after the delay
+# cell drives the registers, whose clock pins the delay cell alone left at 190 ps of slew.
 source flow/common/port_registers.tcl
 set dbu [$block getDbUnitsPerMicron]
 for {set round 0} {$round < 6} {incr round} {
@@ -91,9 +92,12 @@ for {set round 0} {$round < 6} {incr round} {
   }
   dict for {net pins} $groups {
     set location [[sta::sta_to_db_inst [[lindex $pins 0] instance]] getLocation]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins $pins \
-      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+    set place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins $pins -location $place \
       -buffer_name port_clock_delay -net_name port_clock_delay_net
+    set delayed [[[sta::sta_to_db_inst [[lindex $pins 0] instance]] findITerm CLK] getNet]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$delayed getName] -load_pins $pins -location $place \
+      -buffer_name port_clock_driver -net_name port_clock_driver_net
   }
   puts "port registers round $round: [llength $early] early on [dict size $groups] clock nets"
   estimate_parasitics -placement
