@@ -156,12 +156,26 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+
+# A FIRM cell that the repair resized is legalized too, because its larger master can overlap
+# a neighbour (a reset multiplexer beside a lane pin overlapped an antenna diode). It stays
+# FIRM afterwards.
+set firm {}
+foreach inst $changed {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
+  }
+}
 adopt_new_cells
 detailed_placement -max_displacement {3000 1000}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+}
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
 }
 puts "eco: [llength $changed] cells added or resized"
 
