@@ -18,7 +18,8 @@ Hand-off views
 
 `make handoff` writes every view under `build/handoff/`. None of them is kept in the
 repository, because each is rebuilt from the committed sources. The top's views come
-from its strap ECO (Power). The top's Liberty views are an early and a late view for
+from the top's own database, whose grid stage runs the straps to both die edges (Power).
+Those of Release 1.4 came from its status handshake ECO. The top's Liberty views are an early and a late view for
 each corner, written from flat timing with sign-off's 5% OCV (Port timing of the Liberty
 views). The lane's Liberty view is written by the timing model in a session with that
 corner alone, from an SDC without a driving cell on the clock port, and holds nominal

@@ -765,11 +765,13 @@ Lane ports
 RTL freeze
 ----------
 
-The RTL is frozen at commit `daae875`. A later change of the RTL needs a reason from a
-report, a review or a failing test, and is listed with that reason in the design review
-or the run that called for it.
+The RTL of Release 2.0 is frozen at commit `1c92df2`, after the clock gating and its review
+(Clock gating run). Releases 1.0 to 1.4 were frozen at `daae875`. A later change of the RTL
+needs a reason from a report, a review or a failing test, and is listed with that reason in
+the design review or the run that called for it.
 
-The outlines follow from the frozen RTL and go with the specification's limits:
+The outlines were derived from the RTL frozen at `daae875`, go with the specification's
+limits, and are kept for every later RTL, so that the chip's integration does not change:
 
 .. list-table::
    :header-rows: 1

@@ -1,17 +1,17 @@
 name,figure,value
 bse_lane,bench_cycles_per_cell_bin,162
-bse_lane,cell_area_um2,333661
+bse_lane,cell_area_um2,341648
 bse_lane,core_area_um2,1.83003e+06
 bse_lane,die_area_um2,1.84512e+06
 bse_lane,excepted_endpoints,0
 bse_lane,exceptions,2
-bse_lane,hold_slack_ns,0.046576
+bse_lane,hold_slack_ns,0.015064
 bse_lane,period_ns,9.775
-bse_lane,power_mw,21.3216
-bse_lane,setup_slack_ns,0.494592
+bse_lane,power_mw,18.8742
+bse_lane,setup_slack_ns,0.085945
 bse_lane,synth_cells,14722
 bse_lane,timed_endpoints,11390
-bse_lane,wire_length_um,1.09119e+06
+bse_lane,wire_length_um,1.12022e+06
 bse_top,bench_cycles_per_cell_bin,162
 bse_top,cell_area_um2,307664
 bse_top,core_area_um2,8.87031e+06
@@ -26,31 +26,3 @@ bse_top,setup_slack_ns,0.067228
 bse_top,synth_cells,13180
 bse_top,timed_endpoints,12147
 bse_top,wire_length_um,1.57364e+06
-bse_top_eco,bench_cycles_per_cell_bin,162
-bse_top_eco,cell_area_um2,307664
-bse_top_eco,core_area_um2,8.87031e+06
-bse_top_eco,die_area_um2,9.02315e+06
-bse_top_eco,excepted_endpoints,2630
-bse_top_eco,exceptions,8
-bse_top_eco,hold_slack_ns,0.046067
-bse_top_eco,max_delays_ns,9.775
-bse_top_eco,period_ns,9.775
-bse_top_eco,power_mw,91.4125
-bse_top_eco,setup_slack_ns,0.067228
-bse_top_eco,synth_cells,13180
-bse_top_eco,timed_endpoints,12147
-bse_top_eco,wire_length_um,1.57364e+06
-bse_top_eco_status,bench_cycles_per_cell_bin,162
-bse_top_eco_status,cell_area_um2,307838
-bse_top_eco_status,core_area_um2,8.87031e+06
-bse_top_eco_status,die_area_um2,9.02315e+06
-bse_top_eco_status,excepted_endpoints,2664
-bse_top_eco_status,exceptions,9
-bse_top_eco_status,hold_slack_ns,0.046177
-bse_top_eco_status,max_delays_ns,49.775
-bse_top_eco_status,period_ns,9.775
-bse_top_eco_status,power_mw,91.4093
-bse_top_eco_status,setup_slack_ns,0.068923
-bse_top_eco_status,synth_cells,13338
-bse_top_eco_status,timed_endpoints,12149
-bse_top_eco_status,wire_length_um,1.57485e+06

@@ -14,29 +14,43 @@ each with two 1024x64 and two 256x32 SRAMs.
 The routed top after its strap ECO (Release 1.2 run): the four lanes as abstracts, the
 west column for the sum input and normalizer, the narrow east column for the result
 register, and the north band with the register file, the crossings and the
-eight-strongest list at its east end. The routed lane is in `runs/bse_lane_routed.png`.
+eight-strongest list at its east end. The routed lane of Release 2.0, with its search
+pipeline gated, is in `runs/bse_lane_routed.png` (Clock gating run).
 
-**Release 1.4 is signed off: `signoff run` and `signoff run --release` give SIGNOFF PASS
-on the lane and on the released top.** The released top is a functional ECO of the frozen
-design (`build/top_eco_status`), which fixes the fault that Release 1.3's bench found: after
-a test-mode reset of `rst_n` alone with both clocks held, `STATUS.CORE_RESET` was never set.
-In test mode either reset now clears both sides of the configuration and status
-transfers, and a core-reset marker reports a reset of `rst_n` alone (Status handshake ECO
-run). Every bench run passes on the patched RTL and on both of the ECO's netlists, and the
-tool measures its coverage and mutants. The ECO routes only the 30 nets that its patch
-changes, with every other net held. The frozen design's configurations (`bse_top`,
-`bse_top_eco`) still describe the frozen RTL and stay OPEN on its fault. The figures below
-are those of the Release 1.4 run (commit `ea91559`).
+**Release 1.4 (commit `ea91559`) is the signed-off release: `signoff run` and `signoff run
+--release` give SIGNOFF PASS on the lane and on its released top, the status handshake ECO.**
+The figures of the targets table are those of its Release 1.4 run unless a row names
+Release 2.0.
 
-Release 2.0, which cuts the idle power, is not signed off. At this landing it has reached
-its first step: the bench has an idle run, and the idle power of Release 1.4's final
-netlists is measured (Idle power run, on the databases of `ea91559`). The whole design
-draws 50.26 mW idle at the slow corner, 55% of its busy power, and 51.59 mW over a
-window. The target is at most a third of that idle power.
+**Release 2.0 is not signed off.** It cuts the idle power: the engine searches a window in
+about 1.6 ms of every 120 ms, and Release 1.4 drew 50.26 mW idle, 55% of its busy power
+(Idle power run). At this landing Release 2.0 has reached these steps:
+
+- The RTL is frozen at commit `1c92df2`: a clock gate on each lane's search pipeline, gates
+  on the top's registers that wait for events, and the status handshake fix in the RTL. Every
+  bench run passes unchanged on it, with `make latency`, `make xcheck` and the handshake
+  testbench, and the seventh design review found four minor faults, of which the one in the
+  design is fixed (Clock gating run).
+- The lane is rebuilt from it with Release 1.4's floorplan and pins (its LEF pins and
+  obstructions equal Release 1.4's), and `signoff run` and `signoff run --release` give
+  SIGNOFF PASS on it in the working build, 30 checks passed, with setup +0.086 ns and hold
+  +0.015 ns. A lane draws
+  3.05 mW idle at the slow corner (Release 1.4: 11.08 mW) and 3.71 mW at the typical corner
+  (13.76 mW); busy at the slow corner it draws 18.87 mW (21.32 mW). These figures come from
+  the working build of commit `74c6372`, not from a clean clone (Clock gating run).
+- The top's grid stage now reaches both die edges with the straps of Release 1.4, and the
+  ECOs leave main (`make signoff` at `ea91559` rebuilds Release 1.4). The top's rebuild
+  found that its floorplan followed the cells' area and moved the outline; the floorplan
+  now keeps Release 1.4's outline. The top routes with it, but its timing ECO does not
+  close yet: setup -0.663 ns at the slow corner, from the result register to the enable of
+  a list entry's clock gate (Clock gating run).
+- So the whole design's idle power of Release 2.0, the goal of a third of Release 1.4's, has
+  not been measured. Four lanes at their idle power come to 12.19 mW of the 16.75 mW goal.
 
 ## Release 1.4
 
-Release 1.4 keeps the frozen RTL, scripts and databases of Release 1.3, which make still
+Main no longer holds the ECOs of Release 1.4: `make signoff` at commit `ea91559` rebuilds
+it. Release 1.4 keeps the frozen RTL, scripts and databases of Release 1.3, which make still
 rebuilds byte for byte, and adds the status handshake ECO as the released top.
 
 - The patch in `eco/status_handshake.patch` is applied by make to a copy of `rtl/`. In test
@@ -157,7 +171,7 @@ views and their port timing against flat timing, and what was not checked.
 | static IR drop, slow corner (1.08 V) | 1.5% in the lane, 1.5% in the top | lane 1.407% (VDD) and 1.390% (VSS); top 0.099% (sign-off, supply pins as ideal sources) |
 | static IR drop, typical corner (1.2 V) | not a sign-off corner | lane 1.415% (VDD); top 0.101% (VSS) with each lane at its typical power (`make power-typical`) |
 | static IR drop fed at the strap ends | 3% per rail, lane and top added | slow: VDD 1.834%, VSS 1.843% (top 0.427% and 0.436%); typical: VDD 1.845%, VSS 1.854% (top 0.429% and 0.438%); fed from the west ends alone at the slow corner 2.888% and 2.863%, from the east ends alone 2.799% and 2.786% |
-| idle power, whole design, slow corner | at most a third of Release 1.4's 50.26 mW (16.75 mW) | Release 1.4: 50.26 mW, lane 11.08 mW; typical corner 62.40 mW (Idle power run); Release 2.0 not yet measured |
+| idle power, whole design, slow corner | at most a third of Release 1.4's 50.26 mW (16.75 mW) | Release 1.4: 50.26 mW, lane 11.08 mW; typical corner 62.40 mW (Idle power run). Release 2.0: lane 3.05 mW (typical 3.71 mW, Clock gating run); whole design not yet measured, since the top is not yet routed |
 | window-average power at `BIN_COUNT` 32 | not limited | Release 1.4: 51.59 mW at the slow corner, 64.06 mW at the typical (Idle power run) |
 | power | not limited | sustained workload, slow corner: lane 21.32 mW, whole design 91.41 mW (top's own cells 6.12 mW); typical corner: lane 26.43 mW, whole design 113.30 mW with each lane at its typical power (top's own cells 7.56 mW) |
 | DRC and LVS | clean | clean at both levels |
@@ -174,26 +188,32 @@ cells.
 
 ## Known gaps
 
-- The released top's ECO routes its changed nets in a session in which every other net is
-  special wiring. The new cells' placement for pin access is a rule of thumb on Metal2 (a
-  Via1 clear by 0.26 um with 0.6 um of escape), which the router then judges; it held for
-  this patch, and a later patch may need more rounds. Pin access of that session runs on one
-  thread, 4 of its 9 minutes a round (Release 1.4 run).
-- The frozen RTL keeps its fault: `bse_top` and `bse_top_eco` describe it, so their bench,
-  coverage, mutants and gatesim stay open on `reset_held_core` and `make top-function-measure`
-  measures them without that run. The released top is the status handshake ECO.
+- Release 2.0's top has no final database yet: its timing ECO misses setup by 0.663 ns at
+  the slow corner on the list entries' gate enables, so its timing, its idle and busy power,
+  its sign-off and every project check on it wait for the next build (Clock gating run).
+  The hand-off views and the figures of the targets table are still Release 1.4's.
 - Test-mode resets are specified with both clocks held only. With the clocks running,
   `rst_n` near an `hclk` edge can change a transfer's registers at that edge, and a reset
   of both with `hresetn` released first sets `STATUS.CORE_RESET`. In functional mode a
   core reset that falls before the register file's first status transfer after `hresetn`
   is reported as part of a reset of both. These cases stay in the handshake testbench as
   listed misses (`make status-handshake-limits`, design review rows E3, E4 and E6).
+- The SRAM wrappers leave one enable of a deselected macro at 1 (a two-port SRAM's port A
+  write and port B read enables, a window SRAM's read enable as the inverse of its write),
+  and the kit's Liberty charges such a macro 0.3 to 0.6 pJ a clock edge. The two-port
+  SRAMs now take the gated clock. The window SRAMs' share, about 0.12 mW a lane by the
+  Liberty's figures, was left as it is because the SRAMs were 2.4% of the idle power; it
+  is to be measured on the rebuilt design.
 - The core-reset marker is a plain flop outside the scan chains, as the reset registers
-  are.
-- Four of the released top's mutants survive (3, 12, 17 and 31), and control mutant 100
-  (`u_lane3.u_peak.merge` never reset). For the four, no legal sequence reached a port in
-  the tests of the Top mutants run, which is simulation and argument, not a proof. Mutant
-  100 was not probed beyond the bench.
+  are, since it loads a constant.
+- Mutant survivors at the top (CI run of `b42be71`): 3, 13 and 18, as Release 1.4's 3, 12
+  and 17, for which no legal sequence reached a port in the tests of the Top mutants run
+  (simulation and argument, not a proof); control mutant 102 (`u_lane3.u_peak.merge`
+  never reset), not probed beyond the bench; and 93 (`u_sum_in.gain_load` inverted), which
+  needs a window boundary without an idle cycle that the bench never sends (design review,
+  row G2). In the lane, 11 (`u_search_gate.enable` stuck at 1) changes no port, and the
+  prover did not decide it in its time, and 98 (`u_addr_gen.front_active` never reset)
+  removes a reset that the gate hides.
 - The held-clock runs place their holds between milliseconds, never with a beat held at
   the sum port, and reach the transfers' phases by stepping the hold instant, since the
   bench sees only ports. The 10 ns clear of the specification is met trivially, because
@@ -227,14 +247,14 @@ cells.
 - The RTL repeats its local reset block (a reset register and its test bypass mux) in
   each unit, and `duplicates` lists these and the port lists of the top and the lane.
   The two levels' view scripts and the floorplan and bus-plan checks also share a few
-  short blocks (view writing, pass and fail reporting, the lane lookup), the bench's
-  two clock generators have the same shape, and the ECO's area picture loads the layout as
-  the top's picture does.
+  short blocks (view writing, pass and fail reporting, the lane lookup), and the bench's
+  two clock generators have the same shape.
 
 ## RTL freeze
 
-The RTL is frozen at commit `daae875`. Later changes need a reason from a report, a
-review or a failing test. The outlines are `bse_lane` 1240.00 x 1488.00 um (52%
+The RTL of Release 2.0 is frozen at commit `1c92df2`, which adds the clock gates and the
+status handshake fix to the RTL of Releases 1.0 to 1.4, frozen at `daae875`. Later changes
+need a reason from a report, a review or a failing test. The outlines are `bse_lane` 1240.00 x 1488.00 um (52%
 utilization, aspect 1.2) and `bse_top` 5223.36 x 1727.46 um (the lane row with 20.16 um
 channels, and the columns and the band at 52% fill).
 
@@ -242,22 +262,20 @@ channels, and the columns and the band at 52% fill).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of both levels through `signoff` (at the top also without the failing run), the released top's bench and the handshake testbench, the latency and reset benches, the lane through global placement with its floorplan check, and the early check of both levels |
-| `make signoff` | every level from its sources to GDS, the strap ECO and the status handshake ECO, `signoff run` on the lane, the top and both ECOs, and the project's own checks on the released top's database: flat timing, clock hops, worst paths, ECO correlation, TopMetal2 spacing, routed bus plan, strict antennas, the drop fed at the strap ends at both corners, the strap meeting, the reset check on the netlists, the top's coverage and mutants without the failing run, the benches, the hand-off views and their read-back; each step runs and make fails at the end if any did |
-| `make top-eco-final`, `make top-eco-signoff` | the strap ECO on a copy of the routed top, with its GDS, and its sign-off run |
-| `make status-final`, `make status-signoff` | the status handshake ECO, the released top: the patched RTL copy, its synthesis, the changed cones, the edit on a copy of the strap ECO's database, the changed nets routed with every other net held (`eco/held_route.py`) and copied back (`eco/status_splice.py`), in rounds for antenna diodes, fill and GDS; and its sign-off run |
-| `make status-handshake`, `make status-handshake-limits` | the handshake testbench of `bse_cfg_sync` on the patched copy (`STATUS_HANDSHAKE_RTL=rtl` for the frozen one), and its cases outside the interface, which fail |
+| `make ci` | the test command: bench, coverage and mutants of both levels through `signoff`, the handshake testbench, the latency and reset benches, the lane through global placement with its floorplan check, and the early check of both levels |
+| `make signoff` | both levels from their sources to GDS, `signoff run` on the lane and the top, and the project's own checks on the top's database: flat timing, clock hops, worst paths, ECO correlation, TopMetal2 spacing, routed bus plan, strict antennas, the drop fed at the strap ends at both corners and from one edge, the strap meeting, the reset check on the netlists, the benches, the idle power of both levels, the hand-off views and their read-back; each step runs and make fails at the end if any did |
+| `make status-handshake`, `make status-handshake-limits` | the handshake testbench of `bse_cfg_sync`, and its cases outside the interface, which fail |
 | `make top-ir-one-edge` | the top's static drop fed from the west or the east strap ends alone, at the slow corner |
 | `make top-ir-end-fed`, `make top-ir-end-fed-typical`, `make top-strap-meeting` | the top's static drop with the supply fed at the strap ends alone, added to the lane's, at the slow corner (from the sign-off runs) and at the typical corner (from `make power-typical`), and a chip strap on every strap end under the kit's deck and the TopMetal2 spacing check |
-| `make power-typical` | power and static drop of the lane and the released top at the typical corner, the top counting each lane at the lane's typical power |
-| `make top-function-measure` | design, bench, coverage and mutants of the top on a copy of the project whose bench leaves out `reset_held_core`, the run that fails on the design |
+| `make power-typical` | power and static drop of the lane and the top at the typical corner, the top counting each lane at the lane's typical power |
+| `make power-idle` | idle power of the lane and the whole design at the slow and the typical corner, with the idle run's two milliseconds without a search as the workload (`signoff/bse_lane_idle.toml`, `signoff/bse_top_idle.toml`) |
 | `make top-timing-views` | the top's early and late Liberty views of each corner from flat timing |
 | `make lane-views`, `make top-final` | one level to its final database and GDS (the lane also to its views for the top) |
 | `make handoff`, `make handoff-readback` | the hand-off views of both levels in `build/handoff/`, and those views read as a chip reads them |
 | `make lane-clock-report`, `make top-clock-report`, `make top-clock-hops` | skew, insertion delay and clock-pin slew at every corner and mode, as sign-off reads them; the insertion into each lane copy and the skew at every bus hop and crossing |
 | `make lane-scan-shift`, `make top-scan-shift` | shift through every chain of the final netlists |
 | `make flat-timing`, `make tm2-spacing`, `make top-bus-plan-routed`, `make top-check-floorplan` | the cross-level checks on the final top, and the top's row, channels (at most 25 um), region fill and port sides |
-| `make worst-paths`, `make top-eco-correlation` | the five worst setup and hold paths of each level and mode, and the ECO's own timing against sign-off's at the 20 worst endpoints of each check |
+| `make worst-paths`, `make top-eco-correlation` | the five worst setup and hold paths of each level and mode, and the top's own timing ECO against sign-off's timing at the 20 worst endpoints of each check |
 | `make top-antenna-strict` | the kit's antenna deck, made stricter at run time, in deep mode on the top's GDS |
 | `make bench`, `make latency`, `make xcheck`, `make xcheck-netlist` | the benches alone; the last runs the four-state reset check on the final netlists |
 | `make model` | the model's self-test, and the bench cases again from the model |
