@@ -442,7 +442,7 @@ file named in the first column.
      -
    * - `clock_gating.rst` (working build of commit `74c6372`)
      - `bse_lane`
-     - lane SIGNOFF PASS and `--release` PASS, 30 checks; idle 3.05 mW a lane at the slow corner; the top routes but its timing ECO misses setup by 0.663 ns
+     - lane SIGNOFF PASS and `--release` PASS, 30 checks; idle 3.05 mW a lane at the slow corner; the top routes, its ECO ends at -0.038 ns; whole design idle 17.775 mW (goal 16.75)
      - +0.086
      - 0.00
      - +0.015

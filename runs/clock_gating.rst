@@ -176,13 +176,27 @@ enable must arrive before the gate's own clock pin, which sits at the root of it
 ahead of the registers that launch the compare. The region trees now reach 5.73 ns to match
 the rebuilt lane's insertion delay of 3.37 ns at the slow corner, and the list's gates lost
 their margin against the result register. Release 1.4's smallest margin, +0.069 ns, was on
-the same compare. This is the next step of the top's closure.
+the same compare. A second round brought the slow corner to -0.038 ns (hold +0.052 ns at the
+fast corner, one electrical item left), and make kept that round's database as the top's
+final one, which does not close.
+
+On that database, `signoff/bse_top_idle.toml` (`--only power,goals`, each lane at its 3.047
+mW) measured the whole design's idle power at the slow corner::
+
+   figures: power_mw=17.775
+   fail power_mw: 17.775 (at most 16.75)
+
+That is 35% of Release 1.4's 50.26 mW, against the goal of a third: 1.03 mW over. The top's
+own cells take 5.59 mW of it (clock 4.38, sequential 1.19), against 5.95 mW before, so the
+top's clock trees and its delay chains, which still run every cycle, are the cause left.
+The run's other two goals (cycles per cell-bin, die area) reported no figure, because
+`--only power,goals` measures neither, so `make power-idle` as written fails on them too.
 
 Not run
 -------
 
-The top has no final database of Release 2.0 yet, so the whole design's idle and busy power,
-its window average, the top's sign-off and every project check on the top (flat timing,
+The top's final database does not close timing, so its busy power, the window average,
+the typical corner's idle power, the top's sign-off and every project check on the top (flat timing,
 clock hops, scan shift, the reset check on the netlists, TopMetal2 spacing, the bus plan,
 the strict antenna deck, the drops, the strap meeting, the hand-off views) are not
 measured. No clean-clone run of Release 2.0 was made.

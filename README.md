@@ -44,8 +44,10 @@ about 1.6 ms of every 120 ms, and Release 1.4 drew 50.26 mW idle, 55% of its bus
   now keeps Release 1.4's outline. The top routes with it, but its timing ECO does not
   close yet: setup -0.663 ns at the slow corner, from the result register to the enable of
   a list entry's clock gate (Clock gating run).
-- So the whole design's idle power of Release 2.0, the goal of a third of Release 1.4's, has
-  not been measured. Four lanes at their idle power come to 12.19 mW of the 16.75 mW goal.
+- On the top's database of that ECO, which does not close timing (-0.038 ns after its second
+  round), the whole design draws 17.775 mW idle at the slow corner: 35% of Release 1.4's,
+  against the goal of a third (16.75 mW). The four lanes take 12.19 mW of it and the top's
+  own clock trees 4.38 mW.
 
 ## Release 1.4
 
@@ -171,7 +173,7 @@ views and their port timing against flat timing, and what was not checked.
 | static IR drop, slow corner (1.08 V) | 1.5% in the lane, 1.5% in the top | lane 1.407% (VDD) and 1.390% (VSS); top 0.099% (sign-off, supply pins as ideal sources) |
 | static IR drop, typical corner (1.2 V) | not a sign-off corner | lane 1.415% (VDD); top 0.101% (VSS) with each lane at its typical power (`make power-typical`) |
 | static IR drop fed at the strap ends | 3% per rail, lane and top added | slow: VDD 1.834%, VSS 1.843% (top 0.427% and 0.436%); typical: VDD 1.845%, VSS 1.854% (top 0.429% and 0.438%); fed from the west ends alone at the slow corner 2.888% and 2.863%, from the east ends alone 2.799% and 2.786% |
-| idle power, whole design, slow corner | at most a third of Release 1.4's 50.26 mW (16.75 mW) | Release 1.4: 50.26 mW, lane 11.08 mW; typical corner 62.40 mW (Idle power run). Release 2.0: lane 3.05 mW (typical 3.71 mW, Clock gating run); whole design not yet measured, since the top is not yet routed |
+| idle power, whole design, slow corner | at most a third of Release 1.4's 50.26 mW (16.75 mW) | Release 1.4: 50.26 mW, lane 11.08 mW; typical corner 62.40 mW (Idle power run). Release 2.0: lane 3.05 mW (typical 3.71 mW), whole design 17.775 mW on a top that does not yet close timing, goal missed by 1.03 mW (Clock gating run) |
 | window-average power at `BIN_COUNT` 32 | not limited | Release 1.4: 51.59 mW at the slow corner, 64.06 mW at the typical (Idle power run) |
 | power | not limited | sustained workload, slow corner: lane 21.32 mW, whole design 91.41 mW (top's own cells 6.12 mW); typical corner: lane 26.43 mW, whole design 113.30 mW with each lane at its typical power (top's own cells 7.56 mW) |
 | DRC and LVS | clean | clean at both levels |
@@ -188,9 +190,11 @@ cells.
 
 ## Known gaps
 
-- Release 2.0's top has no final database yet: its timing ECO misses setup by 0.663 ns at
-  the slow corner on the list entries' gate enables, so its timing, its idle and busy power,
-  its sign-off and every project check on it wait for the next build (Clock gating run).
+- Release 2.0's top does not close: its timing ECO ends at -0.038 ns setup at the slow corner,
+  on the list entries' gate enables, with one electrical item, so its sign-off and every
+  project check on it wait for the next build, and its idle power (17.775 mW) misses the
+  goal of 16.75 mW (Clock gating run). `make power-idle` also fails on the idle
+  configuration's two other goals, which `--only power,goals` does not measure.
   The hand-off views and the figures of the targets table are still Release 1.4's.
 - Test-mode resets are specified with both clocks held only. With the clocks running,
   `rst_n` near an `hclk` edge can change a transfer's registers at that edge, and a reset
