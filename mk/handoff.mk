@@ -105,3 +105,14 @@ $(eval $(call timing_views_corner,fast,fast_1p32V_m40C))
 
 .PHONY: top-timing-views
 top-timing-views: $(foreach corner,slow typ fast,$(TOP_TIMING_VIEWS)/bse_top_$(corner)_late.lib)
+
+# The hand-off LEFs against an earlier release's hand-off folder: size and every pin's shapes,
+# and the obstructions, rectangle by rectangle. LEF_REFERENCE names that folder.
+LEF_REFERENCE ?=
+.PHONY: lef-compare
+lef-compare:
+	@test -n "$(LEF_REFERENCE)" || { echo "FAIL lef-compare: LEF_REFERENCE names no earlier hand-off folder"; exit 1; }
+	@failed=0; \
+	python3 scripts/compare_lef.py $(LEF_REFERENCE)/bse_lane.lef $(HANDOFF_DIR)/bse_lane.lef --macro bse_lane --obs || failed=1; \
+	python3 scripts/compare_lef.py $(LEF_REFERENCE)/bse_top.lef $(HANDOFF_DIR)/bse_top.lef --macro bse_top --obs || failed=1; \
+	exit $$failed

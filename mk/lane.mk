@@ -120,7 +120,7 @@ LANE_GDS_DIR := $(LANE_BUILD)/gds
 .PHONY: lane-cts lane-route lane-eco lane-final lane-views lane-clock-report lane-scan-shift lane-signoff lane-routed-picture
 
 $(LANE_BUILD)/hash/cts: $(LANE_BUILD)/5_2_detail_place.odb lane-force
-	$(call lane_hash,$(LANE_BUILD)/5_2_detail_place.odb flow/lane/cts.tcl flow/lane/scan_order.tcl $(LANE_COMMON) constraints/bse_lane.func.sdc)
+	$(call lane_hash,$(LANE_BUILD)/5_2_detail_place.odb flow/lane/cts.tcl flow/lane/scan_order.tcl flow/common/port_registers.tcl $(LANE_COMMON) constraints/bse_lane.func.sdc)
 
 $(LANE_BUILD)/6_1_cts.odb: $(LANE_BUILD)/hash/cts
 	$(LANE_ROUTE_OPENROAD) flow/lane/cts.tcl > $(LANE_BUILD)/6_1_cts.log 2>&1 || (tail -20 $(LANE_BUILD)/6_1_cts.log; exit 1)
@@ -140,7 +140,7 @@ lane-route: $(LANE_BUILD)/6_2_route.odb
 # ECO rounds run only while the routed database still has violations and the last round
 # changed its check, three at most
 $(LANE_BUILD)/hash/eco: $(LANE_BUILD)/6_2_route.odb lane-force
-	$(call lane_hash,$(LANE_BUILD)/6_2_route.odb flow/lane/eco.tcl flow/common/antenna_margin.tcl $(LANE_COMMON) constraints/bse_lane.func.sdc)
+	$(call lane_hash,$(LANE_BUILD)/6_2_route.odb flow/lane/eco.tcl flow/common/antenna_margin.tcl flow/common/port_registers.tcl $(LANE_COMMON) constraints/bse_lane.func.sdc)
 
 $(LANE_BUILD)/6_3_eco.odb: $(LANE_BUILD)/hash/eco
 	@input=$(LANE_BUILD)/6_2_route.odb; \

@@ -124,8 +124,10 @@ top-strap-meeting:
 
 # Idle power
 # The idle run's two milliseconds without a search, at both corners. The lane's runs include
-# lvs, so that the top counts each lane at the lane's idle power of the same corner. The goal
-# of the idle configuration holds at the slow corner, so the typical run leaves it out.
+# lvs, so that the top counts each lane at the lane's idle power of the same corner. The goals
+# of the idle configuration hold at the slow corner, so the typical run leaves them out. The
+# configuration keeps the top's own goals too (cycles per cell-bin, die area), which the bench
+# and placement checks measure, so the slow run includes both.
 POWER_IDLE_DIR ?= build/signoff/idle
 POWER_IDLE_CORES ?= 6
 .PHONY: power-idle
@@ -136,11 +138,11 @@ power-idle:
 	  lane=$(POWER_IDLE_DIR)/bse_lane_$$corner; top=$(POWER_IDLE_DIR)/bse_top_$$corner; \
 	  signoff run signoff/bse_lane_idle.toml --only power,lvs -D power_corner=$$corner -j $(POWER_IDLE_CORES) \
 	    --out $$lane > $$lane.log 2>&1 || failed=1; \
-	  checks=power; [ $$corner = slow_1p08V_125C ] && checks=power,goals; \
+	  checks=power; [ $$corner = slow_1p08V_125C ] && checks=power,goals,bench,placement; \
 	  signoff run signoff/bse_top_idle.toml --only $$checks -D power_corner=$$corner \
 	    -D lane_report=$$lane/report.json -j $(POWER_IDLE_CORES) --out $$top > $$top.log 2>&1 || failed=1; \
 	  for log in $$lane.log $$top.log; do \
-	    grep -E '^[A-Z/]+ +(power|lvs|goals) |^figures|^SIGNOFF' $$log; \
+	    grep -E '^[A-Z/]+ +(power|lvs|goals|bench|placement) |^figures|^SIGNOFF' $$log; \
 	    ! grep -qE '^(FAIL|ERROR) ' $$log && grep -qE '^PASS  power ' $$log || failed=1; \
 	  done; \
 	  lane_power=$$(python3 -c 'import json, sys; print("%.2f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \

@@ -90,13 +90,15 @@ top-route: $(TOP_BUILD)/6_2_route.odb
 
 # ECO
 # Each round extracts its input as sign-off does, repairs, and then times the result one mode
-# and one corner a session. A second round starts from the first one's database only where
-# that check still finds a miss.
+# and one corner a session. The next round, up to three, starts from the last one's database only
+# where that check still finds a miss. Two rounds left the Release 2.0 top at -0.038 ns of setup
+# (Clock gating run): a hold buffer that the first round put on a sum-bus input lengthened its
+# setup path, which only the second round's check showed.
 TOP_ECO_CHECK := $(TOP_BUILD)/reports/eco_check
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/stamps/eco
 	rm -rf $(TOP_ECO_CHECK)
 	input=$(TOP_BUILD)/6_2_route.odb; \
-	for round in 1 2; do \
+	for round in 1 2 3; do \
 	  $(TOP_ENV) TOP_ECO_STEP=extract TOP_ECO_INPUT=$$input $(TOP_OPENROAD) flow/top/eco.tcl \
 	    > $(TOP_BUILD)/6_3_eco_extract_$$round.log 2>&1 || { tail -20 $(TOP_BUILD)/6_3_eco_extract_$$round.log; exit 1; }; \
 	  $(TOP_ENV) TOP_ECO_STEP=repair TOP_ECO_INPUT=$$input TOP_ECO_OUTPUT=$(TOP_BUILD)/6_3_eco_$$round.odb \

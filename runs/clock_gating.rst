@@ -192,11 +192,76 @@ top's clock trees and its delay chains, which still run every cycle, are the cau
 The run's other two goals (cycles per cell-bin, die area) reported no figure, because
 `--only power,goals` measures neither, so `make power-idle` as written fails on them too.
 
-Not run
--------
+Top's own clock power
+---------------------
 
-The top's final database does not close timing, so its busy power, the window average,
-the typical corner's idle power, the top's sign-off and every project check on the top (flat timing,
-clock hops, scan shift, the reset check on the netlists, TopMetal2 spacing, the bus plan,
-the strict antenna deck, the drops, the strap meeting, the hand-off views) are not
-measured. No clean-clone run of Release 2.0 was made.
+On that database the top's own cells drew 5.59 mW idle, and `power/instances.tsv` of the
+idle run, grouped by the tree each cell belongs to, showed where:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Idle, slow corner
+   * - 583 tree buffers of the region, lane and `hclk` trees, all sixteen-strength
+     - 2.94 mW (west region 1.09, east 0.51)
+   * - 268 delay cells, one in front of each early port register of the sum bus
+     - 0.75 mW
+   * - buffers on the long clock wires from the ports to the roots (25 sixteen-strength)
+     - 0.49 mW
+   * - port registers and synchronizers that take every edge
+     - 1.19 mW
+
+The tree builder, given buffers up to sixteen strengths, chose sixteen at every level: 11 uW
+of internal power each at the slow corner, against 6 uW for an eight-strength buffer. The
+tree stage delayed each early port register with a delay cell of its own, 268 of them on
+the 25 leaf nets of the west region. Both were changed in the tree stage:
+
+- the trees and the long clock wires below the roots are built of buffers up to eight
+  strengths; only the roots that the stage places itself stay sixteen-strength;
+- early port registers without a gate are delayed by clock net, one delay cell and a
+  four-strength buffer in front of those on each net, as the lane's tree stage does.
+
+A trial on the first rebuild's ECO database with these two changes (not closed: one
+fanout item, -0.009 ns) measured the whole design at 16.045 mW idle at the slow corner, the
+top's own cells at 3.86 mW (clock 2.66, sequential 1.18). The closed database's figures are
+in the Release 2.0 run.
+
+Top closure
+-----------
+
+The rebuild with the new trees showed four more faults of the flow, each fixed where it
+arose:
+
+- Hold repair on global-route parasitics now legalizes its own buffers when it needs a
+  second pass, and the legalizer stops (DPL-0036), since the buffers join no region. The
+  route stage catches that error, puts the new cells in their nearest regions, legalizes
+  them and repairs again; the ECO legalizes them with the round's other new cells.
+- The root of the register file's gated tree drove 16 buffers, over the Liberty's fanout
+  limit of 8, which sign-off's electrical check counts on clocks too. The tree stage splits
+  any clock driver over the limit into groups of eight behind buffers of their own.
+- Sign-off measures the port registers' spread against the mean of all the clock's
+  registers, most of which sit behind gates and arrive later; the flow balanced them
+  against the port registers' own mean. A partial sign-off run failed port skew at
+  0.540 ns (66 of 223 port registers over 0.5 ns, `u_sum_in/in_data[114]` earliest), while
+  the flow's own measure gave 0.245 ns. The top's tree stage and ECO now take the mean of
+  all registers (the lane keeps its own measure, which its sign-off passes).
+- The ECO's repair session read the SDC before the parasitics, so the port budgets were
+  taken at another reference register than in the check, and it saw a sum-bus input path
+  0.107 ns better than the check did. Two rounds ended at -0.009 ns on it. It reads the
+  parasitics first now, and runs up to three rounds.
+
+The last path, `sum_epoch` to `u_sum_in/gain[12]`, held -0.145 ns after two rounds. A
+one-strength NAND with no larger size drove 290 um of the west column alone, 1.26 ns at the
+slow corner, and repair left it. The ECO now mends such stages on each failing path: a cell
+whose own stage takes over 0.8 ns is resized, or gets a buffer beside it. With that, the
+first round closed setup, and the second the last capacitance item::
+
+   round 1: eco check func slow: setup 0.091 ns, hold 0.223 ns, electrical 1
+   round 1: eco check func fast: setup 3.602 ns, hold 0.009 ns, electrical 0
+   round 2: eco check func slow: setup 0.091 ns, hold 0.239 ns, electrical 0
+   round 2: eco check func fast: setup 3.600 ns, hold 0.051 ns, electrical 0
+
+Both modes pass at all three corners in that check. Setup is +0.091 ns against Release
+1.4's +0.069 ns, and hold +0.051 ns against +0.046 ns. Sign-off's own figures for the top,
+and everything measured on it, come from the clean build of the Release 2.0 run.

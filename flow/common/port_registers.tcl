@@ -33,7 +33,11 @@ proc port_cone {nets forward} {
   return $registers
 }
 
-proc early_port_registers {limits corner} {
+# The mean is that of the port registers themselves (the lane), or with against = all that of
+# every register of the clock, as sign-off measures it. At the top the gated branches hold most
+# registers and arrive later, and a tree balanced to the port registers' own mean left the sum
+# bus's input registers 0.54 ns ahead of sign-off's mean (Clock gating run).
+proc early_port_registers {limits corner {against ports}} {
   set quiet {clk hclk rst_n hresetn test_mode scan_en}
   set inputs {}
   set outputs {}
@@ -60,7 +64,14 @@ proc early_port_registers {limits corner} {
       }
     }
     set values [dict values $port_pins]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$against eq "all"} {
+      set every [lmap corners [dict values $pins] {sta::time_sta_ui [dict get $corners $corner]}]
+      set mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+    } elseif {$against eq "ports"} {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    } else {
+      error "early_port_registers: against is ports or all, not $against"
+    }
     puts [format "port registers: %d %s registers, mean %.3f ns, earliest %.3f ns" [llength $values] $clock \
       $mean [tcl::mathfunc::min {*}$values]]
     dict for {pin latency} $port_pins {

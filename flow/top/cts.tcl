@@ -117,11 +117,63 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[$gate_output getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# Idle, the top's trees take every edge. With sixteen-strength buffers in the list the builder
+# chose them for every level, at 11 uW each at the slow corner against 6 uW for an eight-strength
+# one (Clock gating run), so the trees and the long clock wires below the roots are built of
+# buffers up to eight strengths. Only the roots that the tree stage places itself stay
+# sixteen-strength.
+set_dont_use sg13g2_buf_16
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -no_insertion_delay
 repair_clock_nets -max_wire_length 300
+unset_dont_use sg13g2_buf_16
+
+# clock drivers over the fanout limit
+# The Liberty's fanout limit of 8 binds clock nets too, and the builder left the root of the
+# register file's gated tree driving 16 buffers, which sign-off's electrical check counts. The
+# loads of each such driver are split, in order of x, into groups of at most eight, each behind
+# an eight-strength buffer of its own, so that every load gains the same stage.
+set fanout_split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } elseif {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {!$driven || [llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set name [$net getName]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+    # one name a lookup, since a list of escaped hierarchical names finds no pin
+    set pins [lmap load $group {get_pins [lindex $load 2]}]
+    if {[llength $pins] != [llength $group] || "" in $pins} {
+      error "clock fanout: not every load of $name was found"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $pins \
+      -location [list $x $y] -buffer_name clock_fanout -net_name clock_fanout_net
+  }
+  puts "clock fanout: $name drove [llength $loads] loads, now $groups buffers"
+  incr fanout_split
+}
+puts "clock fanout: $fanout_split nets split"
 legalize_changed_cells
 
 # lane insertion delay
@@ -231,37 +283,48 @@ for {set round 0} {$round < 10} {incr round} {
 }
 
 # port registers
-# Sign-off holds the registers on port paths to 0.5 ns (clk) and 0.6 ns (hclk) of their mean.
-# A small gated branch can sit far ahead of the rest, so its gate's clock input gets a delay
-# cell, and an early register with no gate gets one in front of its own clock pin, a round at
-# a time, until none is more than 0.25 ns (clk) or 0.35 ns (hclk) ahead at the slow corner.
+# Sign-off holds the registers on port paths to 0.5 ns (clk) and 0.6 ns (hclk) of the mean
+# arrival of all the clock's registers, most of which sit behind gates and arrive later. A small
+# gated branch can sit far ahead of the rest, so its gate's clock input gets a delay cell. Early registers with no gate are delayed by clock net: one delay cell and a buffer in
+# front of those on each net, a round at a time, until none is more than 0.25 ns (clk) or
+# 0.35 ns (hclk) ahead at the slow corner. A delay cell in front of each register, as before,
+# put 268 of them on the sum bus's registers, 0.75 mW while idle (Clock gating run).
 source flow/common/port_registers.tcl
 estimate_parasitics -placement
 for {set round 0} {$round < 6} {incr round} {
-  set early [early_port_registers {clk 0.25 hclk 0.35} slow]
+  set early [early_port_registers {clk 0.25 hclk 0.35} slow all]
   if {![llength $early]} {
     break
   }
   set delayed {}
+  set groups {}
   foreach pin $early {
     set register [sta::sta_to_db_inst [$pin instance]]
     set gate [driving_clock_gate [$register findITerm CLK]]
-    if {$gate ne ""} {
-      if {[dict exists $delayed [$gate getName]]} {
-        continue
-      }
-      dict set delayed [$gate getName] 1
-      set iterm [$gate findITerm CLK]
-    } else {
-      set iterm [$register findITerm CLK]
+    if {$gate eq ""} {
+      dict lappend groups [[[$register findITerm CLK] getNet] getName] $pin
+      continue
     }
-    set location [[$iterm getInst] getLocation]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[$iterm getNet] getName] \
-      -load_pins [get_pins "[[$iterm getInst] getName]/CLK"] \
+    if {[dict exists $delayed [$gate getName]]} {
+      continue
+    }
+    dict set delayed [$gate getName] 1
+    set location [$gate getLocation]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[[$gate findITerm CLK] getNet] getName] \
+      -load_pins [get_pins "[$gate getName]/CLK"] \
       -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
       -buffer_name port_clock_delay -net_name port_clock_delay_net
   }
-  puts "port registers round $round: [llength $early] early, [dict size $delayed] gates delayed"
+  dict for {net pins} $groups {
+    set location [[sta::sta_to_db_inst [[lindex $pins 0] instance]] getLocation]
+    set place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins $pins -location $place \
+      -buffer_name port_clock_delay -net_name port_clock_delay_net
+    set delayed_net [[[sta::sta_to_db_inst [[lindex $pins 0] instance]] findITerm CLK] getNet]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$delayed_net getName] -load_pins $pins -location $place \
+      -buffer_name port_clock_driver -net_name port_clock_driver_net
+  }
+  puts "port registers round $round: [llength $early] early, [dict size $delayed] gates delayed, [dict size $groups] clock nets delayed"
   estimate_parasitics -placement
 }
 legalize_changed_cells

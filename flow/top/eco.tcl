@@ -56,15 +56,19 @@ if {$step eq "check"} {
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 read_db $::env(TOP_ECO_INPUT)
+# The port budgets are taken at the register whose clock arrives nearest the mean when the SDC
+# is read, so the parasitics come first, as in the check. Read after the SDC, they left this
+# session's view of a sum-bus input path 0.107 ns better than the check's, and two rounds
+# ended at -0.009 ns on it.
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef_dir/$corner.spef
+}
 set ::clock_tree_built 1
 read_top_sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef_dir/$corner.spef
-}
 
 proc violations {} {
   set setup [sta::worst_slack_cmd max]
@@ -84,11 +88,11 @@ source [file join [file dirname [info script]] antennas.tcl]
 set antenna_pins [antenna_pins_near_limit 0.9]
 
 # port registers still ahead of their clock
-# The tree balances the port registers to 0.25 ns (clk) and 0.35 ns (hclk) of their mean, with
-# placement parasitics. Sign-off allows 0.5 and 0.6 ns, and a register that the routed tree
+# The tree balances the port registers to 0.25 ns (clk) and 0.35 ns (hclk) of the mean of all
+# the clock's registers, with placement parasitics. Sign-off allows 0.5 and 0.6 ns, and a register that the routed tree
 # leaves more than 0.4 or 0.5 ns ahead gets a delay cell in front of its clock pin.
 source flow/common/port_registers.tcl
-set early_registers [early_port_registers {clk 0.4 hclk 0.5} slow]
+set early_registers [early_port_registers {clk 0.4 hclk 0.5} slow all]
 
 if {![violations] && ![llength $antenna_pins] && ![llength $early_registers]} {
   puts "eco: nothing to repair, the routed database is kept"
@@ -142,8 +146,67 @@ dict for {net driver} $overloaded {
     -buffer_name load_buffer -net_name load_buffer_net
 }
 puts "eco: [dict size $overloaded] overloaded drivers buffered"
+
+# slow stages on failing paths
+# The repair left a sum-bus input path at -0.145 ns, on which a one-strength NAND with no larger
+# size drove 290 um of the west column alone (1.26 ns at the slow corner). On each setup path
+# that still fails by the repair's margin, a cell, other than a delay cell, whose own stage takes
+# over 0.8 ns is resized to a larger strength or, with none, gets a buffer beside it for all
+# its loads.
+proc mend_slow_stages {margin limit} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -corner slow -slack_max $margin -group_path_count 50 -endpoint_path_count 1 \
+    -format full -digits 3
+  set text [sta::redirect_string_end]
+  set mended {}
+  foreach {line delay pin master} [regexp -all -inline -line {^\s+([0-9.]+)\s+[0-9.]+\s+[v^]\s+(\S+)/\w+\s+\((\w+)\)$} $text] {
+    if {$delay <= $limit || [string match sg13g2_dlygate* $master] || ![string match sg13g2_* $master]
+        || [dict exists $mended $pin]} {
+      continue
+    }
+    set inst [get_cells -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {$inst eq ""} {
+      continue
+    }
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    if {[llength $output] != 1 || [[sta::sta_to_db_net [get_nets -of_objects $output]] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set mended $pin 1
+    set resized 0
+    if {[regexp {^(.*)_(\d+)$} $master -> function strength]} {
+      foreach larger {2 4 8} {
+        if {$larger > $strength && [get_lib_cells -quiet */${function}_$larger] ne ""} {
+          replace_cell $inst ${function}_$larger
+          puts "eco: slow stage $pin ($master, $delay ns) resized to ${function}_$larger"
+          set resized 1
+          break
+        }
+      }
+    }
+    if {!$resized} {
+      set net [get_nets -of_objects $output]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set location [[sta::sta_to_db_inst $inst] getLocation]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins $loads \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -buffer_name eco_stage_buffer -net_name eco_stage_net
+      puts "eco: slow stage $pin ($master, $delay ns), buffer beside it"
+    }
+  }
+  return [dict size $mended]
+}
+puts "eco: [mend_slow_stages 0.05 0.8] slow stages mended"
 # The new cells' nets are timed on global-route estimates until the check after routing.
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
+# Hold repair that needs a second pass legalizes its buffers itself and stops (DPL-0036), since
+# they join no region. They are then legalized below with the round's other new cells.
+if {[catch {repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05} message]} {
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
+  puts "eco: the repair's own legalization failed (DPL-0036), its new cells are legalized with the round"
+}
 
 set changed {}
 foreach inst [$block getInsts] {

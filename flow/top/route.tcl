@@ -71,7 +71,21 @@ report_tns -digits 3
 # register up to the band, which the first pass's margin of 0.05 ns left alone.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1 -max_buffer_percent 10
+# When hold repair needs a second pass it legalizes its buffers itself, and since they join no
+# region the legalizer stops (DPL-0036) with the buffers inserted. They then join their
+# nearest regions and are legalized here, and the repair runs again, up to four times.
+for {set try 0} {$try < 4} {incr try} {
+  if {![catch {repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1 -max_buffer_percent 10} message]} {
+    break
+  }
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
+  puts "hold repair try $try: its own legalization failed (DPL-0036), the new cells join their regions"
+  adopt_new_cells
+  detailed_placement -max_displacement {3000 1000}
+  estimate_parasitics -global_routing
+}
 repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 adopt_new_cells
 detailed_placement -max_displacement {3000 1000}
