@@ -60,10 +60,7 @@ power-typical:
 	  grep -E '^[A-Z/]+ +(power|ir|lvs) |^SIGNOFF' $$log; \
 	  ! grep -qE '^(FAIL|ERROR) ' $$log && [ $$(grep -cE '^PASS  (power|ir) ' $$log) -eq 2 ] || failed=1; \
 	done; \
-	lane_power=$$(python3 -c 'import json, sys; print("%.2f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-	  $(POWER_TYPICAL_LANE)/report.json) \
-	  && grep -F "each bse_lane counts with the $$lane_power mW of its own run" $(POWER_TYPICAL_TOP).log \
-	  || { failed=1; echo "FAIL the top's typical run does not count bse_lane at the lane's typical power ($(POWER_TYPICAL_TOP).log)"; }; \
+	python3 scripts/lane_power_counted.py $(POWER_TYPICAL_LANE)/report.json $(POWER_TYPICAL_TOP).log || failed=1; \
 	[ $$lane_status -eq 0 ] && [ $$top_status -eq 0 ] && [ $$failed -eq 0 ] \
 	  && $(MAKE) --no-print-directory top-ir-end-fed IR_CORNER=typ || failed=1; \
 	rm -rf $(POWER_TYPICAL_LANE); \
@@ -145,9 +142,6 @@ power-idle:
 	    grep -E '^[A-Z/]+ +(power|lvs|goals|bench|placement) |^figures|^SIGNOFF' $$log; \
 	    ! grep -qE '^(FAIL|ERROR) ' $$log && grep -qE '^PASS  power ' $$log || failed=1; \
 	  done; \
-	  lane_power=$$(python3 -c 'import json, sys; print("%.2f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-	    $$lane/report.json) \
-	    && grep -qF "each bse_lane counts with the $$lane_power mW of its own run" $$top.log \
-	    || { failed=1; echo "FAIL the top's idle run at $$corner does not count bse_lane at the lane's idle power ($$top.log)"; }; \
+	  python3 scripts/lane_power_counted.py $$lane/report.json $$top.log || failed=1; \
 	done; \
 	exit $$failed
