@@ -201,7 +201,10 @@ puts "eco: [mend_slow_stages 0.05 0.8] slow stages mended"
 # The new cells' nets are timed on global-route estimates until the check after routing.
 # Hold repair that needs a second pass legalizes its buffers itself and stops (DPL-0036), since
 # they join no region. They are then legalized below with the round's other new cells.
-if {[catch {repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05} message]} {
+# The hold margin is 0.1 ns: with 0.05 ns, flat timing of both levels read a top path into a
+# lane's port register (u_lane0/cfg_bin_count[2]) at -0.003 ns at the fast corner, where the
+# lane's fast view gave +0.056 ns.
+if {[catch {repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1} message]} {
   if {![string match *DPL-0036* $message]} {
     error $message
   }
