@@ -449,3 +449,21 @@ file named in the first column.
      - 0
      - 0
      - 341,648 (lane cells)
+   * - `clock_gating.rst` (working build of commit `fda5976`)
+     - `bse_top`
+     - top rebuilt with trees of up to eight-strength buffers and port-register delays by clock net; ECO closes in two rounds; top's own idle power 4.04 mW (5.59 mW on the first rebuild)
+     - +0.094
+     - 0.00
+     - +0.100
+     - 0
+     - 0
+     - 297,170 (top cells)
+   * - `release_2_0.rst` (Release 2.0 run, commit `fda5976`)
+     - `bse_lane` and `bse_top`
+     - lane SIGNOFF PASS and `--release` PASS; top SIGNOFF FAIL on `record` alone (one figure recorded on an earlier database), SIGNOFF PASS in `--release` with the records of `13b34c3` on the same build; every other step of `make signoff` passes; idle 16.23 mW at the slow corner (goal 16.75 mW)
+     - +0.094
+     - 0.00
+     - +0.100
+     - 0
+     - 0
+     - 297,170 (top cells)

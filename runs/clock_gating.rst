@@ -190,7 +190,8 @@ That is 35% of Release 1.4's 50.26 mW, against the goal of a third: 1.03 mW over
 own cells take 5.59 mW of it (clock 4.38, sequential 1.19), against 5.95 mW before, so the
 top's clock trees and its delay chains, which still run every cycle, are the cause left.
 The run's other two goals (cycles per cell-bin, die area) reported no figure, because
-`--only power,goals` measures neither, so `make power-idle` as written fails on them too.
+`--only power,goals` measures neither, so `make power-idle` as written failed on them too.
+Its slow-corner run now includes the bench and placement checks, which measure them.
 
 Top's own clock power
 ---------------------
@@ -255,13 +256,98 @@ The last path, `sum_epoch` to `u_sum_in/gain[12]`, held -0.145 ns after two roun
 one-strength NAND with no larger size drove 290 um of the west column alone, 1.26 ns at the
 slow corner, and repair left it. The ECO now mends such stages on each failing path: a cell
 whose own stage takes over 0.8 ns is resized, or gets a buffer beside it. With that, the
-first round closed setup, and the second the last capacitance item::
+first round closed setup (+0.091 ns) and the second the last capacitance item, with hold
++0.051 ns at the fast corner.
 
-   round 1: eco check func slow: setup 0.091 ns, hold 0.223 ns, electrical 1
-   round 1: eco check func fast: setup 3.602 ns, hold 0.009 ns, electrical 0
-   round 2: eco check func slow: setup 0.091 ns, hold 0.239 ns, electrical 0
-   round 2: eco check func fast: setup 3.600 ns, hold 0.051 ns, electrical 0
+Flat timing of both levels on that database then failed hold at the fast corner by
+-0.003 ns, from `u_sum_in/active_bin_count[2]` into lane 0's port register
+`u_addr_gen.bin_count[2]`, which sits behind the lane's search gate and a port-register
+delay cell. The lane's fast view gave the same path +0.056 ns at the top. The ECO's hold
+margin is now 0.1 ns, as the route stage's is. The working build of commit `fda5976`
+then gave::
 
-Both modes pass at all three corners in that check. Setup is +0.091 ns against Release
-1.4's +0.069 ns, and hold +0.051 ns against +0.046 ns. Sign-off's own figures for the top,
-and everything measured on it, come from the clean build of the Release 2.0 run.
+   round 1: eco check func slow: setup 0.094 ns, hold 0.234 ns, electrical 1
+   round 1: eco check func fast: setup 3.642 ns, hold 0.021 ns, electrical 0
+   round 2: eco check func slow: setup 0.094 ns, hold 0.257 ns, electrical 0
+   round 2: eco check func fast: setup 3.634 ns, hold 0.100 ns, electrical 0
+   flat func fast: setup WNS 3.605 ns, TNS 0.000 ns, hold WNS 0.032 ns, TNS 0.000 ns
+
+Both modes pass at all three corners in the ECO's check and in flat timing. Setup is
++0.094 ns against Release 1.4's +0.069 ns, and hold +0.100 ns against +0.046 ns. Sign-off's
+own figures for the top, and everything measured on it, come from the clean build of the
+Release 2.0 run.
+
+Before and after
+----------------
+
+Release 1.4's figures are the Idle power run's; Release 2.0's come from the clean build of
+commit `fda5976` (Release 2.0 run), each lane counted at its own run's power of the same
+corner. The window average follows the specification, section Power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4, slow
+     - Release 2.0, slow
+     - Release 1.4, typical
+     - Release 2.0, typical
+   * - whole design, busy (sustained workload)
+     - 91.41 mW
+     - 79.91 mW
+     - 113.30 mW
+     - 99.01 mW
+   * - whole design, idle
+     - 50.26 mW
+     - 16.23 mW (32.3%)
+     - 62.40 mW
+     - 19.80 mW (31.7%)
+   * - whole design, window average at `BIN_COUNT` 32
+     - 51.59 mW
+     - 17.77 mW
+     - 64.06 mW
+     - 21.72 mW
+   * - energy of a window's search (4,096 cell-bins)
+     - 241 uJ
+     - 211 uJ
+     - 299 uJ
+     - 261 uJ
+   * - lane, busy
+     - 21.32 mW
+     - 18.87 mW
+     - 26.43 mW
+     - 23.40 mW
+   * - lane, idle
+     - 11.08 mW
+     - 3.05 mW
+     - 13.76 mW
+     - 3.71 mW
+   * - lane idle: clock, sequential, SRAMs
+     - 5.96, 4.80, 0.31 mW
+     - 2.40, 0.51, 0.14 mW
+     - 7.51, 5.99, 0.26 mW
+     - 2.99, 0.62, 0.09 mW
+   * - top's own cells idle: clock, sequential
+     - 4.14, 1.79 mW
+     - 2.84, 1.18 mW
+     - 5.13, 2.22 mW
+     - 3.48, 1.46 mW
+   * - setup, hold: lane
+     - +0.495, +0.047 ns
+     - +0.086, +0.015 ns
+     -
+     -
+   * - setup, hold: top
+     - +0.069, +0.046 ns
+     - +0.094, +0.100 ns
+     -
+     -
+
+Idle, the lane's 3.05 mW are now mostly its free-running clock: the tree buffers take
+1.73 mW (sixteen-strength at every level, and a chain of 13 at the clock root that makes the
+insertion delay), the 164 port-register delay cells 0.49 mW, and the result station's 189
+registers, which take every edge, 0.44 mW. The four SRAMs take 0.14 mW, 4.5% of the lane's
+idle power. Each of the first three, counted over four lanes, holds more than 5% of the
+whole design's idle power, as do the top's own trees; they are listed in the README's
+known gaps, since cutting them needs a rebuild of both levels that this release did not
+make.

@@ -11,43 +11,61 @@ each with two 1024x64 and two 256x32 SRAMs.
 
 <img src="runs/top_routed.png" width="600" alt="bse_top routed: four lanes in a row, the sum column on the west, the result column on the east, the register region at the east end of the north band">
 
-The routed top after its strap ECO (Release 1.2 run): the four lanes as abstracts, the
-west column for the sum input and normalizer, the narrow east column for the result
-register, and the north band with the register file, the crossings and the
-eight-strongest list at its east end. The routed lane of Release 2.0, with its search
-pipeline gated, is in `runs/bse_lane_routed.png` (Clock gating run).
+The routed top of Release 2.0 (Clock gating run, working build of commit `fda5976`): the
+four lanes as abstracts, the west column for the sum input and normalizer, the narrow east
+column for the result register, and the north band with the register file, the crossings
+and the eight-strongest list at its east end. The routed lane, with its search pipeline
+gated, is in `runs/bse_lane_routed.png`.
 
-**Release 1.4 (commit `ea91559`) is the signed-off release: `signoff run` and `signoff run
---release` give SIGNOFF PASS on the lane and on its released top, the status handshake ECO.**
-The figures of the targets table are those of its Release 1.4 run unless a row names
-Release 2.0.
+**Release 1.4 (commit `ea91559`) remains the signed-off release. Release 2.0 is not signed
+off.** One `make signoff` from a clean clone of commit `fda5976` built both levels, and
+every step passed but the top's sign-off, which failed `record` alone: the endpoints that
+the exceptions cover came to 2,664, and that commit's `runs/signoff.csv` held 2,666,
+recorded on the top's database before the ECO's hold margin was raised. The lane gives
+SIGNOFF PASS and `--release` PASS in that build, and the top passes its other 30 checks in
+both runs. The figures were recorded again on the same database in commit `13b34c3`, which
+changes nothing else, and `signoff run --release` from a checkout of `13b34c3` on that clean
+build gives SIGNOFF PASS on the top, 31 checks (Release 2.0 run). A clean `make signoff` of
+one commit that holds both is what Release 2.0 still needs. The targets table gives Release
+2.0's figures from that build, with Release 1.4's beside them.
 
-**Release 2.0 is not signed off.** It cuts the idle power: the engine searches a window in
-about 1.6 ms of every 120 ms, and Release 1.4 drew 50.26 mW idle, 55% of its busy power
-(Idle power run). At this landing Release 2.0 has reached these steps:
+## Release 2.0
 
-- The RTL is frozen at commit `1c92df2`: a clock gate on each lane's search pipeline, gates
-  on the top's registers that wait for events, and the status handshake fix in the RTL. Every
-  bench run passes unchanged on it, with `make latency`, `make xcheck` and the handshake
-  testbench, and the seventh design review found four minor faults, of which the one in the
-  design is fixed (Clock gating run).
-- The lane is rebuilt from it with Release 1.4's floorplan and pins (its LEF pins and
-  obstructions equal Release 1.4's), and `signoff run` and `signoff run --release` give
-  SIGNOFF PASS on it in the working build, 30 checks passed, with setup +0.086 ns and hold
-  +0.015 ns. A lane draws
-  3.05 mW idle at the slow corner (Release 1.4: 11.08 mW) and 3.71 mW at the typical corner
-  (13.76 mW); busy at the slow corner it draws 18.87 mW (21.32 mW). These figures come from
-  the working build of commit `74c6372`, not from a clean clone (Clock gating run).
-- The top's grid stage now reaches both die edges with the straps of Release 1.4, and the
-  ECOs leave main (`make signoff` at `ea91559` rebuilds Release 1.4). The top's rebuild
-  found that its floorplan followed the cells' area and moved the outline; the floorplan
-  now keeps Release 1.4's outline. The top routes with it, but its timing ECO does not
-  close yet: setup -0.663 ns at the slow corner, from the result register to the enable of
-  a list entry's clock gate (Clock gating run).
-- On the top's database of that ECO, which does not close timing (-0.038 ns after its second
-  round), the whole design draws 17.775 mW idle at the slow corner: 35% of Release 1.4's,
-  against the goal of a third (16.75 mW). The four lanes take 12.19 mW of it and the top's
-  own clock trees 4.38 mW.
+Release 2.0 cuts the idle power. The engine searches a 120-ms window in about 1.6 ms and
+then waits, and Release 1.4 drew 50.26 mW idle at the slow corner, 55% of its busy power
+(Idle power run). Release 2.0 draws 16.23 mW idle at the slow corner, 32.3% of Release
+1.4's, and 17.77 mW over a window at `BIN_COUNT` 32 (Release 1.4: 51.59 mW). Both levels are rebuilt
+from new RTL with Release 1.4's floorplans, outlines, pins and straps, so the chip's
+integration does not change: the hand-off LEFs of both levels equal Release 1.4's, pin shape
+for pin shape and obstruction for obstruction (`make lef-compare`).
+
+- The RTL is frozen at commit `1c92df2`. Each lane clocks its search pipeline (sequencer,
+  rotator, bit sums, combiner, peak and the two-port SRAMs, 1,886 of its 2,432 registers)
+  from one clock gate, open from `search_start` until the search's last record has left the
+  peak, and in reset. The top gates its window timer, gain, record count, list control,
+  event counts and register file on the events that load them. Port registers,
+  synchronizers and reset registers keep their clocks, and every gate is transparent in
+  scan shift. The status handshake fix of Release 1.4's ECO is part of the RTL
+  (specification, sections Lane clock gating and Top clock gating).
+- Every bench run passes unchanged on the RTL and on the netlists; cycles per cell-bin (162
+  at `BIN_COUNT` 3), survivors 164,020 cycles after the last millisecond and both 8-cycle
+  bounds are as before. The seventh design review covered the gating (rows G1 to G4; G1 was
+  fixed in the design).
+- A bench case, `idle`, and the configurations `signoff/bse_lane_idle.toml` and
+  `signoff/bse_top_idle.toml` measure idle power with sign-off's own power check, the
+  top's with the goal of at most a third of Release 1.4's at the slow corner
+  (`make power-idle`). The window average follows the specification, section Power.
+- The top's clock trees are built of buffers up to eight strengths and its early port
+  registers are delayed by clock net, which took the top's own idle power from 5.59 mW on
+  the first rebuild to 4.04 mW (Clock gating run, Release 2.0 run). The ECO configurations and `eco/`
+  have left main, and the top's grid stage runs the straps to both die edges.
+
+| | |
+|---|---|
+| commit | `fda5976`, built from a clean clone with `build/` empty by `make signoff`, the clone not advanced while it ran (Release 2.0 run); `13b34c3` adds only the figures recorded again and the top's picture |
+| closed | lane SIGNOFF PASS and `--release` PASS (30 checks, setup +0.086 ns, hold +0.015 ns); top: every check but `record` in `signoff run` and `--release` of `fda5976` (30 of 31, setup +0.094 ns, hold +0.100 ns), and SIGNOFF PASS in `--release` from `13b34c3` on the same build; every other step of `make signoff` (19 of 20), among them flat timing, clock hops, scan shift, the reset check on the netlists, TopMetal2 spacing, the routed bus plan, the strict antenna deck, the drops fed at the strap ends at both corners and from one edge, the strap meeting, the idle power with its goal, and the hand-off views from Release 2.0's top with their read-back |
+| open | the top's `record` in the release commit's own run (one figure recorded on an earlier database), so no clean `make signoff` of one commit has passed every step; the idle causes listed under Known gaps |
+| rebuild | `make signoff` from a clean clone (157 minutes on 15 cores) |
 
 ## Release 1.4
 
@@ -137,8 +155,8 @@ timing. Its SPEF differs only at 147 nets near the west and east edges, which ga
 
 ## Hand-off views
 
-The hand-off views, in `build/handoff/`, are written from the released top's database, the
-status handshake ECO (`build/top_eco_status`):
+The hand-off views, in `build/handoff/`, are written from Release 2.0's top database
+(`build/top`):
 
 | View | Files |
 |---|---|
@@ -156,46 +174,59 @@ views and their port timing against flat timing, and what was not checked.
 
 ## Targets
 
-| Target | Specification's limit | Measured (Release 1.4 run) |
+| Target | Specification's limit | Measured (Release 2.0 run, commit `fda5976`; Release 1.4 run in brackets) |
 |---|---|---|
-| core clock, lane | 102.3 MHz (9.775 ns) at the slow corner with 5% OCV, hold also at the fast corner | setup +0.495 ns, hold +0.047 ns (sign-off, extracted) |
-| core and AHB-Lite clocks, top | 102.3 and 50 MHz, as above | released top: setup +0.069 ns (func, slow), hold +0.046 ns (fast); both modes, all corners pass (frozen design +0.067 and +0.046 ns) |
-| flat timing across both levels | no negative slack, both modes | released top, func: setup +0.069 ns (slow), hold +0.041 ns (fast); shift: setup +2.676 ns, hold +0.041 ns |
-| port registers' spread | sign-off's port-skew bar | top 0.365 ns, lane 0.508 ns from the mean; the clocks check passes at both levels |
-| cycles per cell-bin | at most 190 | 162 at `BIN_COUNT` 3 (sustained workload) |
-| survivors after the last millisecond | within 2 ms (204,600 cycles) | 164,020 cycles at `BIN_COUNT` 32 (bench `+test=withheld`) |
-| west port to SRAM write, every lane | at most 8 cycles | 5 + k in lane k (8 in lane 3, `make latency`) |
-| survivor to east port, every lane | at most 8 cycles plus waiting | 5 - k plus waiting (`make latency`) |
-| lane size | about 15,000 cells (bar 30,000) | 13,954 cells, buffers and ties aside, at `PATTERNS_PER_CYCLE` 2 (25,831 at 4, Lane synthesis count run) |
-| top's own size | about 12,000 cells (bar 24,000) | 12,426 cells in the frozen design, buffers and ties aside; the ECO adds 9 and removes 2 |
-| whole design | about 72,000 cells and 16 SRAMs | 68,242 cells over both levels, 16 SRAMs |
-| utilization | 52% at the floorplan | lane 51.8% at the floorplan (Lane synthesis count run), 57.6% routed; top regions 51.5% |
-| static IR drop, slow corner (1.08 V) | 1.5% in the lane, 1.5% in the top | lane 1.407% (VDD) and 1.390% (VSS); top 0.099% (sign-off, supply pins as ideal sources) |
-| static IR drop, typical corner (1.2 V) | not a sign-off corner | lane 1.415% (VDD); top 0.101% (VSS) with each lane at its typical power (`make power-typical`) |
-| static IR drop fed at the strap ends | 3% per rail, lane and top added | slow: VDD 1.834%, VSS 1.843% (top 0.427% and 0.436%); typical: VDD 1.845%, VSS 1.854% (top 0.429% and 0.438%); fed from the west ends alone at the slow corner 2.888% and 2.863%, from the east ends alone 2.799% and 2.786% |
-| idle power, whole design, slow corner | at most a third of Release 1.4's 50.26 mW (16.75 mW) | Release 1.4: 50.26 mW, lane 11.08 mW; typical corner 62.40 mW (Idle power run). Release 2.0: lane 3.05 mW (typical 3.71 mW), whole design 17.775 mW on a top that does not yet close timing, goal missed by 1.03 mW (Clock gating run) |
-| window-average power at `BIN_COUNT` 32 | not limited | Release 1.4: 51.59 mW at the slow corner, 64.06 mW at the typical (Idle power run) |
-| power | not limited | sustained workload, slow corner: lane 21.32 mW, whole design 91.41 mW (top's own cells 6.12 mW); typical corner: lane 26.43 mW, whole design 113.30 mW with each lane at its typical power (top's own cells 7.56 mW) |
+| core clock, lane | 102.3 MHz (9.775 ns) at the slow corner with 5% OCV, hold also at the fast corner | setup +0.086 ns, hold +0.015 ns (+0.495 and +0.047 ns) (sign-off, extracted) |
+| core and AHB-Lite clocks, top | 102.3 and 50 MHz, as above | setup +0.094 ns (func, slow), hold +0.100 ns (fast); both modes, all corners pass (+0.069 and +0.046 ns) |
+| flat timing across both levels | no negative slack, both modes | func: setup +0.086 ns (slow), hold +0.032 ns (fast); shift: setup +3.082 ns, hold +0.032 ns (func +0.069 and +0.041 ns) |
+| port registers' spread | sign-off's port-skew bar | top 0.382 ns (`hclk`) and 0.318 ns (`clk`), lane 0.468 ns from the mean; the clocks check passes at both levels (top 0.365, lane 0.508 ns) |
+| cycles per cell-bin | at most 190 | 162 at `BIN_COUNT` 3 (sustained workload), as before |
+| survivors after the last millisecond | within 2 ms (204,600 cycles) | 164,020 cycles at `BIN_COUNT` 32 (bench `+test=withheld`), as before |
+| west port to SRAM write, every lane | at most 8 cycles | 5 + k in lane k (8 in lane 3, `make latency`), as before |
+| survivor to east port, every lane | at most 8 cycles plus waiting | 5 - k plus waiting (`make latency`), as before |
+| lane size | about 15,000 cells (bar 30,000) | 13,843 cells, buffers and ties aside, at `PATTERNS_PER_CYCLE` 2 (13,954; 25,831 at 4, Lane synthesis count run) |
+| top's own size | about 12,000 cells (bar 24,000) | 12,401 cells, buffers and ties aside (12,426 in the frozen design of Release 1.4) |
+| whole design | about 72,000 cells and 16 SRAMs | 67,773 cells over both levels, 16 SRAMs (68,242) |
+| utilization | 52% at the floorplan | lane 51.8% at the floorplan, 58.0% routed (57.6%); top regions with logic: west and register region 61.7% routed |
+| static IR drop, slow corner (1.08 V) | 1.5% in the lane, 1.5% in the top | lane 0.870% (1.407%); top 0.082% (0.099%) (sign-off, supply pins as ideal sources) |
+| static IR drop, typical corner (1.2 V) | not a sign-off corner | lane 0.846%, top 0.082% with each lane at its typical power (lane 1.415%, top 0.101%) (`make power-typical`) |
+| static IR drop fed at the strap ends | 3% per rail, lane and top added | slow: VDD 1.248%, VSS 1.257% (1.834% and 1.843%); typical: VDD 1.226%, VSS 1.234% (1.845%, 1.854%); fed from the west ends alone at the slow corner 2.185% and 2.157% (2.888%, 2.863%), from the east ends alone 2.105% and 2.093% (2.799%, 2.786%) |
+| idle power, whole design, slow corner | at most a third of Release 1.4's 50.26 mW (16.75 mW) | 16.23 mW, 32.3% of Release 1.4's; lane 3.05 mW (11.08 mW); typical corner 19.80 mW (62.40 mW), lane 3.71 mW (13.76 mW) (`make power-idle`) |
+| window-average power at `BIN_COUNT` 32 | not limited | 17.77 mW at the slow corner, 21.72 mW at the typical (51.59 and 64.06 mW) |
+| power | not limited | sustained workload, slow corner: lane 18.87 mW (21.32 mW), whole design 79.91 mW (91.41 mW; top's own cells 4.42 mW, 6.12 mW); typical corner: lane 23.40 mW (26.43 mW), whole design 99.01 mW with each lane at its typical power (113.30 mW; top's own cells 5.40 mW, 7.56 mW) |
 | DRC and LVS | clean | clean at both levels |
-| antennas | none over the kit's rules | sign-off's check clean at both levels; the kit's deck made stricter, 0 markers on the top's GDS with its four lanes |
-| mutants caught | 26 of 30 | lane 27; released top 26 (19 of 20 in control logic); frozen top not counted by the tool while `reset_held_core` fails (open), 26 without that run |
-| coverage | 90% of lines and branches | lane 98.9% and 98.7%; released top 99.3% and 99.2%; frozen top not measured by the tool (open) |
-| bus plan | matches the routed top | 4,001 items, 0 failed; longest channel wire 21.36 um |
-| TopMetal2 spacing (TM2.bR) | 5 um where a line is wider than 5 um and runs over 50 um beside another | 70 shapes, 2,380 wide pairs, none closer; with a chip strap on each strap end, 140 shapes, 3,570 pairs, none closer, and the kit's deck clean on the supply layers |
-| timing views | no port optimistic by more than 10 ps, three corners | none; largest pessimism 83 ps (`scan_in[1]` setup at the slow corner) |
-| scan | four chains a lane and four at the top, shift through every chain | 20 chains, 5,983 bits compared, 0 mismatches |
+| antennas | none over the kit's rules | sign-off's check clean at both levels; the kit's deck made stricter, no marker in 31 rules on the top's GDS with its four lanes |
+| mutants caught | 26 of 30 | lane 27 (17 of 20 in control logic); top 27 (18 of 20) (lane 27, released top 26) |
+| coverage | 90% of lines and branches | lane 98.9% and 98.7%; top 99.3% and 99.2% (as before) |
+| bus plan | matches the routed top | 4,001 items, 0 failed; longest channel wire 21.36 um (as before) |
+| TopMetal2 spacing (TM2.bR) | 5 um where a line is wider than 5 um and runs over 50 um beside another | 70 shapes, 2,380 wide pairs, none closer; with a chip strap on each strap end, 140 shapes, 3,570 pairs, none closer, and the kit's deck clean on the supply layers (as before) |
+| timing views | no port optimistic by more than 10 ps, three corners | none; largest pessimism 49 ps (`scan_in[2]` setup at the slow corner) (83 ps) |
+| scan | four chains a lane and four at the top, shift through every chain | 20 chains, 5,982 bits compared, 0 mismatches (5,983) |
 
 `PATTERNS_PER_CYCLE` is 2, because its lane count lies nearest the estimate of 15,000
 cells.
 
 ## Known gaps
 
-- Release 2.0's top does not close: its timing ECO ends at -0.038 ns setup at the slow corner,
-  on the list entries' gate enables, with one electrical item, so its sign-off and every
-  project check on it wait for the next build, and its idle power (17.775 mW) misses the
-  goal of 16.75 mW (Clock gating run). `make power-idle` also fails on the idle
-  configuration's two other goals, which `--only power,goals` does not measure.
-  The hand-off views and the figures of the targets table are still Release 1.4's.
+- Idle causes above 5% that Release 2.0 leaves (Release 2.0 run, idle run at the slow corner,
+  `power/instances.tsv` grouped by unit). The goal of a third of Release 1.4's idle power is
+  met, but these causes remain, each above 5% of the whole design's idle power:
+  - each lane's free-running clock tree, 1.73 mW a lane (6.91 mW for four),
+    sixteen-strength buffers at every level and a chain of 13 of them at the clock root that
+    makes the lane's insertion delay;
+  - the lane's port-register delay cells, 164 a lane, 0.49 mW a lane (1.96 mW);
+  - the lane's result station, whose 189 registers take every edge, 0.44 mW a lane
+    (1.76 mW);
+  - the top's own clock trees, 2.84 mW, which feed the port registers and the gates.
+  The changes that cut the top's trees (eight-strength buffers, delay cells by clock net)
+  apply to the lane's tree stage too, and gating the result station between records is an
+  RTL change; both need a rebuild of both levels that this release did not make.
+- The flow's three limits that rest on single cases: the ECO mends a stage over 0.8 ns on a
+  failing path (one path, 1.26 ns, set it); the ECO's hold margin is 0.1 ns because the
+  lane's fast view read a top path into a lane port register behind the search gate 59 ps
+  better than flat timing did, a difference whose cause in the view was not found; and the
+  top balances its port registers against the mean of all the clock's registers as sign-off
+  does, while the lane keeps the mean of its port registers, which its sign-off passes.
 - Test-mode resets are specified with both clocks held only. With the clocks running,
   `rst_n` near an `hclk` edge can change a transfer's registers at that edge, and a reset
   of both with `hresetn` released first sets `STATUS.CORE_RESET`. In functional mode a
@@ -205,9 +236,9 @@ cells.
 - The SRAM wrappers leave one enable of a deselected macro at 1 (a two-port SRAM's port A
   write and port B read enables, a window SRAM's read enable as the inverse of its write),
   and the kit's Liberty charges such a macro 0.3 to 0.6 pJ a clock edge. The two-port
-  SRAMs now take the gated clock. The window SRAMs' share, about 0.12 mW a lane by the
-  Liberty's figures, was left as it is because the SRAMs were 2.4% of the idle power; it
-  is to be measured on the rebuilt design.
+  SRAMs take the gated clock. Idle, the four SRAMs of a lane draw 0.137 mW, 4.5% of the
+  lane's idle power and about 3.4% of the whole design's, below the 5% that called for a
+  cut, so the window SRAMs' enables were left as they are.
 - The core-reset marker is a plain flop outside the scan chains, as the reset registers
   are, since it loads a constant.
 - Mutant survivors at the top (CI run of `b42be71`): 3, 13 and 18, as Release 1.4's 3, 12
@@ -233,10 +264,11 @@ cells.
   (20 fF) only, in func mode. Their 2 ps driver margin comes from the read-back's worst
   residue, and a chip driver much stronger or weaker than the read-back's on the long
   `scan_in` port nets may see another lumped-against-distributed difference.
-- The top's smallest setup margin, +0.067 ns at the slow corner in the frozen design and
-  +0.069 ns in the released top, is the eight-strongest list's power compare of entry 6,
-  fed by the result register's `res_data[63]` (Release 1.1 run). Sizing that compare was
-  not tried, since no ECO was asked to touch it.
+- The top's smallest setup margin, +0.094 ns at the slow corner in Release 2.0 (+0.069 ns in
+  Release 1.4), is the eight-strongest list: the result register's `res_data[32]` to the
+  enable of list entry 1's clock gate, 7.97 ns through 27 cells against a gate clock that
+  arrives 1.33 ns before the launching register's (Release 2.0 run, `make worst-paths`).
+  A gate's enable is due before its own clock pin, at the root of its branch.
 - The lane ECO's own extraction still scales resistance with capacitance and gives the fast
   corner 0.79 of the extracted capacitance, since it was left as signed off. The lane
   passes sign-off on sign-off's extraction.
@@ -252,7 +284,9 @@ cells.
   each unit, and `duplicates` lists these and the port lists of the top and the lane.
   The two levels' view scripts and the floorplan and bus-plan checks also share a few
   short blocks (view writing, pass and fail reporting, the lane lookup), and the bench's
-  two clock generators have the same shape.
+  two clock generators have the same shape. The top's tree stage delays port registers by
+  clock net and its ECO resizes slow drivers with the same few lines as the lane's stages,
+  which were left as signed off rather than made to share them.
 
 ## RTL freeze
 
@@ -276,6 +310,7 @@ channels, and the columns and the band at 52% fill).
 | `make top-timing-views` | the top's early and late Liberty views of each corner from flat timing |
 | `make lane-views`, `make top-final` | one level to its final database and GDS (the lane also to its views for the top) |
 | `make handoff`, `make handoff-readback` | the hand-off views of both levels in `build/handoff/`, and those views read as a chip reads them |
+| `make lef-compare LEF_REFERENCE=DIR` | the hand-off LEFs of both levels against those of an earlier release's hand-off folder: size, every pin shape and every obstruction |
 | `make lane-clock-report`, `make top-clock-report`, `make top-clock-hops` | skew, insertion delay and clock-pin slew at every corner and mode, as sign-off reads them; the insertion into each lane copy and the skew at every bus hop and crossing |
 | `make lane-scan-shift`, `make top-scan-shift` | shift through every chain of the final netlists |
 | `make flat-timing`, `make tm2-spacing`, `make top-bus-plan-routed`, `make top-check-floorplan` | the cross-level checks on the final top, and the top's row, channels (at most 25 um), region fill and port sides |
