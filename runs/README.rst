@@ -467,3 +467,12 @@ file named in the first column.
      - 0
      - 0
      - 297,170 (top cells)
+   * - `lane_view_derate.rst` (working build; lane final database byte-equal to the Release 2.0 run's)
+     - `bse_lane`
+     - the lane's views carry no derates: against flat timing the top reads checks into the lanes up to 0.110 ns optimistic for hold at the fast corner; derated copies of the views come within 0.011 ns; cause of the ECO's 0.1 ns hold margin
+     -
+     -
+     -
+     -
+     -
+     -
