@@ -476,3 +476,12 @@ file named in the first column.
      -
      -
      -
+   * - `release_2_0.rst` (Release 2.0 run, commit `9b0c37b`)
+     - `bse_lane` and `bse_top`
+     - clean `make signoff` passes 20 of 20 steps; lane and top SIGNOFF PASS in `signoff run` and `--release`; Release 2.0 signed off
+     - +0.094
+     - 0.00
+     - +0.100
+     - 0
+     - 0
+     - 297,170 (top cells)

@@ -17,17 +17,14 @@ column for the result register, and the north band with the register file, the c
 and the eight-strongest list at its east end. The routed lane, with its search pipeline
 gated, is in `runs/bse_lane_routed.png`.
 
-**Release 1.4 (commit `ea91559`) remains the signed-off release. Release 2.0 is not signed
-off.** One `make signoff` from a clean clone of commit `fda5976` built both levels, and
-every step passed but the top's sign-off, which failed `record` alone: the endpoints that
-the exceptions cover came to 2,664, and that commit's `runs/signoff.csv` held 2,666,
-recorded on the top's database before the ECO's hold margin was raised. The lane gives
-SIGNOFF PASS and `--release` PASS in that build, and the top passes its other 30 checks in
-both runs. The figures were recorded again on the same database in commit `13b34c3`, which
-changes nothing else, and `signoff run --release` from a checkout of `13b34c3` on that clean
-build gives SIGNOFF PASS on the top, 31 checks (Release 2.0 run). A clean `make signoff` of
-one commit that holds both is what Release 2.0 still needs. The targets table gives Release
-2.0's figures from that build, with Release 1.4's beside them.
+**Release 2.0 (commit `9b0c37b`) is signed off.** One `make signoff` from a clean clone of
+`9b0c37b`, with `build/` empty and the clone not advanced while it ran, passed all 20 steps,
+and `signoff run` and `signoff run --release` give SIGNOFF PASS on the lane (30 checks) and
+on the top (31 checks) in that build (Release 2.0 run). Release 1.4 (`ea91559`) stays
+rebuildable from its own commit. An earlier clean build of `fda5976`, with the same code,
+failed the top's `record` alone, on a figure that commit had recorded on an earlier database.
+Main has moved on since the release: the commits after `9b0c37b` and their state are listed
+under Since Release 2.0.
 
 ## Release 2.0
 
@@ -62,10 +59,16 @@ for pin shape and obstruction for obstruction (`make lef-compare`).
 
 | | |
 |---|---|
-| commit | `fda5976`, built from a clean clone with `build/` empty by `make signoff`, the clone not advanced while it ran (Release 2.0 run); `13b34c3` adds only the figures recorded again and the top's picture |
-| closed | lane SIGNOFF PASS and `--release` PASS (30 checks, setup +0.086 ns, hold +0.015 ns); top: every check but `record` in `signoff run` and `--release` of `fda5976` (30 of 31, setup +0.094 ns, hold +0.100 ns), and SIGNOFF PASS in `--release` from `13b34c3` on the same build; every other step of `make signoff` (19 of 20), among them flat timing, clock hops, scan shift, the reset check on the netlists, TopMetal2 spacing, the routed bus plan, the strict antenna deck, the drops fed at the strap ends at both corners and from one edge, the strap meeting, the idle power with its goal, and the hand-off views from Release 2.0's top with their read-back |
-| open | the top's `record` in the release commit's own run (one figure recorded on an earlier database), so no clean `make signoff` of one commit has passed every step; the idle causes listed under Known gaps |
-| rebuild | `make signoff` from a clean clone (157 minutes on 15 cores) |
+| commit | `9b0c37b`, built from a clean clone with `build/` empty by `make signoff`, the clone not advanced while it ran (Release 2.0 run); the code is that of `fda5976`, whose own clean build failed `record` alone |
+| closed | lane SIGNOFF PASS and `--release` PASS (30 checks, setup +0.086 ns, hold +0.015 ns); top SIGNOFF PASS and `--release` PASS (31 checks, setup +0.094 ns, hold +0.100 ns); every project check of `make signoff` (20 of 20), among them flat timing, clock hops, scan shift, the reset check on the netlists, TopMetal2 spacing, the routed bus plan, the strict antenna deck, the drops fed at the strap ends at both corners and from one edge, the strap meeting, the idle power with its goal, and the hand-off views from Release 2.0's top with their read-back |
+| open | the idle causes listed under Known gaps, each with its figure |
+| rebuild | `make signoff` from a clean clone (157 minutes on 15 cores with nothing else running; 198 minutes in the Release 2.0 run, which shared the machine with other runs) |
+
+## Since Release 2.0
+
+- `b2139db` adds `make lane-view-derate` and `make lane-view-flat`, which read a build and
+  change nothing in it. They show that the lane's timing views carry no derates (Lane view
+  derate run, and Known gaps).
 
 ## Release 1.4
 
@@ -174,7 +177,7 @@ views and their port timing against flat timing, and what was not checked.
 
 ## Targets
 
-| Target | Specification's limit | Measured (Release 2.0 run, commit `fda5976`; Release 1.4 run in brackets) |
+| Target | Specification's limit | Measured (Release 2.0 run, commit `9b0c37b`; Release 1.4 run in brackets) |
 |---|---|---|
 | core clock, lane | 102.3 MHz (9.775 ns) at the slow corner with 5% OCV, hold also at the fast corner | setup +0.086 ns, hold +0.015 ns (+0.495 and +0.047 ns) (sign-off, extracted) |
 | core and AHB-Lite clocks, top | 102.3 and 50 MHz, as above | setup +0.094 ns (func, slow), hold +0.100 ns (fast); both modes, all corners pass (+0.069 and +0.046 ns) |
