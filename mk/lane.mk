@@ -189,12 +189,18 @@ lane-views: $(LANE_BUILD)/views/done
 
 $(LANE_VIEW_FILES): $(LANE_BUILD)/views/done
 
-# The abstract LEF gets the antenna areas that the lane's own routed nets give each pin.
+# The abstract LEF gets the antenna areas that the lane's own routed nets give each pin. Each
+# Liberty view is write_timing_model's with its checks replaced by the derated constraints
+# timed in the same session, since the model leaves the SDC's derates out.
 $(LANE_BUILD)/views/done: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds flow/lane/views.tcl flow/common/antenna_lef.py \
-  flow/common/extraction.tcl
+  flow/common/extraction.tcl flow/lane/view_checks.tcl scripts/lane_view_derate.py
 	for corner in typ slow fast; do \
 	  LANE_CORNER=$$corner $(LANE_OPENROAD) flow/lane/views.tcl > $(LANE_BUILD)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_BUILD)/views_$$corner.log; exit 1; }; \
+	  python3 scripts/lane_view_derate.py --corner $$corner --expect nominal \
+	    --view $(LANE_BUILD)/views/bse_lane_$${corner}_nominal.lib --probe $(LANE_BUILD)/views/bse_lane_$${corner}_checks.tsv \
+	    --rows $(LANE_BUILD)/views/bse_lane_$${corner}_checks_rows.tsv --derated-view $(LANE_BUILD)/views/bse_lane_$$corner.lib \
+	    || exit 1; \
 	done
 	python3 flow/common/antenna_lef.py $(LANE_BUILD)/views/bse_lane.lef $(LANE_BUILD)/6_final.def \
 	  $(LANE_BUILD)/views/bse_lane_antenna.lef $(LANE_LEFS)

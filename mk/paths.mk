@@ -15,10 +15,10 @@ worst-paths:
 top-eco-correlation:
 	python3 scripts/timing_correlation.py --signoff-dir $(SIGNOFF_TOP_DIR) --eco-dir $(ECO_CHECK_DIR)
 
-# How far the lane's timing views, which write_timing_model writes without the SDC's derates,
-# lie below the derated constraint at each input, one corner a session, and a copy of each view
-# with the derated checks. Fails when the nominal constraints timed on the routed lane do not
-# reproduce a view's values. It reads the lane build as it stands and builds nothing.
+# The lane's views hold the derated checks that the views stage timed: each input's check timed
+# again in a session of its own, one corner a session, must give the view's value within 1 ps,
+# and the difference that the derates make is reported. It reads the lane build as it stands
+# and builds nothing.
 LANE_VIEW_DERATE_DIR := $(LANE_BUILD)/view_derate
 .PHONY: lane-view-derate
 lane-view-derate:
@@ -28,21 +28,20 @@ lane-view-derate:
 	  VIEW_DERATE_SPEF=$(LANE_BUILD)/views/bse_lane_$$corner.spef VIEW_DERATE_OUT=$(LANE_VIEW_DERATE_DIR)/$$corner.probe.tsv \
 	    openroad -exit -threads 2 -no_init scripts/lane_view_derate.tcl > $(LANE_VIEW_DERATE_DIR)/$$corner.log 2>&1 \
 	    || { tail -3 $(LANE_VIEW_DERATE_DIR)/$$corner.log; failed=1; continue; }; \
-	  python3 scripts/lane_view_derate.py --corner $$corner --view $(LANE_BUILD)/views/bse_lane_$$corner.lib \
-	    --probe $(LANE_VIEW_DERATE_DIR)/$$corner.probe.tsv --rows $(LANE_VIEW_DERATE_DIR)/$$corner.rows.tsv \
-	    --derated-view $(LANE_VIEW_DERATE_DIR)/bse_lane_$$corner.lib || failed=1; \
+	  python3 scripts/lane_view_derate.py --corner $$corner --expect derated --view $(LANE_BUILD)/views/bse_lane_$$corner.lib \
+	    --probe $(LANE_VIEW_DERATE_DIR)/$$corner.probe.tsv --rows $(LANE_VIEW_DERATE_DIR)/$$corner.rows.tsv || failed=1; \
 	done; exit $$failed
 
-# The top's slack at each lane input pin on the lane's views as written and on the derated
-# copies of lane-view-derate, against flat timing of both levels, from the sign-off runs'
+# The top's slack at each lane input pin on the lane's views and on write_timing_model's
+# nominal models beside them, against flat timing of both levels, from the sign-off runs'
 # netlists and parasitics: hold at the fast corner, setup at the slow, in func mode.
 LANE_VIEW_FLAT_DIR := $(LANE_BUILD)/view_flat
 .PHONY: lane-view-flat
 lane-view-flat:
 	mkdir -p $(LANE_VIEW_FLAT_DIR)
 	failed=0; pids=; for corner in fast slow; do \
-	  for how in flat views derated; do \
-	    lib=$(LANE_BUILD)/views/bse_lane_$$corner.lib; [ $$how = derated ] && lib=$(LANE_VIEW_DERATE_DIR)/bse_lane_$$corner.lib; \
+	  for how in flat views nominal; do \
+	    lib=$(LANE_BUILD)/views/bse_lane_$$corner.lib; [ $$how = nominal ] && lib=$(LANE_BUILD)/views/bse_lane_$${corner}_nominal.lib; \
 	    PLATFORM_DIR=$(TOP_PLATFORM) VIEW_FLAT_CORNER=$$corner VIEW_FLAT_HOW=$$( [ $$how = flat ] && echo flat || echo view ) \
 	    VIEW_FLAT_LIB=$$lib VIEW_FLAT_OUT=$(LANE_VIEW_FLAT_DIR)/$${how}_$$corner.tsv \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
@@ -52,6 +51,5 @@ lane-view-flat:
 	  done; \
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
-	[ $$failed = 0 ] || grep -l -i "error" $(LANE_VIEW_FLAT_DIR)/*.log; \
-	python3 scripts/lane_view_flat.py --dir $(LANE_VIEW_FLAT_DIR) --views views derated || failed=1; \
+	python3 scripts/lane_view_flat.py --dir $(LANE_VIEW_FLAT_DIR) --views views nominal || failed=1; \
 	exit $$failed

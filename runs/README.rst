@@ -485,3 +485,12 @@ file named in the first column.
      - 0
      - 0
      - 297,170 (top cells)
+   * - `lane_view_derate.rst` (working build of the commit after `4ed5b64`)
+     - `bse_top`
+     - top rebuilt on lane views with derated checks, ECO buffering the port-driven `test_mode`; ECO closes in two rounds; SIGNOFF PASS with the figures recorded; flat hold at the fast corner +0.063 ns (Release 2.0: +0.032 ns)
+     - +0.183
+     - 0.00
+     - +0.101
+     - 0
+     - 0
+     - 297,616 (top cells)

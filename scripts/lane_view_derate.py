@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Compares the check values of the lane's timing view at one corner with the constraints
-that scripts/lane_view_derate.tcl timed on the routed lane for each input and data edge, with
-the view SDC's derates and without. Prints, for each kind of check, how far the view lies
-below the derated constraint (positive: the view is optimistic at the top), writes the rows
-and, with --derated-view, a copy of the view whose checks hold the derated constraints. Exits
-1 when the nominal constraint does not reproduce a view value within 1 ps, when a check is in
-one file and not the other, or when a line cannot be read."""
+"""Compares the check values of a lane timing view at one corner with the constraints timed
+on the routed lane for each input and data edge (flow/lane/view_checks.tcl), with the view
+SDC's derates and without. With --expect nominal (write_timing_model's model) the nominal
+column must reproduce the view, and --derated-view writes a copy whose checks hold the
+derated constraints, which the views stage takes as the view. With --expect derated (the
+view as written) the derated column must reproduce it. Prints, for each kind of check, how far
+the derated constraint lies above the nominal one, writes the rows, and exits 1 when the
+expected column does not reproduce a view value within 1 ps, when a check is in one file and
+not the other, or when a line cannot be read."""
 import argparse
 import re
 import statistics
@@ -93,8 +95,12 @@ def main():
     parser.add_argument('--probe', required=True)
     parser.add_argument('--corner', required=True)
     parser.add_argument('--rows', required=True, help='per-check output table')
-    parser.add_argument('--derated-view', help='write the view with derated checks here')
+    parser.add_argument('--expect', required=True, choices=('nominal', 'derated'),
+                        help='the column that must reproduce the view')
+    parser.add_argument('--derated-view', help='with --expect nominal: write the view with derated checks here')
     args = parser.parse_args()
+    if args.derated_view and args.expect != 'nominal':
+        parser.error('--derated-view needs --expect nominal')
     try:
         text, view = read_view(args.view)
         probe = read_probe(args.probe)
@@ -108,19 +114,20 @@ def main():
         failures.append(f'{" ".join(key)}: timed on the lane, not in the view')
     gaps = {}
     with open(args.rows, 'w') as out:
-        out.write('port\tcheck\tedge\tview_ns\tnominal_ns\tderated_ns\toptimism_ns\n')
+        out.write('port\tcheck\tedge\tview_ns\tnominal_ns\tderated_ns\tderates_add_ns\n')
         for key in sorted(view.keys() & probe.keys()):
             derated, nominal = probe[key]
             value = view[key]
-            if abs(nominal - value) > TOLERANCE_NS:
-                failures.append(f'{" ".join(key)}: nominal {nominal:.4f} ns against the view\'s {value:.4f} ns')
-            gaps.setdefault(key[1], []).append((derated - value, f'{key[0]} ({key[2]})'))
-            out.write('\t'.join(key) + f'\t{value:.5f}\t{nominal:.5f}\t{derated:.5f}\t{derated - value:.5f}\n')
+            expected = nominal if args.expect == 'nominal' else derated
+            if abs(expected - value) > TOLERANCE_NS:
+                failures.append(f'{" ".join(key)}: {args.expect} {expected:.4f} ns against the view\'s {value:.4f} ns')
+            gaps.setdefault(key[1], []).append((derated - nominal, f'{key[0]} ({key[2]})'))
+            out.write('\t'.join(key) + f'\t{value:.5f}\t{nominal:.5f}\t{derated:.5f}\t{derated - nominal:.5f}\n')
     for kind in sorted(gaps):
         values = gaps[kind]
         worst = max(values)
-        print(f'lane view derate {args.corner} {kind}: {len(values)} values, view below the derated '
-              f'constraint by {min(values)[0]:.3f} to {worst[0]:.3f} ns (median '
+        print(f'lane view derate {args.corner} {kind}: {len(values)} values, the derated constraint above '
+              f'the nominal one by {min(values)[0]:.3f} to {worst[0]:.3f} ns (median '
               f'{statistics.median(v for v, _ in values):.3f}), most at {worst[1]}')
     for line in failures[:20]:
         print(f'  {line}')
@@ -131,7 +138,7 @@ def main():
         with open(args.derated_view, 'w') as out:
             out.write(derated_text(args.view, text, probe))
         print(f'lane view derate {args.corner}: derated view written to {args.derated_view}')
-    print(f'lane view derate {args.corner}: view reproduced: the nominal constraints give the view\'s '
+    print(f'lane view derate {args.corner}: view reproduced: the {args.expect} constraints give the view\'s '
           f'values within {TOLERANCE_NS * 1000:.0f} ps at every check')
     return 0
 

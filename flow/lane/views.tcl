@@ -18,8 +18,12 @@ scale_capacitance [dict get $capacitance_scale $corner]
 write_spef $views/bse_lane_$corner.spef
 read_spef $views/bse_lane_$corner.spef
 
-write_timing_model -library_name bse_lane_$corner $views/bse_lane_$corner.lib
+# The model holds the nominal checks; the views stage writes the view from it with the derated
+# checks that follow.
+write_timing_model -library_name bse_lane_$corner $views/bse_lane_${corner}_nominal.lib
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $views/bse_lane.lef
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/bse_lane.v
 }
+source flow/lane/view_checks.tcl
+puts "lane view checks $corner: [write_lane_input_checks $views/bse_lane_${corner}_checks.tsv] constraints"

@@ -127,25 +127,49 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # drivers still over their capacitance or slew limit
 # repair_design left the reset mux in front of lane 0 at 341 fF against 300 and counted the net
-# as repaired, so each driver that the timer still reports gets a buffer for all its loads.
+# as repaired, so each driver that the timer still reports gets a buffer for all its loads. A
+# slew limit is missed at the loads, so each violating pin stands for the driver of its net.
+# That driver can be a port: test_mode, which buffer_ports leaves alone since it is held by
+# case analysis, reached 2.541 ns against 2.507 at its loads once the route stage had put
+# diodes on it; its buffer goes beside the port.
 sta::redirect_string_begin
 report_check_types -max_capacitance -max_slew -violators
 set electrical [sta::redirect_string_end]
 set overloaded {}
 foreach {match name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $electrical] {
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+  if {$pin eq ""} {
     continue
   }
-  dict set overloaded [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_inst [$pin instance]]
+  set net [get_nets -of_objects $pin]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $drivers] == 1 && [llength $ports] == 0} {
+    set location [[sta::sta_to_db_inst [$drivers instance]] getLocation]
+  } elseif {[llength $drivers] == 0 && [llength $ports] == 1} {
+    set box [[$block findBTerm [get_full_name $ports]] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } else {
+    puts "eco: $name: net [get_full_name $net] has [llength $drivers] driving pins and [llength $ports] input ports, left"
+    continue
+  }
+  dict set overloaded [get_full_name $net] [list $location [llength $ports]]
 }
-dict for {net driver} $overloaded {
-  set location [$driver getLocation]
+set port_nets 0
+dict for {net entry} $overloaded {
+  lassign $entry location from_port
   insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
     -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
     -buffer_name load_buffer -net_name load_buffer_net
+  puts "eco: overloaded net $net buffered"
+  incr port_nets $from_port
 }
 puts "eco: [dict size $overloaded] overloaded drivers buffered"
+# a port's new buffer drives all of the port's loads, over a cell's capacitance limit, so the
+# repair runs again to build its tree
+if {$port_nets} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # slow stages on failing paths
 # The repair left a sum-bus input path at -0.145 ns, on which a one-strength NAND with no larger

@@ -69,6 +69,17 @@ for pin shape and obstruction for obstruction (`make lef-compare`).
 - `b2139db` adds `make lane-view-derate` and `make lane-view-flat`, which read a build and
   change nothing in it. They show that the lane's timing views carry no derates (Lane view
   derate run, and Known gaps).
+- The commit after `4ed5b64` writes the lane's views with derated checks: the views stage
+  replaces each check of `write_timing_model`'s model with the constraint timed with the
+  derates in the same session. The top's ECO now buffers a port-driven net that misses its
+  slew limit (`test_mode`, which `buffer_ports` leaves alone). The top was rebuilt on those
+  views in a working build: its ECO closes in two rounds, `signoff run` gives SIGNOFF PASS
+  (30 checks, record not applicable since that run recorded the figures now in
+  `runs/signoff.csv`), setup +0.183 ns and hold +0.101 ns, and flat timing gives hold
+  +0.063 ns at the fast corner against Release 2.0's +0.032 ns (Lane view derate run,
+  sections Top rebuilt on views with derated checks and Sign-off of the rebuilt top). The
+  lane itself is unchanged. No clean `make signoff` of this commit has run yet, so it is no
+  release, and the `--release` runs on it are still to come.
 
 ## Release 1.4
 
@@ -230,17 +241,17 @@ cells.
   better than flat timing did; and the top balances its port registers against the mean of
   all the clock's registers as sign-off does, while the lane keeps the mean of its port
   registers, which its sign-off passes.
-- The lane's timing views carry no derates: `write_timing_model` writes each check from the
-  lane's nominal delays, and as a scalar. Against flat timing of both levels, the top reads
+- Release 2.0's lane views carry no derates: `write_timing_model` writes each check from the
+  lane's nominal delays, and as a scalar. Against flat timing of both levels, its top reads
   the checks into the lanes up to 0.110 ns optimistic for hold at the fast corner and up to
-  0.663 ns for setup at the slow corner (`make lane-view-derate`, `make lane-view-flat`, Lane
-  view derate run). At the 59 ps path above the view lies 74 ps below the derated
-  constraint; the 15 ps between the two was not traced. Copies of the views with derated
-  checks come within 0.011 ns of flat timing for hold; setup stays up to 0.468 ns
-  optimistic where a long top wire brings a slow edge to a lane pin, with at least 2.9 ns of
-  slack there. The top's flow and its `signoff run` time on the views as written; flat timing
-  of both levels does not, and it passes in both modes at every corner. Derated views need a
-  rebuild and new sign-off of the top, which Release 2.0 does not have.
+  0.663 ns for setup at the slow corner (Lane view derate run). At the 59 ps path above the
+  view lies 74 ps below the derated constraint; the 15 ps between the two was not traced.
+  Release 2.0's flow and its `signoff run` time the top on those views; flat timing of both
+  levels does not, and it passes in both modes at every corner. Since Release 2.0 the views
+  stage writes the derated checks (Since Release 2.0); on the top rebuilt with them the
+  views read hold within 0.011 ns of flat timing, and setup still up to 0.474 ns optimistic
+  where a long top wire brings a slow edge to a lane pin, since the checks stay scalars
+  (at least 2.3 ns of slack there).
 - Test-mode resets are specified with both clocks held only. With the clocks running,
   `rst_n` near an `hclk` edge can change a transfer's registers at that edge, and a reset
   of both with `hresetn` released first sets `STATUS.CORE_RESET`. In functional mode a
@@ -328,7 +339,7 @@ channels, and the columns and the band at 52% fill).
 | `make lane-clock-report`, `make top-clock-report`, `make top-clock-hops` | skew, insertion delay and clock-pin slew at every corner and mode, as sign-off reads them; the insertion into each lane copy and the skew at every bus hop and crossing |
 | `make lane-scan-shift`, `make top-scan-shift` | shift through every chain of the final netlists |
 | `make flat-timing`, `make tm2-spacing`, `make top-bus-plan-routed`, `make top-check-floorplan` | the cross-level checks on the final top, and the top's row, channels (at most 25 um), region fill and port sides |
-| `make lane-view-derate`, `make lane-view-flat` | how far the lane's timing views lie below the derated constraint at each input and corner, with derated copies of the views (fails when the constraints timed without derates do not reproduce a view); and the top's slack at each lane input on both sets of views against flat timing |
+| `make lane-view-derate`, `make lane-view-flat` | each lane view's checks against the constraints timed again with and without the derates (fails unless the views hold the derated ones within 1 ps); and the top's slack at each lane input on the views and on `write_timing_model`'s nominal models against flat timing |
 | `make worst-paths`, `make top-eco-correlation` | the five worst setup and hold paths of each level and mode, and the top's own timing ECO against sign-off's timing at the 20 worst endpoints of each check |
 | `make top-antenna-strict` | the kit's antenna deck, made stricter at run time, in deep mode on the top's GDS |
 | `make bench`, `make latency`, `make xcheck`, `make xcheck-netlist` | the benches alone; the last runs the four-state reset check on the final netlists |
