@@ -13,16 +13,16 @@ bse_lane,synth_cells,14630
 bse_lane,timed_endpoints,11394
 bse_lane,wire_length_um,1.09949e+06
 bse_top,bench_cycles_per_cell_bin,162
-bse_top,cell_area_um2,297616
+bse_top,cell_area_um2,296732
 bse_top,core_area_um2,8.87031e+06
 bse_top,die_area_um2,9.02315e+06
 bse_top,excepted_endpoints,2664
 bse_top,exceptions,9
-bse_top,hold_slack_ns,0.10124
+bse_top,hold_slack_ns,0.100658
 bse_top,max_delays_ns,49.775
 bse_top,period_ns,9.775
-bse_top,power_mw,79.9348
-bse_top,setup_slack_ns,0.182986
+bse_top,power_mw,63.7236
+bse_top,setup_slack_ns,0.173118
 bse_top,synth_cells,13152
 bse_top,timed_endpoints,12160
-bse_top,wire_length_um,1.6057e+06
+bse_top,wire_length_um,1.62096e+06
