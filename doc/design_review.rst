@@ -417,8 +417,12 @@ read the RTL to build cases, and compared the changed top with the previous one 
 port in every 0.5 ns of all 12 bench runs, from a reset and from a random start, with no
 mismatch after the first reset. A testbench of its own drove each changed module beside
 its previous version with random traffic for 16 million cycles (the queue full for about
-280,000 of them, with about 5,400 asynchronous resets) without a mismatch. It found no
-fault in the gated RTL. Rows H1 to H3 are its findings.
+280,000 of them, with about 5,400 asynchronous resets) without a mismatch, with `scan_en` raised in bursts and the test mode changed with the
+resets settled. The top's comparison ran, among the 12, the bench's reset runs
+(`reset_core`, `reset_ahb`, `reset_sweep`, `reset_held`, `reset_held_core`), `withheld`,
+whose survivors leave after the window's last millisecond, and `workload`, in which the
+four lanes' survivors meet. It
+found no fault in the gated RTL. Rows H1 to H3 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -452,4 +456,5 @@ The review also named two timing risks that only the rebuilt top could settle. T
 0.99 ns after the mean clock arrival, against 0.5 ns), and `res_data` went back to the
 clock tree. The second, the 132 input registers on the gain gate's tree across the west
 column, changes their hold from `sum_data` and their spread against `in_valid`. It is
-judged by the top's sign-off (slack and clocks).
+judged by the top's sign-off (slack and clocks), which passes on the top's working build of
+`e3330fb` (Clock power run).

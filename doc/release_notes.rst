@@ -35,8 +35,16 @@ signoff` of it has run, so it is no release yet. The RTL is frozen at commit `27
   typical corner, and 63.72 mW busy at the slow corner (79.91 mW). Global routing took the
   bus register's nets around lane 0 (6 mm for a 0.4 mm hop), for a cause not yet found
   (Clock power run, section Top). The top rebuilt from the tree stage on `e3330fb`, which moves
-  the gates before the fanout split, passes slack, clocks, electrical and corners (setup
-  +0.173 ns, hold +0.101 ns) and draws 6.475 mW idle at the slow corner.
+  the gates before the fanout split, gives SIGNOFF PASS (30 checks, setup +0.173 ns, hold
+  +0.101 ns, figures recorded at `e8caf30`) and draws 6.475 mW idle and 63.72 mW busy at the
+  slow corner, 7.497 and 78.49 mW at the typical. The 18 project steps of `make signoff`
+  after the two levels' sign-off pass on that build, and `make lef-compare` against Release
+  2.0 passes at both levels.
+- The lane views meet the 10 ps bar against flat timing but for hold at two lane-to-lane
+  pins, `sin_data[85]` (up to 0.048 ns optimistic at the slow corner) and `sin_data[67]`
+  (0.014 ns), whose drivers stand 301 um inside the upstream lane; the least flat hold
+  slack there is 1.204 ns at the slow corner and 0.395 ns at the fast (Clock power run,
+  section Lane views against flat timing).
 
 Release 2.0
 -----------

@@ -530,3 +530,12 @@ file named in the first column.
      - 0
      -
      -
+   * - `clock_power.rst` (working build of `e3330fb`, whole sign-off)
+     - `bse_top`
+     - `signoff run --record`: SIGNOFF PASS with 30 checks; the 18 project steps after the two levels' sign-off pass; `make lef-compare` against Release 2.0 passes at both levels; `make lane-view-flat` fails on hold at two lane-to-lane pins (up to 0.048 ns optimistic, flat slack 1.204 ns or more at the slow corner)
+     - +0.173
+     - 0.00
+     - +0.101
+     - 0
+     - 0
+     - 296,732 (top cells)

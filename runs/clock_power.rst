@@ -110,6 +110,9 @@ recording run).
    * - busy power, sustained workload, slow corner
      - 18.874 mW
      - 14.980 mW
+   * - busy power, sustained workload, typical corner
+     - 23.40 mW
+     - 18.46 mW (`make power-typical`)
    * - clock power while busy, slow corner
      - 6.497 mW
      - 3.064 mW
@@ -210,9 +213,53 @@ first (commit `e3330fb`), and the top rebuilt from the tree stage with it gave::
 
 The ECO's own check still counts one electrical miss, which sign-off does not. The route
 stage's hold repair stopped on its own legalization in all four tries and left hold at
--0.203 ns on global-route parasitics, which the ECO's three rounds closed. The rest of
-sign-off (bench on the netlist, equivalence, DRC, LVS, antennas, grid, drop and record) was
-not run on either top.
+-0.203 ns on global-route parasitics, which the ECO's three rounds closed.
+
+Whole sign-off of the rebuilt top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full `signoff run signoff/bse_top.toml --record` ran on that top afterwards (commit
+`e8caf30` holds its record)::
+
+   figures: bench_cycles_per_cell_bin=162 synth_cells=13152 ... cell_area_um2=2.9673e+05 wire_length_um=1.621e+06 power_mw=63.724 period_ns=9.775 setup_slack_ns=0.17312 hold_slack_ns=0.10066 timed_endpoints=12160 exceptions=9 excepted_endpoints=2664 max_delays_ns=49.775
+   SIGNOFF PASS bse_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The 18 project steps of `make signoff` that follow the two levels' sign-off then ran on the
+same build and passed, among them::
+
+   flat func slow: setup WNS 0.173 ns, TNS 0.000 ns, hold WNS 0.080 ns, TNS 0.000 ns
+   flat func fast: setup WNS 3.448 ns, TNS 0.000 ns, hold WNS 0.064 ns, TNS 0.000 ns
+   flat shift slow: setup WNS 0.891 ns, TNS 0.000 ns, hold WNS 0.238 ns, TNS 0.000 ns
+   flat shift fast: setup WNS 6.456 ns, TNS 0.000 ns, hold WNS 0.064 ns, TNS 0.000 ns
+   PASS top Liberty against flat, slow, typ, fast: 0 port groups or ports beyond 0.010 ns
+
+`make lef-compare` against Release 2.0's hand-off folder gave::
+
+   PASS bse_lane: size (1240.0, 1488.0), 486 pins with 518 equal shapes, 6 obstruction rectangles, 0 differences
+   PASS bse_top: size (5223.36, 1727.46), 334 pins with 367 equal shapes, 7 obstruction rectangles, 0 differences
+
+Lane views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`make lane-view-flat` on this top, with the lane views of the lane's working build, fails
+the 10 ps bar on hold at two lane-to-lane pins and passes it everywhere else (setup at every
+pin and corner within +0.007 ns optimistic, hold from the top and from the ports never
+optimistic)::
+
+   slow hold views, clk launch from lane: 645 pins, view minus flat -0.007 to +0.048 ns, most at u_lane1/sin_data[85] (flat 2.709 ns): FAIL: 6 pins over 10 ps
+   typ hold views, clk launch from lane: 645 pins, view minus flat -0.006 to +0.025 ns, most at u_lane1/sin_data[85] (flat 1.602 ns): FAIL: 3 pins over 10 ps
+   fast hold views, clk launch from lane: 645 pins, view minus flat -0.004 to +0.014 ns, most at u_lane1/sin_data[85] (flat 0.987 ns): FAIL: 3 pins over 10 ps
+
+The pins over 10 ps are `sin_data[85]` (+0.046 to +0.048 ns at the slow corner) and
+`sin_data[67]` (+0.013 to +0.014 ns) of lanes 1 to 3, driven by the upstream lane's
+`sout_data[85]` and `sout_data[67]`. Their output buffers (`sg13g2_buf_4`) stand 301 um
+west of the east edge, against 70 to 90 um for their neighbours (`sout_data[84]`,
+`sout_data[66]`). A clock-to-output arc holds one delay for the buffer and that wire, and
+the arc's table, taken at the lumped load, is later than what flat timing gives the buffer
+behind the wire's resistance. The least flat hold slack at these pins is 1.204 ns at the
+slow corner and 0.395 ns at the fast corner (`u_lane3/sin_data[67]`), so the optimism
+hides no failure. The lane's placement of these two buffers was not changed in this
+release.
 
 Idle power
 ----------
@@ -259,8 +306,11 @@ The sustained workload (`signoff run --only power`, each lane at its own sign-of
 power) draws 63.72 mW at the slow corner on both tops, against Release 2.0's 79.91 mW.
 Taken over the 742 us of that run (1,152 cell-bins), a window's search at `BIN_COUNT` 32
 (4,096 cell-bins) costs 168 uJ (Release 2.0: 211 uJ), and the window average at the slow
-corner (specification, section Power) is 7.80 mW (17.77 mW). The busy power and the window
-average at the typical corner were not measured.
+corner (specification, section Power) is 7.80 mW (17.77 mW). On the rebuilt top, `make
+power-typical` (each lane at its typical power) gave 78.49 mW busy for the whole design and
+18.46 mW for a lane at the typical corner (Release 2.0: 99.01 and 23.40 mW); a window's
+search costs 207 uJ there (261 uJ), and the window average with 7.497 mW idle is 9.13 mW
+(21.72 mW).
 
 The repeaters on long clock wires are now the largest single cause: 1.085 mW, 16.7% of
 the whole design's idle power, most of them on the wires from the region roots to the gates

@@ -10,8 +10,8 @@ AHB-Lite registers. The top, `bse_top`, holds four instances of one hardened lan
 
 <img src="runs/top_routed.png" width="600" alt="bse_top routed: four lanes in a row, the sum column on the west, the result column on the east, the register band on the north">
 
-The picture is the routed top of Release 2.0 (Clock gating run, working build of
-`fda5976`), with the lanes drawn as abstracts. The routed lane is in `runs/bse_lane_routed.png`.
+The picture is the routed top of Release 2.1's working build of `e3330fb` (Clock power run),
+with the lanes drawn as abstracts. The routed lane is in `runs/bse_lane_routed.png`.
 
 ## Status
 
@@ -22,11 +22,11 @@ item is pending (there is no `signoff/pending`). Each release, with its commit a
 figures, is in the [Release notes](doc/release_notes.rst).
 
 **Release 2.1 is not signed off.** Its RTL is frozen at commit `2766098`, and no clean
-`make signoff` of it has run. In a working build of that commit the lane passes `signoff
-run` (setup +0.453 ns, hold +0.064 ns) and draws 0.786 mW idle at the slow corner
-(Release 2.0: 3.047 mW). The top's working build of `e3330fb` passes sign-off's slack,
-clocks, electrical and corners items (setup +0.173 ns, hold +0.101 ns); the rest of its
-sign-off was not run, and its figures are not recorded. On it the whole design draws
+`make signoff` of it has run. In working builds the lane (of `2766098`) and the top (of
+`e3330fb`) give SIGNOFF PASS in `signoff run` (29 and 30 checks), with their figures
+recorded: lane setup +0.453 ns and hold +0.064 ns, top setup +0.173 ns and hold +0.101 ns.
+The 18 project steps of `make signoff` after the two levels' sign-off pass on that build,
+and `make lef-compare` against Release 2.0 passes at both levels. The whole design draws
 6.475 mW idle at the slow corner, against the goal of 8.11 mW and Release 2.0's 16.225 mW,
 and 63.72 mW busy (79.91 mW) (Clock power run).
 
@@ -68,9 +68,9 @@ cells.
 
 The Release notes, section Release 2.0, give each gap with its figures and cause.
 
-- Release 2.0's four idle causes above 5% (a lane's clock tree, port-register delay cells and result station, and the top's own trees) are cut in Release 2.1's RTL and flow, which has no clean build yet. A lane of it draws 0.786 mW idle at the slow corner, most of it in the repeaters on long clock wires (0.373 mW).
+- Release 2.0's four idle causes above 5% (a lane's clock tree, port-register delay cells and result station, and the top's own trees) are cut in Release 2.1's RTL and flow. Of its 6.475 mW idle at the slow corner (working build), the causes above 5% are the repeaters on long clock wires (0.373 mW a lane, 1.085 mW at the top), the top's registers (0.719 mW), each lane's free tree (0.168 mW a lane) and SRAMs (0.137 mW a lane), and the top's east and west region trees (0.402, 0.321 mW) (Clock power run).
 - Three flow limits rest on single cases: the ECO's 0.8 ns stage threshold, its 0.1 ns hold margin, and the port-register balance of each level.
-- Release 2.0's lane views carry no derates (hold up to 0.110 ns and setup up to 0.663 ns optimistic against flat timing, which passes). Release 2.1 writes checks and clock-to-output arcs as tables over slew. On the working build of `49c0097` (Release 2.0's lane) they meet the 10 ps bar but for hold at lane-to-lane pins, up to 0.069 ns at the slow corner (`sin_data[17]`, flat slack 0.558 ns or more), where flat timing keeps less of the driving lane's wire than the views; not yet judged on a Release 2.1 top.
+- Release 2.0's lane views carry no derates (hold up to 0.110 ns and setup up to 0.663 ns optimistic against flat timing, which passes). Release 2.1 writes checks and clock-to-output arcs as tables over slew. On Release 2.1's working build they meet the 10 ps bar but for hold at two lane-to-lane pins, `sin_data[85]` and `sin_data[67]`, up to 0.048 ns optimistic at the slow corner (flat slack 1.204 ns or more; 0.395 ns at the fast corner), whose drivers stand 301 um inside the upstream lane, a wire that one clock-to-output arc cannot model (`make lane-view-flat`, Clock power run).
 - Test-mode resets are specified with both clocks held only. Other cases are listed misses of the handshake testbench (design review rows E3, E4, E6).
 - A deselected SRAM keeps one enable at 1. A lane's SRAMs draw 0.137 mW idle, below the 5% that called for a cut.
 - The core-reset marker is outside the scan chains, because it loads a constant.
