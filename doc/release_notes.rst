@@ -33,8 +33,9 @@ signoff` of it has run, so it is no release yet. The RTL is frozen at commit `27
   clock loads against 8. The rest of sign-off was not run on it. The whole design draws
   6.480 mW idle at the slow corner (goal 8.11 mW, Release 2.0 16.225 mW), 7.503 mW at the
   typical corner, and 63.72 mW busy at the slow corner (79.91 mW). Global routing took the
-  bus register's nets around lane 0 (6 mm for a 0.4 mm hop), for a cause not yet found
-  (Clock power run, section Top). The top rebuilt from the tree stage on `e3330fb`, which moves
+  bus register's nets around lane 0 (6 mm for a 0.4 mm hop), because the west column's
+  vertical tracks just above lane 0's pins are about 7 short (Clock power run, section Bus
+  register detours). The top rebuilt from the tree stage on `e3330fb`, which moves
   the gates before the fanout split, gives SIGNOFF PASS (30 checks, setup +0.173 ns, hold
   +0.101 ns, figures recorded at `e8caf30`) and draws 6.475 mW idle and 63.72 mW busy at the
   slow corner, 7.497 and 78.49 mW at the typical. The 18 project steps of `make signoff`

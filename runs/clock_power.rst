@@ -179,7 +179,7 @@ lane 0's `sin_data` pins, about 0.4 mm) around lane 0, 6 mm each. The total wire
 stopped the repair (DPL-0036) and left the parasitics inconsistent (EST-0104), so the route
 stage now finishes that repair on placement parasitics and restarts the incremental route
 before hold repair. A tree stage without the gate moves gave the same detours, so the gate
-moves are not their cause, which was not found in this run. The routed top came to setup
+moves are not their cause (section Bus register detours). The routed top came to setup
 +0.301 ns and hold +0.043 ns on global-route parasitics, with no DRC, and its ECO's first
 round started from setup -0.624 ns, hold -0.051 ns and 103 electrical misses. Its three
 rounds ended at::
@@ -237,6 +237,66 @@ same build and passed, among them::
 
    PASS bse_lane: size (1240.0, 1488.0), 486 pins with 518 equal shapes, 6 obstruction rectangles, 0 differences
    PASS bse_top: size (5223.36, 1727.46), 334 pins with 367 equal shapes, 7 obstruction rectangles, 0 differences
+
+Bus register detours
+~~~~~~~~~~~~~~~~~~~~
+
+Global route was repeated from the tree stage's database of this top and of Release 2.0's
+build, with the route stage's own layers and adjustments, and each reproduced its route
+log's wire length (2,133,165 and 1,905,285 um). Both start with vertical overflow at the
+same place, the west column between x = 0 and 144 um just above lane 0's `sin_*` pin band
+(y = 165 to 240 um). Release 2.0's clears in 9 iterations. This top's stalls from the 10th
+to the 31st at 15 to 20 gcells one track over, on the rows at y = 180 to 201.6 um::
+
+   Vertical congestion ... capacity:21 usage:22 overflow:1 bbox = (72.0, 180.0) - (79.2, 187.2)
+
+A gcell there has 21 vertical tracks after the adjustments (9 on Metal2, 12 on Metal4), 15
+under the TopMetal1 straps, about 371 across the column. The crossings of those rows, from
+the guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets crossing y = 180 to 201.6 um in the west column
+     - Release 2.0
+     - Release 2.1 working build
+   * - `bus_data` to lane 0
+     - 109.5
+     - 69.0 (the rest taken around lane 0)
+   * - sum ports to the input register
+     - 108.0
+     - 105.2
+   * - `u_sum_in` logic and others
+     - 75.8
+     - 86.2
+   * - repair buffers
+     - 35.2
+     - 43.8
+   * - clock nets
+     - 11.0
+     - 16.2
+   * - other `sin_*` fields
+     - 17.0
+     - 14.0
+
+Release 2.0 carried 360 of the 371 tracks, and this top needs about 378. The rise is spread
+over the input register's gain-gate tree (64 clock nets driven in the column, against 6),
+hold cells and repair buffers on the same rows, so no one change tips it. The way around
+runs up the column, along the register band, down the channel between lanes 0 and 1, west
+under lane 0 in its bottom 3.15 um, which its obstruction leaves open, and up to the pin
+(up to 6.4 mm). The two lane abstracts have the same pins and obstructions, the route
+settings are those of Release 2.0, and the halo between the column and lane 0 holds no cell
+in either build.
+
+One trial with Metal4's adjustment lowered from 0.15 to 0.05 (two more tracks a gcell in the
+column) routed with no overflow in 4 iterations, no `sin_*` net over 2 mm and 1,914,480 um of
+wire, with setup +0.260 ns on global-route parasitics. It was not taken further than global
+route, and Metal4 would be nearly full at the column's foot, so the detailed route there is
+unchecked. The released flow keeps 0.15, and its top passes sign-off with the detours.
+
+The same trial showed that the bus register's flops spread from y = 34 to 1,286 um over the
+column in both releases, so their wires to lane 0 run up to 1.4 mm, where the bus plan gives
+up to 130 um for that segment. The bus plan check does not measure this segment.
 
 Lane views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

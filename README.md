@@ -83,6 +83,8 @@ The Release notes, section Release 2.0, give each gap with its figures and cause
 - The lane ECO's own extraction scales resistance with capacitance. The lane passes on sign-off's extraction.
 - The end-fed drop is static with ideal strap ends. From one edge it is within 0.2 points of 3%, so the chip must feed both ends.
 - The straps cover 20.3% of the top on TopMetal2, under the kit's 25% (TM2.c), which the chip must make up. TM2.bR at the strap meeting rests on the project's check.
+- Global routing takes up to 41 of the bus register's nets to lane 0 around the lane (up to 6.4 mm), because the west column's vertical tracks just above lane 0's pins are about 7 short. The top passes sign-off with the detours. Lowering Metal4's adjustment to 0.05 removed them at global route in one trial, not taken further (Clock power run, section Bus register detours).
+- The bus register's flops spread over the west column, so their wires to lane 0 run up to 1.4 mm, against the bus plan's 130 um, in Release 2.0 too. The bus plan check does not measure that segment.
 - Short blocks repeat across units and scripts, as `duplicates` lists.
 
 ## RTL freeze
