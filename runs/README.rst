@@ -539,3 +539,12 @@ file named in the first column.
      - 0
      - 0
      - 296,732 (top cells)
+   * - `clock_power.rst` (build of its own from the tree stage of `e3330fb`, Metal4 adjustment 0.05)
+     - `bse_top`
+     - the bus register's detours around lane 0 are gone (1,914,480 um at global route); slack, electrical, corners and routing pass, clocks misses the `clk` port-register bar by 0.010 ns; not taken into the flow
+     - +0.236
+     - 0.00
+     - +0.094
+     - 0
+     - 0
+     -

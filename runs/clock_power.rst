@@ -290,9 +290,24 @@ in either build.
 
 One trial with Metal4's adjustment lowered from 0.15 to 0.05 (two more tracks a gcell in the
 column) routed with no overflow in 4 iterations, no `sin_*` net over 2 mm and 1,914,480 um of
-wire, with setup +0.260 ns on global-route parasitics. It was not taken further than global
-route, and Metal4 would be nearly full at the column's foot, so the detailed route there is
-unchecked. The released flow keeps 0.15, and its top passes sign-off with the detours.
+wire, with setup +0.260 ns on global-route parasitics. The route and ECO stages were then run
+with that adjustment from this top's tree stage, in a build of their own, and `signoff run
+--only slack,clocks,electrical,corners,routing` judged the result::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/slow_1p08V_125C/clk: 0.5097 ns (at most 0.5), u_cfg_sync/list_copied$_DFF_PN0_/CLK at 4.573, mean 4.063; 1 of 223 port registers over
+   figures: wire_length_um=1.6062e+06 period_ns=9.775 setup_slack_ns=0.23617 hold_slack_ns=0.093831
+
+The detours are gone and setup rises from +0.173 to +0.236 ns, but the same tree, routed
+otherwise, puts `list_copied` 0.09 ns later against the mean, over the port-register bar that
+this top meets by 0.033 ns (0.467 ns). The hold repair of the route stage still stopped on
+its own legalization (DPL-0036) in that trial, with 10 of 13 hold buffers placed over the
+lanes, so the detours do not cause that either. The released flow keeps 0.15, and its top
+passes sign-off with the detours.
 
 The same trial showed that the bus register's flops spread from y = 34 to 1,286 um over the
 column in both releases, so their wires to lane 0 run up to 1.4 mm, where the bus plan gives

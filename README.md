@@ -69,7 +69,7 @@ cells.
 The Release notes, section Release 2.0, give each gap with its figures and cause.
 
 - Release 2.0's four idle causes above 5% (a lane's clock tree, port-register delay cells and result station, and the top's own trees) are cut in Release 2.1's RTL and flow. Of its 6.475 mW idle at the slow corner (working build), the causes above 5% are the repeaters on long clock wires (0.373 mW a lane, 1.085 mW at the top), the top's registers (0.719 mW), each lane's free tree (0.168 mW a lane) and SRAMs (0.137 mW a lane), and the top's east and west region trees (0.402, 0.321 mW) (Clock power run).
-- Three flow limits rest on single cases: the ECO's 0.8 ns stage threshold, its 0.1 ns hold margin, and the port-register balance of each level.
+- Three flow limits rest on single cases: the ECO's 0.8 ns stage threshold, its 0.1 ns hold margin, and the port-register balance of each level. The top's `clk` port registers lie within 0.467 ns of their mean against sign-off's 0.5 ns, and a route with other layer adjustments put `u_cfg_sync.list_copied` 0.010 ns over.
 - Release 2.0's lane views carry no derates (hold up to 0.110 ns and setup up to 0.663 ns optimistic against flat timing, which passes). Release 2.1 writes checks and clock-to-output arcs as tables over slew. On Release 2.1's working build they meet the 10 ps bar but for hold at two lane-to-lane pins, `sin_data[85]` and `sin_data[67]`, up to 0.048 ns optimistic at the slow corner (flat slack 1.204 ns or more; 0.395 ns at the fast corner), whose drivers stand 301 um inside the upstream lane, a wire that one clock-to-output arc cannot model (`make lane-view-flat`, Clock power run).
 - Test-mode resets are specified with both clocks held only. Other cases are listed misses of the handshake testbench (design review rows E3, E4, E6).
 - A deselected SRAM keeps one enable at 1. A lane's SRAMs draw 0.137 mW idle, below the 5% that called for a cut.
@@ -83,7 +83,7 @@ The Release notes, section Release 2.0, give each gap with its figures and cause
 - The lane ECO's own extraction scales resistance with capacitance. The lane passes on sign-off's extraction.
 - The end-fed drop is static with ideal strap ends. From one edge it is within 0.2 points of 3%, so the chip must feed both ends.
 - The straps cover 20.3% of the top on TopMetal2, under the kit's 25% (TM2.c), which the chip must make up. TM2.bR at the strap meeting rests on the project's check.
-- Global routing takes up to 41 of the bus register's nets to lane 0 around the lane (up to 6.4 mm), because the west column's vertical tracks just above lane 0's pins are about 7 short. The top passes sign-off with the detours. Lowering Metal4's adjustment to 0.05 removed them at global route in one trial, not taken further (Clock power run, section Bus register detours).
+- Global routing takes up to 41 of the bus register's nets to lane 0 around the lane (up to 6.4 mm), because the west column's vertical tracks just above lane 0's pins are about 7 short. The top passes sign-off with the detours. Lowering Metal4's adjustment to 0.05 removed them in one trial through the ECO (setup +0.236 ns), which missed the port-register bar by 0.010 ns (Clock power run, section Bus register detours).
 - The bus register's flops spread over the west column, so their wires to lane 0 run up to 1.4 mm, against the bus plan's 130 um, in Release 2.0 too. The bus plan check does not measure that segment.
 - Short blocks repeat across units and scripts, as `duplicates` lists.
 
