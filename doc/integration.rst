@@ -19,12 +19,13 @@ Hand-off views
 `make handoff` writes every view under `build/handoff/`. None of them is kept in the
 repository, because each is rebuilt from the committed sources. The top's views come
 from the top's own database, whose grid stage runs the straps to both die edges (Power).
-Those of Release 1.4 came from its status handshake ECO; those of Release 2.0 from the
-rebuilt top, whose LEF equals Release 1.4's. The top's Liberty views are an early and a late view for
+Those of Release 1.4 came from its status handshake ECO; those of Releases 2.0 and 2.1 from
+the rebuilt top, whose LEF equals Release 1.4's. The top's Liberty views are an early and a late view for
 each corner, written from flat timing with sign-off's 5% OCV (Port timing of the Liberty
 views). The lane's Liberty view is written by the timing model in a session with that
-corner alone, from an SDC without a driving cell on the clock port, and holds nominal
-delays. Every Liberty view gives VDD and VSS as `pg_pin` groups (primary power and
+corner alone, from an SDC without a driving cell on the clock port. Since Release 2.1 its
+input checks are tables over clock and data slew and its clock-to-output arcs tables over
+clock slew and load, both with the derates of the lane's constraints (Lane view derate run). Every Liberty view gives VDD and VSS as `pg_pin` groups (primary power and
 ground, with a `voltage_map` at the corner's supply), and every signal pin names both
 as its related supplies. The supply pins are added when the views are copied into
 `build/handoff/`, so the lane views that the top's own build reads keep VDD and VSS as
@@ -225,17 +226,17 @@ and the block contains every synchronizer that it needs.
      - Period, func (ns)
      - Period, shift (ns)
      - Uncertainty, setup and hold (ns)
-     - Mean arrival at the registers, slow and fast (ns, Release 2.0 run; Release 1.1 run in brackets)
+     - Mean arrival at the registers, slow and fast (ns, Release 2.1 run; Release 2.0 run in brackets)
    * - `clk`
      - 9.775
      - 40.0
      - 0.29, 0.05
-     - 5.604, 2.262 (4.747, 1.955)
+     - 4.016, 1.673 (5.604, 2.262)
    * - `hclk`
      - 20.0
      - 40.0
      - 0.6, 0.05
-     - 1.816, 0.727 (1.634, 0.688)
+     - 1.316, 0.527 (1.816, 0.727)
 
 The mean arrival is the block's own clock insertion from the port, as sign-off reads it at
 the top's registers with an `sg13g2_buf_4` on the clock port. The Liberty views carry the

@@ -6,46 +6,95 @@ by `make signoff` from a clean clone with `build/` empty. Figures name the run t
 them, as listed in Runs. A path or make target that has since left main is that of the
 release's commit.
 
-Release 2.1 (in progress)
--------------------------
+Release 2.1
+-----------
 
-Release 2.1 cuts the idle power again and takes the lane's margins back. No clean `make
-signoff` of it has run, so it is no release yet. The RTL is frozen at commit `2766098`.
+Release 2.1 (commit `e8caf30`) is signed off. One `make signoff` from a clean clone of
+`e8caf30`, with `build/` empty and the clone not advanced while it ran, passed all 20
+steps. `signoff run` and `signoff run --release` give SIGNOFF PASS on the lane (30 checks)
+and on the top (31 checks) in that build (Release 2.1 run).
 
+Release 2.1 cuts the idle power again and takes the lane's margins back. The whole design
+draws 6.475 mW idle at the slow corner, 39.9% of Release 2.0's 16.225 mW, against the goal
+of half (8.11 mW), and 63.72 mW busy (Release 2.0: 79.91 mW). Over a window at `BIN_COUNT`
+32 it draws 7.79 mW at the slow corner (17.77 mW). Both levels are rebuilt with Release
+2.0's floorplans, outlines, pins and straps, and their hand-off LEFs equal Release 2.0's
+(`make lef-compare`), so the chip's integration does not change.
+
+- The RTL is frozen at commit `2766098`. Each lane's result queue has a clock gate of its
+  own, and the top's input register data sits behind the gain gate (specification,
+  sections Result chain and Top clock gating). Every bench run passes unchanged on the RTL
+  and on the netlists, and both 8-cycle bounds are as before. The eighth design review
+  found no fault in the gated RTL (design review, section Idle gating of Release 2.1).
 - The lane's clock trees are built from their loads, with no delay chains at the root and
   no port-register delay cells. Each clock gate is taken from the level of its parent tree
   at which its own tree ends beside the parent's ungated registers. The lane's mean clock
-  insertion falls from 3.4 to 1.9 ns at the slow corner, and the top's regions balance to
-  that mean, which the lane's views stage now writes (specification, section Clock trees).
-- Each lane's result queue has a clock gate of its own, and the top's input register data
-  sits behind the gain gate (specification, sections Result chain and Top clock gating).
-  The eighth design review found no fault in the gated RTL (design review, section Idle
-  gating of Release 2.1). `res_data` stays on the clock tree, and the rotator's sum
-  registers are not split (Clock power run).
+  arrival falls from 2.92 to 1.98 ns at the slow corner, and the top's regions balance to
+  the mean that the lane's views stage writes, so the top's `clk` mean falls from 5.60 to
+  4.02 ns (specification, section Clock trees). The top's gates are moved up their trees
+  as the lane's are, before the clock drivers are split over the fanout limit.
+- The lane's setup margin is +0.453 ns and its hold margin +0.064 ns (Release 2.0: +0.086
+  and +0.015 ns). The top's are +0.173 and +0.101 ns (+0.094 and +0.100 ns).
 - The lane views write their input checks as tables over clock and data slew and their
-  clock-to-output arcs as tables over clock slew and load (Lane view derate run).
-- The lane's working build of `2766098` passes `signoff run` (29 checks) with setup
-  +0.453 ns and hold +0.064 ns, against Release 2.0's +0.086 and +0.015 ns. A lane draws
-  0.786 mW idle at the slow corner (Release 2.0: 3.047 mW) and 14.98 mW busy (18.87 mW).
-  Its figures are recorded in `runs/signoff.csv`.
-- The top's working build of `11bbcbd` passes sign-off's slack, clocks and corners items
-  (setup +0.172 ns, hold +0.095 ns) and misses electrical on one repeater that drives 9
-  clock loads against 8. The rest of sign-off was not run on it. The whole design draws
-  6.480 mW idle at the slow corner (goal 8.11 mW, Release 2.0 16.225 mW), 7.503 mW at the
-  typical corner, and 63.72 mW busy at the slow corner (79.91 mW). Global routing took the
-  bus register's nets around lane 0 (6 mm for a 0.4 mm hop), because the west column's
-  vertical tracks just above lane 0's pins are about 7 short (Clock power run, section Bus
-  register detours). The top rebuilt from the tree stage on `e3330fb`, which moves
-  the gates before the fanout split, gives SIGNOFF PASS (30 checks, setup +0.173 ns, hold
-  +0.101 ns, figures recorded at `e8caf30`) and draws 6.475 mW idle and 63.72 mW busy at the
-  slow corner, 7.497 and 78.49 mW at the typical. The 18 project steps of `make signoff`
-  after the two levels' sign-off pass on that build, and `make lef-compare` against Release
-  2.0 passes at both levels.
-- The lane views meet the 10 ps bar against flat timing but for hold at two lane-to-lane
-  pins, `sin_data[85]` (up to 0.048 ns optimistic at the slow corner) and `sin_data[67]`
-  (0.014 ns), whose drivers stand 301 um inside the upstream lane; the least flat hold
-  slack there is 1.204 ns at the slow corner and 0.395 ns at the fast (Clock power run,
-  section Lane views against flat timing).
+  clock-to-output arcs as tables over clock slew and load (Lane view derate run). They
+  meet the 10 ps bar against flat timing but for hold at two lane-to-lane pins (Known gaps
+  below).
+- The top's route stage finishes design repair on placement parasitics when its buffers
+  stop the legalizer, and restarts the incremental route the same way for hold repair.
+
+.. list-table:: Release 2.1 build
+   :stub-columns: 1
+   :widths: 15 85
+
+   * - commit
+     - `e8caf30`, built from a clean clone with `build/` empty by `make signoff`, the clone
+       not advanced while it ran (Release 2.1 run). Its lane and top databases are
+       byte-equal to the working builds of the Clock power run.
+   * - closed
+     - lane SIGNOFF PASS and `--release` PASS (30 checks, setup +0.453 ns, hold +0.064 ns);
+       top SIGNOFF PASS and `--release` PASS (31 checks, setup +0.173 ns, hold +0.101 ns);
+       every project check of `make signoff` (20 of 20), the idle power with its goal, and
+       the hand-off views from Release 2.1's top with their read-back
+   * - open
+     - the lane views' hold optimism at two lane-to-lane pins and the idle causes, listed
+       under Known gaps below, each with its figure
+   * - rebuild
+     - `make signoff` from a clean clone (187 minutes on 15 cores, shared with other runs
+       for part of it)
+
+Known gaps
+~~~~~~~~~~
+
+The gaps of Release 2.0 below stand unless named here.
+
+- The lane views are optimistic for hold at `sin_data[85]` of lanes 1 to 3 by up to
+  0.048 ns at the slow corner, 0.025 ns at the typical and 0.014 ns at the fast, and at
+  `sin_data[67]` by up to 0.014 ns. The upstream lane's drivers of these outputs stand
+  301 um inside its east edge, and one clock-to-output arc cannot hold that wire's
+  resistance. The least flat hold slack at these pins is 1.204 ns at the slow corner and
+  0.395 ns at the fast (Release 2.1 run, section Lane views).
+- Idle, at the slow corner, the causes above 5% of the whole design's 6.475 mW are the
+  repeaters on long clock wires (0.373 mW a lane, 1.085 mW at the top, most of the top's on
+  the wires from the region roots to the gates moved up their trees), the top's registers
+  (0.719 mW), each lane's free tree (0.168 mW a lane) and SRAMs (0.137 mW a lane), and the
+  top's east and west region trees (0.402 and 0.321 mW) (Clock power run, section Idle
+  power).
+- Release 1.4's lane setup margin (+0.495 ns) is missed by 0.042 ns. The path runs from
+  `rin_valid` to `u_result_station.rout_data[6]` through the station's select, against the
+  specification's input budget.
+- The top's `clk` port registers lie within 0.467 ns of their mean, against sign-off's
+  0.5 ns, because `u_cfg_sync.list_copied` arrives late. A route with Metal4's adjustment at
+  0.05 put it 0.010 ns over (Clock power run, section Bus register detours).
+- Global routing takes up to 41 of the bus register's 128 nets to lane 0 around the lane
+  (up to 6.4 mm), because the west column's vertical tracks just above lane 0's pins are
+  about 7 short. The top passes sign-off with the detours. The bus register's flops spread
+  over the column, so their wires run up to 1.4 mm against the bus plan's 130 um, in
+  Release 2.0 too, and the bus plan check does not measure that segment.
+- The route stage's hold repair stops on its own legalization (DPL-0036) in every try,
+  because it places its buffers over the lanes (3 of 3 in each try of the Release 2.1
+  build), and the ECO closes hold.
+- The top's smallest setup margin (+0.173 ns) runs from the result register's
+  `res_data[45]` into entry 4 of the eight-strongest list.
 
 Release 2.0
 -----------
@@ -172,7 +221,7 @@ Known gaps
   above, the view lies 74 ps below the derated constraint, and the 15 ps between the two
   was not traced. Release 2.0's flow and its `signoff run` time the top on those views.
   Flat timing of both levels does not, and it passes in both modes at every corner. The
-  views with derated checks are part of Release 2.1 (in progress) above.
+  views with derated checks are part of Release 2.1 above.
 - Test-mode resets are specified with both clocks held only. With the clocks running,
   `rst_n` near an `hclk` edge can change a transfer's registers at that edge, and a reset
   of both with `hresetn` released first sets `STATUS.CORE_RESET`. In functional mode a

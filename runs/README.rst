@@ -548,3 +548,12 @@ file named in the first column.
      - 0
      - 0
      -
+   * - `release_2_1.rst` (Release 2.1 run, commit `e8caf30`)
+     - `bse_lane` and `bse_top`
+     - clean `make signoff` passes 20 of 20 steps; lane and top SIGNOFF PASS in `signoff run` and `--release`; `make lef-compare` against Release 2.0 passes at both levels; whole design idle 6.475 mW at the slow corner (goal 8.11 mW); Release 2.1 signed off
+     - +0.173
+     - 0.00
+     - +0.101
+     - 0
+     - 0
+     - 296,732 (top cells)

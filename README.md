@@ -10,78 +10,74 @@ AHB-Lite registers. The top, `bse_top`, holds four instances of one hardened lan
 
 <img src="runs/top_routed.png" width="600" alt="bse_top routed: four lanes in a row, the sum column on the west, the result column on the east, the register band on the north">
 
-The picture is the routed top of Release 2.1's working build of `e3330fb` (Clock power run),
-with the lanes drawn as abstracts. The routed lane is in `runs/bse_lane_routed.png`.
+The picture is the routed top of Release 2.1 (its database is byte-equal to the working
+build of `e3330fb` in the Clock power run), with the lanes drawn as abstracts. The routed lane is in `runs/bse_lane_routed.png`.
 
 ## Status
 
-**Release 2.0 (commit `9b0c37b`) is signed off.** A `make signoff` from a clean clone of
-`9b0c37b` passed all 20 steps, and `signoff run` and `signoff run --release` gave SIGNOFF
-PASS on the lane (30 checks) and the top (31 checks) in that build (Release 2.0 run). No
-item is pending (there is no `signoff/pending`). Each release, with its commit and
-figures, is in the [Release notes](doc/release_notes.rst).
-
-**Release 2.1 is not signed off.** Its RTL is frozen at commit `2766098`, and no clean
-`make signoff` of it has run. In working builds the lane (of `2766098`) and the top (of
-`e3330fb`) give SIGNOFF PASS in `signoff run` (29 and 30 checks), with their figures
-recorded: lane setup +0.453 ns and hold +0.064 ns, top setup +0.173 ns and hold +0.101 ns.
-The 18 project steps of `make signoff` after the two levels' sign-off pass on that build,
-and `make lef-compare` against Release 2.0 passes at both levels. The whole design draws
-6.475 mW idle at the slow corner, against the goal of 8.11 mW and Release 2.0's 16.225 mW,
-and 63.72 mW busy (79.91 mW) (Clock power run).
+**Release 2.1 (commit `e8caf30`) is signed off.** A `make signoff` from a clean clone of
+`e8caf30` passed all 20 steps, and `signoff run` and `signoff run --release` gave SIGNOFF
+PASS on the lane (30 checks) and the top (31 checks) in that build (Release 2.1 run). No
+item is pending (there is no `signoff/pending`). The whole design draws 6.475 mW idle at the
+slow corner, against the goal of 8.11 mW and Release 2.0's 16.225 mW, and 63.72 mW busy
+(79.91 mW). The lane views miss the 10 ps bar against flat timing on hold at two
+lane-to-lane pins (Known gaps). The RTL is frozen at commit `2766098`. Each release, with
+its commit and figures, is in the [Release notes](doc/release_notes.rst); Release 2.0
+(`9b0c37b`) is the one before.
 
 ## Targets
 
-| Target | Specification's limit | Measured (Release 2.0 run, commit `9b0c37b`; Release 1.4 run in brackets) |
+| Target | Specification's limit | Measured (Release 2.1 run, commit `e8caf30`; Release 2.0 run in brackets) |
 |---|---|---|
-| core clock, lane | 102.3 MHz (9.775 ns) at the slow corner with 5% OCV, hold also at the fast corner | setup +0.086 ns, hold +0.015 ns (+0.495 and +0.047 ns) (sign-off, extracted) |
-| core and AHB-Lite clocks, top | 102.3 and 50 MHz, as above | setup +0.094 ns (func, slow), hold +0.100 ns (fast); both modes, all corners pass (+0.069 and +0.046 ns) |
-| flat timing across both levels | no negative slack, both modes | func: setup +0.086 ns (slow), hold +0.032 ns (fast); shift: setup +3.082 ns, hold +0.032 ns (func +0.069 and +0.041 ns) |
-| port registers' spread | sign-off's port-skew bar | top 0.382 ns (`hclk`) and 0.318 ns (`clk`), lane 0.468 ns from the mean; the clocks check passes at both levels (top 0.365, lane 0.508 ns) |
+| core clock, lane | 102.3 MHz (9.775 ns) at the slow corner with 5% OCV, hold also at the fast corner | setup +0.453 ns, hold +0.064 ns (+0.086 and +0.015 ns) (sign-off, extracted); Release 1.4's +0.495 ns setup is missed by 0.042 ns on the input path from `rin_valid` to `u_result_station.rout_data[6]` (Clock power run) |
+| core and AHB-Lite clocks, top | 102.3 and 50 MHz, as above | setup +0.173 ns (func, slow), hold +0.101 ns (fast); both modes, all corners pass (+0.094 and +0.100 ns) |
+| flat timing across both levels | no negative slack, both modes | func: setup +0.173 ns (slow), hold +0.064 ns (fast); shift: setup +0.891 ns, hold +0.064 ns (func +0.086 and +0.032 ns) |
+| port registers' spread | sign-off's port-skew bar | top 0.229 ns (`hclk`, bar 0.6 ns) and 0.467 ns (`clk`, bar 0.5 ns), lane 0.438 ns (bar 0.5 ns) from the mean; the clocks check passes at both levels (top 0.382 and 0.318, lane 0.468 ns) |
+| mean clock arrival, slow corner | not limited | lane 1.982 ns (2.921 ns); top `clk` 4.016 ns (5.604 ns), `hclk` 1.316 ns (1.816 ns) (sign-off) |
 | cycles per cell-bin | at most 190 | 162 at `BIN_COUNT` 3 (sustained workload), as before |
 | survivors after the last millisecond | within 2 ms (204,600 cycles) | 164,020 cycles at `BIN_COUNT` 32 (bench `+test=withheld`), as before |
 | west port to SRAM write, every lane | at most 8 cycles | 5 + k in lane k (8 in lane 3, `make latency`), as before |
 | survivor to east port, every lane | at most 8 cycles plus waiting | 5 - k plus waiting (`make latency`), as before |
-| lane size | about 15,000 cells (bar 30,000) | 13,843 cells, buffers and ties aside, at `PATTERNS_PER_CYCLE` 2 (13,954; 25,831 at 4, Lane synthesis count run) |
-| top's own size | about 12,000 cells (bar 24,000) | 12,401 cells, buffers and ties aside (12,426 in the frozen design of Release 1.4) |
-| whole design | about 72,000 cells and 16 SRAMs | 67,773 cells over both levels, 16 SRAMs (68,242) |
-| utilization | 52% at the floorplan | lane 51.8% at the floorplan, 58.0% routed (57.6%); top regions with logic: west and register region 61.7% routed |
-| static IR drop, slow corner (1.08 V) | 1.5% in the lane, 1.5% in the top | lane 0.870% (1.407%); top 0.082% (0.099%) (sign-off, supply pins as ideal sources) |
-| static IR drop, typical corner (1.2 V) | not a sign-off corner | lane 0.846%, top 0.082% with each lane at its typical power (lane 1.415%, top 0.101%) (`make power-typical`) |
-| static IR drop fed at the strap ends | 3% per rail, lane and top added | slow: VDD 1.248%, VSS 1.257% (1.834% and 1.843%); typical: VDD 1.226%, VSS 1.234% (1.845%, 1.854%); fed from the west ends alone at the slow corner 2.185% and 2.157% (2.888%, 2.863%), from the east ends alone 2.105% and 2.093% (2.799%, 2.786%) |
-| idle power, whole design, slow corner | at most a third of Release 1.4's 50.26 mW (16.75 mW) | 16.23 mW, 32.3% of Release 1.4's; lane 3.05 mW (11.08 mW); typical corner 19.80 mW (62.40 mW), lane 3.71 mW (13.76 mW) (`make power-idle`) |
-| window-average power at `BIN_COUNT` 32 | not limited | 17.77 mW at the slow corner, 21.72 mW at the typical (51.59 and 64.06 mW) |
-| power | not limited | sustained workload, slow corner: lane 18.87 mW (21.32 mW), whole design 79.91 mW (91.41 mW; top's own cells 4.42 mW, 6.12 mW); typical corner: lane 23.40 mW (26.43 mW), whole design 99.01 mW with each lane at its typical power (113.30 mW; top's own cells 5.40 mW, 7.56 mW) |
+| lane size | about 15,000 cells (bar 30,000) | 13,846 cells, buffers and ties aside, at `PATTERNS_PER_CYCLE` 2 (13,843; 25,831 at 4 in the Lane synthesis count run) |
+| top's own size | about 12,000 cells (bar 24,000) | 12,401 cells, buffers and ties aside (12,401) |
+| whole design | about 72,000 cells and 16 SRAMs | 67,785 cells over both levels, 16 SRAMs (67,773) |
+| utilization | 52% at the floorplan | lane 51.8% at the floorplan, 56.9% routed (58.0%); top regions with logic: west 61.5% and register region 61.7% routed |
+| static IR drop, slow corner (1.08 V) | 1.5% in the lane, 1.5% in the top | lane 0.893% (0.870%); top 0.087% (0.082%) (sign-off, supply pins as ideal sources) |
+| static IR drop, typical corner (1.2 V) | not a sign-off corner | lane 0.875%, top 0.087% with each lane at its typical power (lane 0.846%, top 0.082%) (`make power-typical`) |
+| static IR drop fed at the strap ends | 3% per rail, lane and top added | slow: VDD 1.193%, VSS 1.200% (1.248% and 1.257%); typical: VDD 1.175%, VSS 1.180% (1.226%, 1.234%); fed from the west ends alone at the slow corner 1.950% and 1.939% (2.185%, 2.157%), from the east ends alone 1.867% and 1.858% (2.105%, 2.093%) |
+| idle power, whole design, slow corner | at most half of Release 2.0's 16.225 mW (8.11 mW) | 6.475 mW, 39.9% of Release 2.0's; lane 0.786 mW (3.047 mW); typical corner 7.497 mW (19.804 mW), lane 0.856 mW (3.712 mW) (`make power-idle`) |
+| window-average power at `BIN_COUNT` 32 | not limited | 7.79 mW at the slow corner, 9.13 mW at the typical (17.77 and 21.72 mW) |
+| power | busy power at the slow corner no higher than Release 2.0's 79.91 mW | sustained workload, slow corner: lane 14.98 mW (18.87 mW), whole design 63.72 mW (79.91 mW; top's own cells 3.80 mW, 4.42 mW); typical corner: lane 18.46 mW (23.40 mW), whole design 78.49 mW with each lane at its typical power (99.01 mW; top's own cells 4.63 mW, 5.40 mW) |
 | DRC and LVS | clean | clean at both levels |
 | antennas | none over the kit's rules | sign-off's check clean at both levels; the kit's deck made stricter, no marker in 31 rules on the top's GDS with its four lanes |
-| mutants caught | 26 of 30 | lane 27 (17 of 20 in control logic); top 27 (18 of 20) (lane 27, released top 26) |
+| mutants caught | 26 of 30 | lane 28 (17 of 20 in control logic); top 27 (19 of 20) (lane 27, top 27) |
 | coverage | 90% of lines and branches | lane 98.9% and 98.7%; top 99.3% and 99.2% (as before) |
 | bus plan | matches the routed top | 4,001 items, 0 failed; longest channel wire 21.36 um (as before) |
 | TopMetal2 spacing (TM2.bR) | 5 um where a line is wider than 5 um and runs over 50 um beside another | 70 shapes, 2,380 wide pairs, none closer; with a chip strap on each strap end, 140 shapes, 3,570 pairs, none closer, and the kit's deck clean on the supply layers (as before) |
-| timing views | no port optimistic by more than 10 ps, three corners | none; largest pessimism 49 ps (`scan_in[2]` setup at the slow corner) (83 ps) |
-| scan | four chains a lane and four at the top, shift through every chain | 20 chains, 5,982 bits compared, 0 mismatches (5,983) |
+| timing views | no port optimistic by more than 10 ps, three corners | top: none; largest pessimism 38 ps (`scan_in[1]` setup at the slow corner) (49 ps); lane: none but hold at two lane-to-lane pins, up to 48 ps at the slow corner (`sin_data[85]`, flat slack 1.204 ns or more; `make lane-view-flat`) (lane views without derates: hold up to 0.110 ns, setup up to 0.663 ns) |
+| scan | four chains a lane and four at the top, shift through every chain | 20 chains, 5,982 bits compared, 0 mismatches (5,982) |
 
 `PATTERNS_PER_CYCLE` is 2, because its lane count lies nearest the estimate of 15,000
 cells.
 
 ## Known gaps
 
-The Release notes, section Release 2.0, give each gap with its figures and cause.
+The Release notes, sections Release 2.1 and Release 2.0, give each gap with its figures and cause.
 
-- Release 2.0's four idle causes above 5% (a lane's clock tree, port-register delay cells and result station, and the top's own trees) are cut in Release 2.1's RTL and flow. Of its 6.475 mW idle at the slow corner (working build), the causes above 5% are the repeaters on long clock wires (0.373 mW a lane, 1.085 mW at the top), the top's registers (0.719 mW), each lane's free tree (0.168 mW a lane) and SRAMs (0.137 mW a lane), and the top's east and west region trees (0.402, 0.321 mW) (Clock power run).
+- Release 2.0's four idle causes above 5% (a lane's clock tree, port-register delay cells and result station, and the top's own trees) are cut in Release 2.1's RTL and flow. Of its 6.475 mW idle at the slow corner, the causes above 5% are the repeaters on long clock wires (0.373 mW a lane, 1.085 mW at the top), the top's registers (0.719 mW), each lane's free tree (0.168 mW a lane) and SRAMs (0.137 mW a lane), and the top's east and west region trees (0.402, 0.321 mW) (Clock power run).
 - Three flow limits rest on single cases: the ECO's 0.8 ns stage threshold, its 0.1 ns hold margin, and the port-register balance of each level. The top's `clk` port registers lie within 0.467 ns of their mean against sign-off's 0.5 ns, and a route with other layer adjustments put `u_cfg_sync.list_copied` 0.010 ns over.
-- Release 2.0's lane views carry no derates (hold up to 0.110 ns and setup up to 0.663 ns optimistic against flat timing, which passes). Release 2.1 writes checks and clock-to-output arcs as tables over slew. On Release 2.1's working build they meet the 10 ps bar but for hold at two lane-to-lane pins, `sin_data[85]` and `sin_data[67]`, up to 0.048 ns optimistic at the slow corner (flat slack 1.204 ns or more; 0.395 ns at the fast corner), whose drivers stand 301 um inside the upstream lane, a wire that one clock-to-output arc cannot model (`make lane-view-flat`, Clock power run).
+- Release 2.0's lane views carry no derates (hold up to 0.110 ns and setup up to 0.663 ns optimistic against flat timing, which passes). Release 2.1 writes checks and clock-to-output arcs as tables over slew. They meet the 10 ps bar but for hold at two lane-to-lane pins, `sin_data[85]` and `sin_data[67]`, up to 0.048 ns optimistic at the slow corner (flat slack 1.204 ns or more; 0.395 ns at the fast corner), whose drivers stand 301 um inside the upstream lane, a wire that one clock-to-output arc cannot model (`make lane-view-flat`, Release 2.1 run).
 - Test-mode resets are specified with both clocks held only. Other cases are listed misses of the handshake testbench (design review rows E3, E4, E6).
 - A deselected SRAM keeps one enable at 1. A lane's SRAMs draw 0.137 mW idle, below the 5% that called for a cut.
 - The core-reset marker is outside the scan chains, because it loads a constant.
-- Surviving mutants in CI of Release 2.1's RTL (commit `11bbcbd`): top 3, 13, 18 (no port reached, not a proof), 102 (not probed beyond the bench); lane 2, 94, 104 (as Release 1.4), 11 (prover undecided), 98 (hidden by the gate). None lies in the new queue gate. Release 2.0's top survivor 93 (design review row G2) is no longer among them.
+- Surviving mutants in CI of Release 2.1's RTL (CI of `64bf7d8`): top 3, 13, 18 (no port reached, not a proof), 102 (not probed beyond the bench); lane 2, 94, 104 (as Release 1.4), 11 (prover undecided), 98 (hidden by the gate). None lies in the new queue gate. Release 2.0's top survivor 93 (design review row G2) is no longer among them.
 - The held-clock runs hold only between milliseconds. The 10 ns clear is met trivially, since the simulations have no delays.
 - A diode is placed at every routed pin above 90% of an antenna limit, because the router's checker reads up to 5% under the kit's deck. The margin is taken from the differences seen.
 - A diode stands at each of the 83 top gates that a lane output drives, because the router's checker counts a block output's diffusion on every layer.
 - The top's Liberty views are judged at one driver (`sg13g2_buf_4`) and load (20 fF), in func mode only.
-- The top's smallest setup margin (+0.094 ns) is a clock-gate enable of the eight-strongest list.
+- The top's smallest setup margin (+0.173 ns) runs from the result register's `res_data[45]` into entry 4 of the eight-strongest list.
 - The lane ECO's own extraction scales resistance with capacitance. The lane passes on sign-off's extraction.
-- The end-fed drop is static with ideal strap ends. From one edge it is within 0.2 points of 3%, so the chip must feed both ends.
+- The end-fed drop is static with ideal strap ends. Fed from the west ends alone it is 1.950%, against 3%.
 - The straps cover 20.3% of the top on TopMetal2, under the kit's 25% (TM2.c), which the chip must make up. TM2.bR at the strap meeting rests on the project's check.
 - Global routing takes up to 41 of the bus register's nets to lane 0 around the lane (up to 6.4 mm), because the west column's vertical tracks just above lane 0's pins are about 7 short. The top passes sign-off with the detours. Lowering Metal4's adjustment to 0.05 removed them in one trial through the ECO (setup +0.236 ns), which missed the port-register bar by 0.010 ns (Clock power run, section Bus register detours).
 - The bus register's flops spread over the west column, so their wires to lane 0 run up to 1.4 mm, against the bus plan's 130 um, in Release 2.0 too. The bus plan check does not measure that segment.
