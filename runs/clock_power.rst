@@ -170,7 +170,7 @@ Liberty view's latest clock pin (2.68 ns), which would have left the top's regis
   `res_data` went back to the clock tree, since it holds 0.23 mW idle, under 5% of the
   new idle power. With both changes the port registers lie from -0.17 to +0.37 ns of the
   mean on the placed top. The 20 that were early sat behind one gate, which took one delay
-cell, against 111 port-register delay cells and drivers in Release 2.0.
+  cell, against 111 port-register delay cells and drivers in Release 2.0.
 
 Global routing then took the bus register's nets (`bus_data`, from the west column to
 lane 0's `sin_data` pins, about 0.4 mm) around lane 0, 6 mm each. The total wire grew from

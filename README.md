@@ -64,13 +64,13 @@ cells.
 
 The Release notes, sections Release 2.1 and Release 2.0, give each gap with its figures and cause.
 
-- Release 2.0's four idle causes above 5% (a lane's clock tree, port-register delay cells and result station, and the top's own trees) are cut in Release 2.1's RTL and flow. Of its 6.475 mW idle at the slow corner, the causes above 5% are the repeaters on long clock wires (0.373 mW a lane, 1.085 mW at the top), the top's registers (0.719 mW), each lane's free tree (0.168 mW a lane) and SRAMs (0.137 mW a lane), and the top's east and west region trees (0.402, 0.321 mW) (Clock power run).
+- Of the 6.475 mW idle at the slow corner, the causes above 5% are the repeaters on long clock wires (0.373 mW a lane, 1.085 mW at the top), the top's registers (0.719 mW), each lane's free tree (0.168 mW a lane) and SRAMs (0.137 mW a lane), and the top's east and west region trees (0.402, 0.321 mW) (Clock power run).
 - Three flow limits rest on single cases: the ECO's 0.8 ns stage threshold, its 0.1 ns hold margin, and the port-register balance of each level. The top's `clk` port registers lie within 0.467 ns of their mean against sign-off's 0.5 ns, and a route with other layer adjustments put `u_cfg_sync.list_copied` 0.010 ns over.
-- Release 2.0's lane views carry no derates (hold up to 0.110 ns and setup up to 0.663 ns optimistic against flat timing, which passes). Release 2.1 writes checks and clock-to-output arcs as tables over slew. They meet the 10 ps bar but for hold at two lane-to-lane pins, `sin_data[85]` and `sin_data[67]`, up to 0.048 ns optimistic at the slow corner (flat slack 1.204 ns or more; 0.395 ns at the fast corner), whose drivers stand 301 um inside the upstream lane, a wire that one clock-to-output arc cannot model (`make lane-view-flat`, Release 2.1 run).
+- The lane views meet the 10 ps bar but for hold at `sin_data[85]` and `sin_data[67]`, up to 0.048 ns optimistic at the slow corner (flat slack 1.204 ns or more), whose drivers stand 301 um inside the upstream lane (`make lane-view-flat`, Release 2.1 run).
 - Test-mode resets are specified with both clocks held only. Other cases are listed misses of the handshake testbench (design review rows E3, E4, E6).
 - A deselected SRAM keeps one enable at 1. A lane's SRAMs draw 0.137 mW idle, below the 5% that called for a cut.
 - The core-reset marker is outside the scan chains, because it loads a constant.
-- Surviving mutants in CI of Release 2.1's RTL (CI of `64bf7d8`): top 3, 13, 18 (no port reached, not a proof), 102 (not probed beyond the bench); lane 2, 94, 104 (as Release 1.4), 11 (prover undecided), 98 (hidden by the gate). None lies in the new queue gate. Release 2.0's top survivor 93 (design review row G2) is no longer among them.
+- Surviving mutants in CI (`64bf7d8`): top 3, 13, 18 (no port reached, not a proof), 102 (not probed beyond the bench); lane 2, 94, 104 (as Release 1.4), 11 (prover undecided), 98 (hidden by the gate). None lies in the new queue gate.
 - The held-clock runs hold only between milliseconds. The 10 ns clear is met trivially, since the simulations have no delays.
 - A diode is placed at every routed pin above 90% of an antenna limit, because the router's checker reads up to 5% under the kit's deck. The margin is taken from the differences seen.
 - A diode stands at each of the 83 top gates that a lane output drives, because the router's checker counts a block output's diffusion on every layer.
@@ -79,7 +79,7 @@ The Release notes, sections Release 2.1 and Release 2.0, give each gap with its 
 - The lane ECO's own extraction scales resistance with capacitance. The lane passes on sign-off's extraction.
 - The end-fed drop is static with ideal strap ends. Fed from the west ends alone it is 1.950%, against 3%.
 - The straps cover 20.3% of the top on TopMetal2, under the kit's 25% (TM2.c), which the chip must make up. TM2.bR at the strap meeting rests on the project's check.
-- Global routing takes up to 41 of the bus register's nets to lane 0 around the lane (up to 6.4 mm), because the west column's vertical tracks just above lane 0's pins are about 7 short. The top passes sign-off with the detours. Lowering Metal4's adjustment to 0.05 removed them in one trial through the ECO (setup +0.236 ns), which missed the port-register bar by 0.010 ns (Clock power run, section Bus register detours).
+- Global routing takes up to 41 of the bus register's nets to lane 0 around the lane (up to 6.4 mm), because the west column's vertical tracks just above lane 0's pins are about 7 short. The top passes sign-off with the detours. Metal4's adjustment at 0.05 removed them in one trial, which missed the port-register bar by 0.010 ns (Clock power run).
 - The bus register's flops spread over the west column, so their wires to lane 0 run up to 1.4 mm, against the bus plan's 130 um, in Release 2.0 too. The bus plan check does not measure that segment.
 - Short blocks repeat across units and scripts, as `duplicates` lists.
 
