@@ -206,6 +206,6 @@ run (section Idle power) and in the Release notes, section Release 2.1.
 CI
 --
 
-CI passed on a fresh clone of `64bf7d8` with an empty HOME: 9 of 9 steps, 555 s.
-`64bf7d8` adds only records, documents and pictures to `e8caf30`.
+CI passed on fresh clones of `64bf7d8` and `b7560be` with an empty HOME: 9 of 9 steps,
+555 and 463 s. Both add only records, documents and pictures to `e8caf30`.
 
