@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed eight times by reviewers who had only the requirements and the
+The plan was reviewed nine times by reviewers who had only the requirements and the
 plan of the time. Each finding below was shown by a failing case. The test or run that
 covers it is named by its bench run (`+test=...`), its make target or its run record.
 
@@ -458,3 +458,92 @@ clock tree. The second, the 132 input registers on the gain gate's tree across t
 column, changes their hold from `sum_data` and their spread against `in_valid`. It is
 judged by the top's sign-off (slack and clocks), which passes on the top's working build of
 `e3330fb` (Clock power run).
+
+Station regions of Release 2.2
+------------------------------
+
+Release 2.2 gives the top's three bus stations floorplan regions of their own beside the
+pins that they serve, drives every `sout_*` and `rout_*` pin of the lane from a buffer at
+the lane's edge, keeps the station groups alone through routing, and moves late port
+registers up their clock trees. The ninth review had the requirements and the changed bus
+plan, and measured its cases on the placed, clocked and routed databases of a trial top
+built with stations sized for 55% fill and the gain register in the column, and on the
+lane's routed database. Rows S1 to S9 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1. With both sum-bus stations at the foot of the column, the normalizers fill the
+       column above them (normalizer 14's cells at a mean y of 1,443 um), and the input to
+       bus register margin fell from +1.659 to +0.090 ns on the routed trial before its
+       ECO. With the gain register at the foot as well, gain to bus register missed setup
+       by 0.371 ns at placement.
+     - serious
+     - The gain register stays with the normalizers in the column. The route stage and
+       the ECO repair the input to bus register paths.
+     - top sign-off slack and `make flat-timing` (Bus plan run)
+   * - S2. The result register's 66 registers came 0.62 ns after the mean clock arrival
+       at the tree stage (0.80 ns routed), against sign-off's 0.5 ns, because the
+       region's root and delay chain, legalized in its nearly full region, stood up to
+       190 um apart.
+     - serious
+     - The result register's root and chain stand in the free rows of the east column
+       above its region, and the sum-bus stations get a root of their own above them.
+     - sign-off's clocks check (port-register spread) on the rebuilt top (Bus plan run)
+   * - S3. With every group dissolved at the route stage, its legalization moved two bus
+       registers and 27 ties out of their stations, and the routed bus plan check failed
+       them.
+     - serious
+     - The route stage keeps the station groups. The check judges a station by the extent
+       of its registers, since ties join the region nearest them.
+     - `make top-bus-plan-routed` (Bus plan run)
+   * - S4. After the tree the input register's region was 78% full and the result
+       register's 80%, and after routing 88% and 84%, against sizing at 55%.
+     - moderate
+     - Stations are sized for 45% fill, and the floorplan check holds each station region
+       to at most 46% at the scan stage.
+     - `make top-check-floorplan`
+   * - S5. Each `sum_*` input took two or three delay cells for hold, because the input
+       register's clock came up to 0.47 ns after the input delays' reference at the fast
+       corner, and the plan listed port buffers only.
+     - moderate
+     - The sum-bus stations get their own clock root and delay chain, and the plan names
+       the hold cells of each station segment.
+     - sign-off hold; `make top-bus-plan-routed` (Bus plan run)
+   * - S6. Measured on the lane's routed database, 26 `sin_*` bits run over the plan's
+       1,000 um (up to 1,308 um), some of them 844 um on Metal3 along the south edge of
+       window SRAM 0, and `rin_data[62]` runs about 820 um on Metal3 above window SRAM 1.
+       Release 2.1's lane has the same routes.
+     - serious
+     - Open: global routing takes about 60 of the 150 sum-bus nets across window SRAM 0
+       on Metal5 tracks up to 100 um above their band. The lane's route stage needs a
+       change that keeps them in their band.
+     - `make top-bus-plan-routed`, listed as a miss (Bus plan run)
+   * - S7. Moving late port registers up their trees left five clock repeaters of the gain
+       clock without a load.
+     - minor
+     - A buffer left without a load is removed.
+     - sign-off's electrical check
+   * - S8. The plan named the gain register as a cell of the input register's station,
+       named the `east` region as holding no cells while the result register's clock
+       root stands there, and gave the lane output buffers' bar as 30 um in its table and
+       about 25 um in its text.
+     - minor
+     - The plan's Top floorplan and Segments sections are corrected.
+     - the bus plan, sections Top floorplan and Segments
+   * - S9. The tree stage repaired hold against the port delays that it read before its
+       delay chains moved the mean clock arrival: its log gave +0.085 ns, while a fresh
+       reading of the same database gave -0.184 ns at `sum_epoch`.
+     - minor
+     - The tree stage reads the constraints again before its repair.
+     - the tree stage's hold against sign-off's (Bus plan run)
+
+The review also named two risks. The result register to the eight-strongest list ran at
+-1.079 ns on the routed trial before its ECO, against -0.881 ns in Release 2.1, and Metal4
+carried 228 of its 254 tracks in the west column at y = 400 um, so the column has little
+reserve.

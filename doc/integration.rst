@@ -21,7 +21,7 @@ repository, because each is rebuilt from the committed sources. The top's views 
 from the top's own database, whose grid stage runs the straps to both die edges (Power).
 Those of Release 1.4 came from its status handshake ECO; those of Releases 2.0 and 2.1 from
 the rebuilt top, whose LEF equals Release 1.4's. The top's Liberty views are an early and a late view for
-each corner, written from flat timing with sign-off's 5% OCV (Port timing of the Liberty
+each mode and corner, written from flat timing with sign-off's 5% OCV (Port timing of the Liberty
 views). The lane's Liberty view is written by the timing model in a session with that
 corner alone, from an SDC without a driving cell on the clock port. Since Release 2.1 its
 input checks are tables over clock and data slew and its clock-to-output arcs tables over
@@ -42,7 +42,7 @@ abstract LEF from the routed DEF of its level.
    * - abstract
      - `bse_top.lef`, `bse_lane.lef`
    * - timing
-     - `bse_top_<corner>_early.lib` and `bse_top_<corner>_late.lib`, and `bse_lane_<corner>.lib`, for each of the slow, typical and fast corners
+     - `bse_top_<corner>_early.lib` and `bse_top_<corner>_late.lib` for func mode, `bse_top_shift_<corner>_early.lib` and `bse_top_shift_<corner>_late.lib` for shift mode, and `bse_lane_<corner>.lib`, for each of the slow, typical and fast corners
    * - netlist
      - `bse_top.v`, `bse_lane.v`
    * - parasitics
@@ -311,8 +311,9 @@ Port timing of the Liberty views
 --------------------------------
 
 The top's Liberty views are written from flat timing of both levels, from the sign-off
-netlists and SPEFs with sign-off's 5% OCV on cell and net delays, in func mode, one
-session a corner (`make top-timing-views`). Each corner has two files. The late view
+netlists and SPEFs with sign-off's 5% OCV on cell and net delays, one session for each
+mode and corner (`make top-timing-views`, or `top-timing-views-func` and
+`top-timing-views-shift` for one mode). Each mode and corner has two files. The late view
 (`bse_top_<corner>_late.lib`) holds the latest clock to output of each output, and the
 early view (`bse_top_<corner>_early.lib`) the earliest. Both hold the same input checks,
 the largest setup (or recovery) and hold (or removal) that any path from the port asks,
@@ -333,23 +334,53 @@ found at most 1.8 ps of optimism without it (earliest `hrdata[31]`, slow corner)
 ports `scan_en`, `test_mode`, `htrans[0]` and `hwdata[31:16]` have no arc, because no
 path is timed from them in func mode.
 
+The shift views (`bse_top_shift_<corner>_early.lib` and `bse_top_shift_<corner>_late.lib`)
+are written in the same way with both clocks at 40 ns and `test_mode` and `scan_en` at 1.
+Their library names carry the mode as well (`bse_top_shift_slow_late`, for example), while
+the cell is `bse_top` in both modes, so a chip reads the shift views only where it times
+shift mode. They have the same pins and table indices as the func views. Every arc but those
+of `rst_n` equals its func counterpart to within 0.2 ps at every corner (Shift views run),
+because the kit's scan flops check setup and hold at D whatever the value of SCE, and the
+clock insertion is the same in both modes. In test mode `rst_n` bypasses `u_reset_sync` and
+reaches the enable of the clock gate in `u_sum_in` through the reset multiplexers. Its
+latest check is therefore a setup arc at that gate, 5.755 ns at the slow corner where the
+func view asks -1.736 ns of recovery, and its setup and removal arcs have tables for both
+edges. The ports without an arc are those of func mode.
+
+Two paths of shift mode have no arc in the shift views. In test mode `rst_n` also clears the
+`hclk` side of both transfers (through `u_cfg_sync.u_hclk_handshake_reset_mux`), and
+`hresetn` clears the `clk` side (through `u_cfg_sync.u_clk_handshake_reset_mux`). Each runs
+from a port that is timed against one clock to registers of the other. The block's shift
+SDC bounds them by a maximum delay from the port (9.775 ns from `rst_n`, 40 ns from
+`hresetn`), since the tester pulses both resets with the clocks held (Test). An arc of a
+Liberty view is a check against one clock pin and cannot carry such a bound, so the views
+time each reset port against its own clock only, and flat timing in shift mode
+(`make flat-timing`) holds the two paths. At the slow corner the worst of them takes 3.07 ns
+from `rst_n` and 2.30 ns from `hresetn`, with 6.37 ns and 20.02 ns of slack (Shift views run).
+
 The chip reads both files of a corner, the early one with `read_liberty -min` and the
 late one with `read_liberty -max` (OpenSTA and OpenROAD). Since the arcs hold the 5% OCV
 already, the chip sets its derates to 1.0 on the block's instance and applies its own
 OCV to its own cells, nets and clock up to the `clk` and `hclk` pins. A second derate on
 the block only adds pessimism, about 5% of each path (0.33 ns on the latest `res_*` at the
-slow corner).
+slow corner). In shift mode it reads the two shift views of the corner in the same way.
 
 The read-back (`make handoff-readback`) times the pair in a one-instance wrapper and, with
 the same constraints, the flat netlists and SPEFs, port by port, at the slow, typical and
-fast corners. Each port has a budget of 0 from the clock port's edge, no uncertainty, an
+fast corners, once in each mode with that mode's periods and values of `test_mode` and
+`scan_en`. Each port has a budget of 0 from the clock port's edge, no uncertainty, an
 `sg13g2_buf_4` driver on every input and clock port and a 20 fF load. Setup and hold are
 what the port asks of an input, and clock to output is what it gives. The step fails where
 a view asks less, gives a latest output sooner or an earliest output later than flat
-timing by more than 10 ps, or where a port is timed on one side only. Run on the
+timing by more than 10 ps, or where a port is timed on one side only. The results of each
+mode go to their own folder under `READBACK_OUT` (`ports` and `ports_shift`), and a failure
+in either mode fails the step, as does a view whose library name is of the other mode.
+`READBACK_SHIFT_EARLY_LIB` and `READBACK_SHIFT_LATE_LIB` name the shift pair. Run on the
 Release 1.1 views (`READBACK_EARLY_LIB` and `READBACK_LATE_LIB` set to them), it fails in
 all 16 groups at every corner, with the earliest `hrdata` 6.26 ns late and `sum_*` setup
-0.39 ns optimistic at the slow corner.
+0.39 ns optimistic at the slow corner. Given the func views under shift names, the shift
+read-back fails at `rst_n` setup, which they leave 7.491 ns optimistic at the slow corner
+(Shift views run).
 
 .. list-table:: Limiting port of each group, flat and view (ns), Release 1.2 run
    :header-rows: 1
@@ -480,15 +511,152 @@ once more to the setup check. Every other port is within 42 ps, most within 7 ps
 views are judged at the read-back's driver and load only, and their other table points
 come from the same sweep.
 
+The Shift views run wrote the views of both modes from the Release 2.1 netlists and SPEFs.
+Its func views are identical to those of Release 2.1, and so is their read-back, with no
+port optimistic by more than 10 ps and the largest pessimism 38 ps at `scan_in[1]` setup
+(slow corner). In shift mode no port is optimistic by more than 3 ps at any corner
+(`scan_in[1]` hold, slow corner), and the largest pessimism is again 38 ps at `scan_in[1]`
+setup.
+
+.. list-table:: Limiting port of each group in shift mode, flat and view (ns), Shift views run
+   :header-rows: 1
+
+   * - Ports and figure
+     - Slow, flat
+     - Slow, view
+     - Typical, flat
+     - Typical, view
+     - Fast, flat
+     - Fast, view
+   * - `sum_*` setup
+     - 0.807
+     - 0.808
+     - 0.334
+     - 0.335
+     - 0.081
+     - 0.083
+   * - `sum_*` hold
+     - 2.880
+     - 2.883
+     - 1.865
+     - 1.869
+     - 1.294
+     - 1.297
+   * - AHB-Lite inputs, setup or recovery
+     - 2.470
+     - 2.471
+     - 1.454
+     - 1.455
+     - 0.867
+     - 0.869
+   * - AHB-Lite inputs, hold or removal
+     - 0.879
+     - 0.884
+     - 0.543
+     - 0.547
+     - 0.354
+     - 0.357
+   * - `rst_n` setup
+     - 5.755
+     - 5.755
+     - 3.214
+     - 3.216
+     - 1.810
+     - 1.812
+   * - `rst_n` removal
+     - 3.792
+     - 3.796
+     - 2.423
+     - 2.426
+     - 1.631
+     - 1.633
+   * - `scan_in` setup
+     - -0.340
+     - -0.317
+     - -0.221
+     - -0.202
+     - -0.145
+     - -0.128
+   * - `scan_in` hold
+     - 3.339
+     - 3.343
+     - 2.104
+     - 2.107
+     - 1.429
+     - 1.432
+   * - `res_*` clock to output, latest
+     - 6.339
+     - 6.341
+     - 3.839
+     - 3.841
+     - 2.438
+     - 2.439
+   * - `res_*` clock to output, earliest
+     - 4.436
+     - 4.435
+     - 2.756
+     - 2.754
+     - 1.820
+     - 1.818
+   * - `hrdata` clock to output, latest
+     - 9.722
+     - 9.725
+     - 5.641
+     - 5.643
+     - 3.417
+     - 3.419
+   * - `hrdata` clock to output, earliest
+     - 2.403
+     - 2.402
+     - 1.473
+     - 1.472
+     - 0.952
+     - 0.950
+   * - `hreadyout`, `hresp`, latest
+     - 2.243
+     - 2.246
+     - 1.375
+     - 1.376
+     - 0.884
+     - 0.885
+   * - `hreadyout`, `hresp`, earliest
+     - 1.919
+     - 1.919
+     - 1.174
+     - 1.172
+     - 0.762
+     - 0.760
+   * - `scan_out` clock to output, latest
+     - 7.645
+     - 7.647
+     - 4.668
+     - 4.670
+     - 3.023
+     - 3.024
+   * - `scan_out` clock to output, earliest
+     - 2.802
+     - 2.801
+     - 1.703
+     - 1.702
+     - 1.106
+     - 1.104
+
 Bus plan
 --------
 
 The sum bus (150 bits) and the result chain (65 bits) run on Metal5 through every lane
 as feedthroughs and straight across the 20.16 um channels, one register station in each
-lane. The Bus plan lists every station, segment, layer and feedthrough pin, and
-`make top-bus-plan-routed` holds the routed top to it. In the Release 1.2 run it
-checked 4,001 items with none failed, and the longest channel wire was 21.36 um. The
-chip sees only the west and east ports, whose heights follow the lane pins.
+lane. The top's input register stands beside the `sum_*` ports, its bus register beside
+lane 0's `sin_*` pins and its result register between lane 3's `rout_*` pins and the
+`res_*` ports, each in a region of its own, and every lane output is driven by a buffer
+at the lane's east edge. The Bus plan lists every station, segment, layer and
+feedthrough pin, and `make top-bus-plan-routed` measures every segment of the routed top
+and of the routed lane against it. The chip sees only the west and east ports, whose
+heights follow the lane pins. In Release 2.2's working build the check passes the
+stations, the channels (longest wire 21.36 um), the bus register's wires to lane 0 (up to
+362 um against 375 um) and the result register's wires from lane 3, and fails the lane's
+crossings of its window SRAMs, the `sum_*` inputs with their hold cells and one `res_*`
+port (Bus plan run).
 
 Antenna data
 ------------
@@ -632,9 +800,9 @@ Read-back
      - pass at both levels
    * - antenna data on every LEF signal pin
      - pass at both levels (Antenna data)
-   * - the top's early and late Liberty views against flat timing at every port, three corners
-     - pass, no port optimistic by more than 10 ps (Port timing of the Liberty views)
-   * - VDD and VSS of every Liberty view
+   * - the top's early and late Liberty views against flat timing at every port, three corners, in func and shift modes
+     - pass, no port optimistic by more than 10 ps in either mode (Port timing of the Liberty views, shift mode from the Shift views run)
+   * - VDD and VSS of the lane's views and the top's func views
      - pass, taken as power and ground by OpenSTA and OpenROAD, `pg_type` and `voltage_map` as the LEF's POWER and GROUND pins and the corner's supply, both related supplies on every signal pin
 
 Not checked
@@ -645,8 +813,12 @@ Not checked
 
    * - Item
      - Reason
-   * - the top's Liberty views in shift mode, and away from the read-back's driver and load
-     - the views and the read-back are in func mode, where the budgets are tight. Shift mode runs at 40 ns, with 2.693 ns of flat setup slack (Release 1.1 run). The other table points come from the same sweep of flat timing but are not compared
+   * - the top's Liberty views away from the read-back's driver and load
+     - the other table points come from the same sweep of flat timing but are not compared
+   * - the paths from `rst_n` to the `hclk` clears and from `hresetn` to the `clk` clears in shift mode
+     - no arc of a Liberty view can carry them (Port timing of the Liberty views), so flat timing alone holds them
+   * - the shift views in the link and supply checks of the read-back
+     - those checks read the func views. The shift views get VDD and VSS from the same script, and OpenSTA reads them in the port read-back
    * - the lane's Liberty view against flat timing
      - the chip never sees the lane's ports, and the lanes' boundaries are covered by flat timing of the whole block
    * - TopMetal2 density, and the drop fed from one edge alone at the slow corner

@@ -2,7 +2,8 @@ Lane port budgets and floorplan
 ===============================
 
 Every port of `bse_lane` joins a register in a neighbouring lane or in `bse_top`.
-Each lane output is driven straight from a register, and each input reaches its first
+Each lane output is driven from a register through the lane's own wire and an output
+buffer at the lane's edge, with no logic between, and each input reaches its first
 register through at most the result station's select, so one set of budgets serves
 the lane in all four positions. The budgets below are the lane's own sign-off limits
 and are held in its sign-off configuration. Delays count from the mean clock arrival at
@@ -169,9 +170,19 @@ and are fixed.
    * - station registers driving `sout_*` and `rout_*`
      - east of the column, from x = 811.68 um
      - the row that holds the pin, one register width apart (a row holds at most five bus pins)
+   * - output buffers of `sout_*` and `rout_*`
+     - east edge
+     - the row that holds the pin, or the nearest row with room, packed from the core edge
    * - every other cell
      - outside the strips
      - a hard blockage over the west strip beyond its port buffers and over the south strip, lifted before antenna repair so that diodes can stand there
+
+An output buffer left to the placer stood up to 301 um inside the lane, a wire after the
+buffer that the lane's timing views, with one clock-to-output arc a pin, cannot model for
+the next lane's load, so the views read hold at the next lane's pins up to 48 ps
+optimistic. At the edge, the wire from the station to its pin lies ahead of the buffer,
+inside the arc. Hold repair may still put delay cells between a station register and its
+output buffer.
 
 A soft blockage covers 20 um on either side of the east end of each channel, where all
 the channel's nets turn east, to keep global placement from crowding it. Left free, the

@@ -6,6 +6,59 @@ by `make signoff` from a clean clone with `build/` empty. Figures name the run t
 them, as listed in Runs. A path or make target that has since left main is that of the
 release's commit.
 
+Release 2.2 (not signed off)
+----------------------------
+
+Release 2.2 makes the routed top follow the bus plan, with the RTL frozen at `2766098` and
+the testbench unchanged. It is not signed off: its working build of the commit after
+`aba9a6b` passes the lane's sign-off and fails the top's on the `clk` port registers'
+spread (Bus plan run).
+
+- The bus plan check measures every segment of the plan's Segments table on the routed
+  top and, for the segments inside the lane, on the routed lane: each bus wire's routed
+  length, its route against the distance between its pins, its layers, and every
+  station's registers against its region. It fails Release 2.1's routed top on 917 of
+  14,845 items, where the earlier check passed 4,001.
+- The top's input register, bus register and result register stand in regions of their
+  own beside the pins that they serve, sized from the netlist in the floorplan script
+  (bus plan, section Top floorplan). The bus register's wires to lane 0 run up to 362 um
+  (1.4 mm and up to 5.4 mm around lane 0 in Release 2.1).
+- Global routing lowers the Metal2 and Metal4 adjustments to 0.3 and 0, since the
+  normalizers' inputs and outputs now run up the west column. It ends in 2 extra rounds
+  with no overflow and no bus net around a lane (31 rounds and up to 41 detours in
+  Release 2.1).
+- The route stage keeps only the stations' placement groups, so its repair legalizes its
+  own buffers without DPL-0036. Before the ECO the routed top stood at setup -0.940 ns,
+  hold -0.104 ns and 3 electrical misses (Release 2.1: -0.881 ns, -0.290 ns, 100).
+- Each lane output is driven by a buffer at the lane's east edge, and `make lane-view-flat`
+  passes, now a step of `make signoff`: the lane views read the lane-to-lane pins within
+  +0.006 ns of flat timing (Release 2.1: +0.048 ns at `sin_data[85]`).
+- The top's Liberty views come for shift mode as well, and the read-back judges both modes
+  with the 10 ps bar (Shift views run).
+- The tree stage gives the sum-bus stations a clock root of their own and the result
+  register's root a place in free rows, reads the constraints again after its delay chains,
+  and moves late port registers up their trees.
+
+.. list-table:: Release 2.2 working build
+   :stub-columns: 1
+   :widths: 15 85
+
+   * - build
+     - the working build of the commit after `aba9a6b`, not a clean clone (Bus plan run)
+   * - passed
+     - lane SIGNOFF PASS (30 checks, setup +0.262 ns, hold +0.040 ns); top slack, electrical,
+       routing, DRC, LVS, power and the rest of its sign-off but clocks and record (setup
+       +0.157 ns, hold +0.102 ns); flat timing (func +0.157 and +0.040 ns); `make
+       lane-view-flat`; the floorplan, TopMetal2, strict antenna and strap checks; idle power
+       6.537 mW at the slow corner (Release 2.1 6.475 mW, +1.0%) and busy power 63.63 mW
+       (63.72 mW); the hand-off views with their read-back in both modes, and `make
+       lef-compare` against Release 2.1's hand-off folder at both levels
+   * - failed
+     - the top's clocks check (port registers 0.815 ns from the mean against 0.5 ns, clock
+       slew 152 ps against 150 ps at the typical corner) and record; the bus plan check on
+       the lane's SRAM crossings, the `sum_*` inputs' hold cells and one `res_*` port (209
+       of 14,849 items)
+
 Release 2.1
 -----------
 

@@ -58,7 +58,9 @@ the level of `search_clk` at which it lands with the direct registers. The mean 
 arrival at the lane's registers is then about 1.9 ns at the slow corner, with the window
 SRAMs' clock pins about 0.7 ns ahead of it. The view stage writes that mean for the top.
 
-At the top the clock port drives one root for the lane pins and one for each region.
+At the top the clock port drives one root for the lane pins, one for each region and one
+for the two sum-bus stations, whose root stands just above them. The result register's
+root stands in the free rows of the east column above its region.
 The lane pins' tree runs the length of the row, and the lane pins' mean arrival is about
 2.4 ns at the slow corner. Each region's registers must arrive with the lanes'
 registers, at the lane pins' mean plus the lane's mean insertion, about 4.2 ns. The
@@ -666,7 +668,11 @@ end of the band, over lane 3 and the east column. The list's 432 bits and their 
 copies then stay inside that region, and only the 64-bit record runs up the east column
 from the result register (the Top route channels and Top route of the list runs). The
 east column is at least 40 um wide for the record and the port buffers beside it. Each region is otherwise
-sized so that the top's own cells fill 52% of it. The configuration word crosses the
+sized so that the top's own cells fill 52% of it. The stations of the buses have regions
+of their own beside their pins, sized for 45% fill: the input register beside the `sum_*`
+ports and the bus register beside lane 0's `sin_*` pins, side by side at the foot of the
+west column, and the result register between lane 3's `rout_*` pins and the `res_*` ports
+(Bus plan, section Top floorplan). The configuration word crosses the
 band from `hclk` to `clk` under the crossing bound of one `clk` period, like every
 other word of the handshakes. Top-level nets cross a lane only through its
 feedthroughs, so clock, resets, scan and configuration reach the lanes from the north

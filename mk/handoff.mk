@@ -55,56 +55,79 @@ readback-layout:
 	exit $$failed
 
 # The top's early and late Liberty views against flat timing of both levels' sign-off netlists
-# and parasitics with the 5% derate, port by port, at every corner in functional mode. CORNER in
-# the view names stands for slow, typ or fast. A port whose view is optimistic by more than the
-# tolerance fails, as does a port timed on one side only.
+# and parasitics with the 5% derate, port by port, at every corner in each mode. CORNER in the
+# view names stands for slow, typ or fast. A port whose view is optimistic by more than the
+# tolerance fails, as does a port timed on one side only. Each mode keeps its results in its own
+# folder, and both modes run even when one fails.
 READBACK_CORNERS := slow typ fast
 READBACK_EARLY_LIB ?= $(HANDOFF_DIR)/bse_top_CORNER_early.lib
 READBACK_LATE_LIB ?= $(HANDOFF_DIR)/bse_top_CORNER_late.lib
+READBACK_SHIFT_EARLY_LIB ?= $(HANDOFF_DIR)/bse_top_shift_CORNER_early.lib
+READBACK_SHIFT_LATE_LIB ?= $(HANDOFF_DIR)/bse_top_shift_CORNER_late.lib
 READBACK_TOLERANCE ?= 0.010
 READBACK_FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF)
 
-readback-ports: $(READBACK_OUT)/bse_top_readback.v
-	@mkdir -p $(READBACK_OUT)/ports
+READBACK_PORTS_func = $(READBACK_OUT)/ports
+READBACK_PORTS_shift = $(READBACK_OUT)/ports_shift
+READBACK_VIEWS_func = READBACK_EARLY_LIB=$(READBACK_EARLY_LIB) READBACK_LATE_LIB=$(READBACK_LATE_LIB)
+READBACK_VIEWS_shift = READBACK_EARLY_LIB=$(READBACK_SHIFT_EARLY_LIB) READBACK_LATE_LIB=$(READBACK_SHIFT_LATE_LIB)
+READBACK_LABEL_func := top Liberty against flat
+READBACK_LABEL_shift := top shift Liberty against flat
+
+.PHONY: readback-ports-func readback-ports-shift
+readback-ports:
+	@failed=0; \
+	for mode in func shift; do \
+	  $(MAKE) --no-print-directory readback-ports-$$mode || failed=1; \
+	done; \
+	exit $$failed
+
+readback-ports-func readback-ports-shift: readback-ports-%: $(READBACK_OUT)/bse_top_readback.v
+	@mkdir -p $(READBACK_PORTS_$*)
 	@failed=0; \
 	for corner in $(READBACK_CORNERS); do \
-	  $(READBACK_STEP) $(READBACK_OUT)/ports/flat_$$corner.log env $(READBACK_ENV) $(READBACK_FLAT_ENV) PDK_ROOT=$(PDK_ROOT) \
-	    READBACK_SIDE=flat READBACK_CORNER=$$corner READBACK_OUTPUT=$(READBACK_OUT)/ports/flat_$$corner.tsv \
+	  $(READBACK_STEP) $(READBACK_PORTS_$*)/flat_$$corner.log env $(READBACK_ENV) $(READBACK_FLAT_ENV) PDK_ROOT=$(PDK_ROOT) \
+	    READBACK_SIDE=flat READBACK_MODE=$* READBACK_CORNER=$$corner READBACK_OUTPUT=$(READBACK_PORTS_$*)/flat_$$corner.tsv \
 	    $(READBACK_STA) scripts/readback_ports.tcl || failed=1; \
-	  $(READBACK_STEP) $(READBACK_OUT)/ports/liberty_$$corner.log env $(READBACK_ENV) PDK_ROOT=$(PDK_ROOT) \
-	    READBACK_EARLY_LIB=$(READBACK_EARLY_LIB) READBACK_LATE_LIB=$(READBACK_LATE_LIB) \
-	    READBACK_SIDE=liberty READBACK_CORNER=$$corner READBACK_OUTPUT=$(READBACK_OUT)/ports/liberty_$$corner.tsv \
-	    $(READBACK_STA) scripts/readback_ports.tcl || failed=1; \
+	  $(READBACK_STEP) $(READBACK_PORTS_$*)/liberty_$$corner.log env $(READBACK_ENV) PDK_ROOT=$(PDK_ROOT) $(READBACK_VIEWS_$*) \
+	    READBACK_SIDE=liberty READBACK_MODE=$* READBACK_CORNER=$$corner \
+	    READBACK_OUTPUT=$(READBACK_PORTS_$*)/liberty_$$corner.tsv $(READBACK_STA) scripts/readback_ports.tcl || failed=1; \
 	done; \
-	python3 scripts/readback_compare.py --tolerance $(READBACK_TOLERANCE) --label "top Liberty against flat" \
-	  --table $(READBACK_OUT)/ports/views.tsv \
-	  $(foreach corner,$(READBACK_CORNERS),$(READBACK_OUT)/ports/liberty_$(corner).tsv $(READBACK_OUT)/ports/flat_$(corner).tsv) \
+	python3 scripts/readback_compare.py --tolerance $(READBACK_TOLERANCE) --mode $* --label "$(READBACK_LABEL_$*)" \
+	  --table $(READBACK_PORTS_$*)/views.tsv \
+	  $(foreach corner,$(READBACK_CORNERS),$(READBACK_PORTS_$*)/liberty_$(corner).tsv $(READBACK_PORTS_$*)/flat_$(corner).tsv) \
 	  || failed=1; \
 	exit $$failed
 
 # timing views of the top
-# An early and a late Liberty view a corner, from flat timing of both levels with the sign-off
-# derates, one sta session a corner. Two corners can run side by side (make -j2) within four
-# threads.
+# An early and a late Liberty view for each mode and corner, from flat timing of both levels with
+# the sign-off derates, one sta session each. The func views keep the plain names, and the shift
+# views carry the mode in their file and library names. Two sessions can run side by side
+# (make -j2) within four threads.
 TOP_TIMING_VIEWS ?= $(RELEASE_BUILD)/views
 TIMING_VIEWS_THREADS ?= 2
 TIMING_VIEWS_SCRIPTS := scripts/timing_views.tcl scripts/flat_design.tcl scripts/common.tcl
+TIMING_VIEWS_STEM_func := bse_top
+TIMING_VIEWS_STEM_shift := bse_top_shift
 
 define timing_views_corner
-$(TOP_TIMING_VIEWS)/bse_top_$(1)_late.lib: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) \
-  $(subst CORNER,$(2),$(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)) $(TIMING_VIEWS_SCRIPTS)
+$(TOP_TIMING_VIEWS)/$(TIMING_VIEWS_STEM_$(1))_$(2)_late.lib: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) \
+  $(subst CORNER,$(3),$(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF)) $(TIMING_VIEWS_SCRIPTS)
 	@mkdir -p $$(@D)
-	$(READBACK_STEP) $(TOP_TIMING_VIEWS)/$(1).log env PLATFORM_DIR=$(READBACK_PLATFORM) PDK_ROOT=$(PDK_ROOT) \
-	  $(READBACK_FLAT_ENV) TIMING_VIEWS_CORNER=$(1) TIMING_VIEWS_DIR=$(TOP_TIMING_VIEWS) \
-	  sta -threads $(TIMING_VIEWS_THREADS) -no_init -no_splash -exit scripts/timing_views.tcl
+	$(READBACK_STEP) $(TOP_TIMING_VIEWS)/timing_views_$(1)_$(2).log env PLATFORM_DIR=$(READBACK_PLATFORM) \
+	  PDK_ROOT=$(PDK_ROOT) $(READBACK_FLAT_ENV) TIMING_VIEWS_MODE=$(1) TIMING_VIEWS_CORNER=$(2) \
+	  TIMING_VIEWS_DIR=$(TOP_TIMING_VIEWS) sta -threads $(TIMING_VIEWS_THREADS) -no_init -no_splash -exit scripts/timing_views.tcl
 endef
-$(eval $(call timing_views_corner,slow,slow_1p08V_125C))
-$(eval $(call timing_views_corner,typ,typ_1p20V_25C))
-$(eval $(call timing_views_corner,fast,fast_1p32V_m40C))
+$(foreach mode,func shift,\
+  $(eval $(call timing_views_corner,$(mode),slow,slow_1p08V_125C))\
+  $(eval $(call timing_views_corner,$(mode),typ,typ_1p20V_25C))\
+  $(eval $(call timing_views_corner,$(mode),fast,fast_1p32V_m40C)))
 
-.PHONY: top-timing-views
-top-timing-views: $(foreach corner,slow typ fast,$(TOP_TIMING_VIEWS)/bse_top_$(corner)_late.lib)
+.PHONY: top-timing-views top-timing-views-func top-timing-views-shift
+top-timing-views: top-timing-views-func top-timing-views-shift
+top-timing-views-func: $(foreach corner,slow typ fast,$(TOP_TIMING_VIEWS)/$(TIMING_VIEWS_STEM_func)_$(corner)_late.lib)
+top-timing-views-shift: $(foreach corner,slow typ fast,$(TOP_TIMING_VIEWS)/$(TIMING_VIEWS_STEM_shift)_$(corner)_late.lib)
 
 # The hand-off LEFs against an earlier release's hand-off folder: size and every pin's shapes,
 # and the obstructions, rectangle by rectangle. LEF_REFERENCE names that folder.

@@ -44,7 +44,7 @@ top-signoff: top-final top-clock-report top-scan-shift
 # Every level from its sources to GDS, the sign-off command on each, then the project's own
 # checks across the levels. Each step runs even when an earlier one fails, and make fails at
 # the end if any did.
-SIGNOFF_STEPS := lane-signoff top-signoff top-check-floorplan flat-timing top-clock-hops worst-paths top-eco-correlation \
+SIGNOFF_STEPS := lane-signoff top-signoff top-check-floorplan flat-timing lane-view-flat top-clock-hops worst-paths top-eco-correlation \
   tm2-spacing top-bus-plan-routed top-antenna-strict top-ir-end-fed top-ir-one-edge top-ir-end-fed-typical top-strap-meeting \
   xcheck-netlist latency xcheck power-idle \
   handoff handoff-readback
@@ -82,8 +82,8 @@ handoff: lane-views top-views
 	for corner in slow typ fast; do \
 	  cp $(LANE_BUILD)/views/bse_lane_$$corner.spef $(TOP_VIEWS)/bse_top_$$corner.spef $(HANDOFF)/; \
 	  python3 flow/common/liberty_supplies.py $(LANE_BUILD)/views/bse_lane_$$corner.lib $(HANDOFF)/bse_lane_$$corner.lib $$corner || exit 1; \
-	  for view in early late; do \
-	    python3 flow/common/liberty_supplies.py $(TOP_TIMING_VIEWS)/bse_top_$${corner}_$$view.lib $(HANDOFF)/bse_top_$${corner}_$$view.lib $$corner || exit 1; \
+	  for view in $${corner}_early $${corner}_late shift_$${corner}_early shift_$${corner}_late; do \
+	    python3 flow/common/liberty_supplies.py $(TOP_TIMING_VIEWS)/bse_top_$$view.lib $(HANDOFF)/bse_top_$$view.lib $$corner || exit 1; \
 	  done; \
 	done
 	for mode in func shift; do \

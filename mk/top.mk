@@ -198,9 +198,10 @@ TM2_ODB ?= $(RELEASE_BUILD)/6_final.odb
 tm2-spacing:
 	TM2_ODB=$(abspath $(TM2_ODB)) openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl
 
-top-bus-plan-routed: $(RELEASE_BUILD)/6_final.odb
-	$(TOP_ENV) TOP_ODB=$(abspath $(RELEASE_BUILD)/6_final.odb) BUS_PLAN=$(abspath doc/bus_plan.rst) BUS_PLAN_ROUTED=1 \
-		$(TOP_OPENROAD) scripts/check_bus_plan.tcl
+# the segments inside the lane are measured on the lane's own routed database
+top-bus-plan-routed: $(RELEASE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.odb
+	$(TOP_ENV) TOP_ODB=$(abspath $(RELEASE_BUILD)/6_final.odb) LANE_ODB=$(abspath $(LANE_BUILD)/6_final.odb) \
+		BUS_PLAN=$(abspath doc/bus_plan.rst) BUS_PLAN_ROUTED=1 $(TOP_OPENROAD) scripts/check_bus_plan.tcl
 
 # picture of the routed top for runs/
 top-routed-picture: $(TOP_BUILD)/6_final.odb

@@ -557,3 +557,30 @@ file named in the first column.
      - 0
      - 0
      - 296,732 (top cells)
+   * - `shift_views.rst` (Release 2.1's sign-off netlists and parasitics)
+     - `bse_top`
+     - the top's Liberty views for shift mode, early and late at three corners; the read-back passes both modes with no port optimistic beyond 10 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `top_bus_plan.rst` (Release 2.1's routed top and lane, commit `e8caf30`)
+     - `bse_top` and `bse_lane`
+     - the bus plan check that measures every segment fails Release 2.1 on 917 of 14,845 items
+     - +0.173
+     - 0.00
+     - +0.101
+     - 0
+     - 0
+     - 296,732 (top cells)
+   * - `top_bus_plan.rst` (working build, station regions)
+     - `bse_lane` and `bse_top`
+     - stations in their regions, global route in 2 extra rounds with no bus net around a lane, no DPL-0036; lane SIGNOFF PASS; top fails clocks (`clk` port registers 0.815 ns from the mean) and record; bus plan check 209 of 14,849 failed
+     - +0.157
+     - 0.00
+     - +0.102
+     - 0
+     - 0
+     - 296,840 (top cells)

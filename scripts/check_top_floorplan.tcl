@@ -85,11 +85,18 @@ for {set index 1} {$index < [llength $lanes]} {incr index} {
 }
 
 # regions
-# Each region was sized for 52% of the top's own cells at the RTL freeze of Release 1.0, with
-# every flop at the area of its scan twin, and the outline has been kept since. The rule is
-# judged once the flops are replaced, and later stages only report. A later netlist may fill
-# a region to between 50% and 53%. The east column may hold less, since its width is kept for
-# the record's wires.
+# The columns and the register region were sized for 52% of the top's own cells at the RTL freeze
+# of Release 1.0, with every flop at the area of its scan twin, and the outline has been kept
+# since. A later netlist may fill the west column and the register region to between 50% and
+# 53%, and the east column may hold less, since its width is kept for the record's wires. A
+# station region is sized for 45% of its cells, because port buffers, clock buffers and hold
+# cells join it later, so it may hold at most 46%. Each column is judged as a whole, with the
+# stations that it holds. The rule is judged once the flops are replaced, and later stages only
+# report.
+set columns {west {west sum_input sum_bus} east {result_register east} registers {registers} north {north}}
+set stations {sum_input sum_bus result_register}
+set region_used [dict create]
+set region_area [dict create]
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
   set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
@@ -103,9 +110,31 @@ foreach region [$block getRegions] {
       set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
   }
+  set name [$region getName]
+  dict set region_used $name $used
+  dict set region_area $name $area
   set fill [expr {$used / $area}]
-  set text [format "region %s %.2f x %.2f um, fill %.1f%%" [$region getName] [um [$box getDX]] [um [$box getDY]] [expr {100 * $fill}]]
-  if {$stage eq "scan" && ($fill > 0.53 || ($fill < 0.50 && [$region getName] in {west registers}))} {
+  set text [format "region %s %.2f x %.2f um, fill %.1f%%" $name [um [$box getDX]] [um [$box getDY]] [expr {100 * $fill}]]
+  if {$stage eq "scan" && $name in $stations && $fill > 0.46} {
+    fail "$text, over 46%"
+  } else {
+    pass $text
+  }
+}
+dict for {column names} $columns {
+  set used 0.0
+  set area 0.0
+  foreach name $names {
+    if {![dict exists $region_area $name]} {
+      fail "column $column: no region $name"
+      continue
+    }
+    set used [expr {$used + [dict get $region_used $name]}]
+    set area [expr {$area + [dict get $region_area $name]}]
+  }
+  set fill [expr {$used / $area}]
+  set text [format "column %s (%s), fill %.1f%%" $column [join $names ", "] [expr {100 * $fill}]]
+  if {$stage eq "scan" && ($fill > 0.53 || ($fill < 0.50 && $column in {west registers}))} {
     fail "$text, not 50% to 53%"
   } else {
     pass $text

@@ -36,7 +36,7 @@ proc read_flat_parasitics {corner} {
 }
 
 # Every port of the top but the two clocks, with the clock that the SDC times it against. The
-# test_mode and scan_en ports are constant in functional mode.
+# test_mode and scan_en ports are constant in both modes.
 proc port_groups {} {
   set core_chains {}
   foreach chain {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {
@@ -60,15 +60,21 @@ proc port_groups {} {
 # Clocks and port budgets of 0 at the clock port's edge, without uncertainty, so that each
 # port's slack gives its own figure. Fails unless every port but the clocks is in exactly one
 # group.
-proc constrain_port_figures {} {
+proc constrain_port_figures {{mode func}} {
   global period
-  set period(clk) 9.775
-  set period(hclk) 20.0
+  if {$mode ni {func shift}} {
+    error "mode must be func or shift, not '$mode'"
+  }
+
+  # periods of clk and hclk, and the value of test_mode and scan_en
+  lassign [dict get {func {9.775 20.0 0} shift {40.0 40.0 1}} $mode] period(clk) period(hclk) test_value
   create_clock -name clk -period $period(clk) [get_ports clk]
   create_clock -name hclk -period $period(hclk) [get_ports hclk]
+  # In shift mode this also cuts rst_n from the hclk clears and hresetn from the clk clears.
+  # The SDC bounds those paths by a max delay with the clocks held, which no port arc can carry.
   set_clock_groups -asynchronous -group clk -group hclk
   set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis $test_value [get_ports {scan_en test_mode}]
 
   set grouped {}
   foreach {group clock direction patterns} [port_groups] {

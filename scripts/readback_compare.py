@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""usage: readback_compare.py [--report-only] [--tolerance NS] [--label TEXT] [--table TSV]
+"""usage: readback_compare.py [--report-only] [--tolerance NS] [--label TEXT] [--table TSV] [--mode MODE]
                              LIBERTY_TSV FLAT_TSV [LIBERTY_TSV FLAT_TSV ...]
 
 The Liberty view is optimistic where it asks less setup or hold of an input than flat timing,
 or gives an output a later earliest or an earlier latest clock-to-output. Every port beyond the
-tolerance is counted, and a port timed on one side only fails.
+tolerance is counted, and a port timed on one side only fails. Both files of a pair must be of
+one corner and one mode (func where the header names none), and of MODE where it is given.
 """
 
 import argparse
@@ -52,7 +53,12 @@ def read_figures(path):
     return header, ports
 
 
-def compare(liberty_path, flat_path, tolerance, rows):
+def header_mode(header):
+    words = header.split()
+    return words[6] if len(words) > 6 and words[5] == "mode" else "func"
+
+
+def compare(liberty_path, flat_path, tolerance, rows, expected_mode):
     liberty_header, liberty = read_figures(liberty_path)
     flat_header, flat = read_figures(flat_path)
     if liberty_header.split()[2] != "liberty" or flat_header.split()[2] != "flat":
@@ -60,6 +66,11 @@ def compare(liberty_path, flat_path, tolerance, rows):
     corner = liberty_header.split()[4]
     if flat_header.split()[4] != corner:
         raise ValueError(f"{liberty_path} and {flat_path} are not of one corner")
+    mode = header_mode(liberty_header)
+    if header_mode(flat_header) != mode:
+        raise ValueError(f"{liberty_path} and {flat_path} are not of one mode")
+    if expected_mode and mode != expected_mode:
+        raise ValueError(f"{liberty_path} and {flat_path} are of {mode} mode, not {expected_mode}")
     problems = []
     missing = sorted(set(liberty) ^ set(flat))
     if missing:
@@ -108,6 +119,7 @@ def main():
     parser.add_argument("--report-only", action="store_true")
     parser.add_argument("--label", default="Liberty against flat")
     parser.add_argument("--table")
+    parser.add_argument("--mode")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
     if len(arguments.files) % 2:
@@ -118,7 +130,8 @@ def main():
     failed = False
     for index in range(0, len(arguments.files), 2):
         try:
-            corner, problems = compare(arguments.files[index], arguments.files[index + 1], arguments.tolerance, rows)
+            corner, problems = compare(arguments.files[index], arguments.files[index + 1], arguments.tolerance,
+                                       rows, arguments.mode)
         except (OSError, ValueError) as error:
             verdicts.append(f"FAIL {error}")
             failed = True

@@ -1,30 +1,39 @@
-# Run in sta, one session for each side (liberty or flat) and corner, in functional mode.
+# Run in sta, one session for each side (liberty or flat), mode and corner.
 source [file join [file dirname [info script]] flat_design.tcl]
 require_env {READBACK_SIDE READBACK_CORNER READBACK_OUTPUT PLATFORM_DIR PDK_ROOT}
 set side $::env(READBACK_SIDE)
 set corner $::env(READBACK_CORNER)
+set mode [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : "func"}]
 
 # The early view serves hold and the late one setup. One file named for both is read once.
 proc load_liberty {} {
-  global corner
+  global corner mode
   require_env {READBACK_EARLY_LIB READBACK_LATE_LIB READBACK_WORK}
   set early [require_file [string map [list CORNER $corner] $::env(READBACK_EARLY_LIB)]]
   set late [require_file [string map [list CORNER $corner] $::env(READBACK_LATE_LIB)]]
   read_liberty [stdcell_liberty $corner]
   if {[file normalize $early] eq [file normalize $late]} {
     read_liberty $late
-    puts "note: liberty $corner: $late for setup and hold"
+    puts "note: liberty $mode $corner: $late for setup and hold"
   } else {
     read_liberty -max $late
     read_liberty -min $early
-    puts "note: liberty $corner: $late for setup, $early for hold"
+    puts "note: liberty $mode $corner: $late for setup, $early for hold"
+  }
+
+  # Views of the other mode fail here, because the two modes differ at rst_n.
+  foreach library [get_libs bse_top_*] {
+    set name [get_name $library]
+    if {([string match bse_top_shift_* $name] ? "shift" : "func") ne $mode} {
+      error "library $name is not a $mode view"
+    }
   }
   read_verilog [require_file $::env(READBACK_WORK)/bse_top_readback.v]
   link_design bse_top_readback
 }
 
 proc run {} {
-  global side corner period
+  global side corner mode period
 
   if {$side eq "liberty"} {
     load_liberty
@@ -39,7 +48,7 @@ proc run {} {
   # Both sides get the same budgets of 0 at the clock port's edge. The flat side takes the
   # sign-off derates. The Liberty side takes them as a chip does, with the block's own arcs
   # at 1.0 because they already hold the derates.
-  constrain_port_figures
+  constrain_port_figures $mode
   set_timing_derate -early -cell_delay 0.95
   set_timing_derate -late -cell_delay 1.05
   set_timing_derate -early -net_delay 0.95
@@ -63,7 +72,7 @@ proc run {} {
   # Input: setup is the period less the slack, hold the negated hold slack. Output: clock to
   # output is the period less the slack (latest) and the hold slack (earliest).
   set output [open $::env(READBACK_OUTPUT) w]
-  puts $output "# side $side corner $corner"
+  puts $output "# side $side corner $corner mode $mode"
   set counted 0
   foreach {group clock direction patterns} [port_groups] {
     foreach port [get_ports $patterns] {
@@ -97,11 +106,11 @@ proc run {} {
     foreach clock {clk hclk} {
       set mean [mean_clock_arrival $clock]
       puts $output [join [list latency $clock mean [format %.4f $mean]] \t]
-      puts [format "note: %s %s: mean %s arrival at the registers %.3f ns" $side $corner $clock $mean]
+      puts [format "note: %s %s %s: mean %s arrival at the registers %.3f ns" $side $mode $corner $clock $mean]
     }
   }
   close $output
-  puts "PASS ports $side $corner: $counted ports written to $::env(READBACK_OUTPUT)"
+  puts "PASS ports $side $mode $corner: $counted ports written to $::env(READBACK_OUTPUT)"
 }
 
 if {[catch {run} message]} {

@@ -1,9 +1,13 @@
-# Run in sta, one session a corner, in functional mode.
+# Run in sta, one session for each mode and corner.
 source [file join [file dirname [info script]] flat_design.tcl]
 require_env {TIMING_VIEWS_CORNER TIMING_VIEWS_DIR FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_LANE_NETLIST FLAT_LANE_SPEF
   PLATFORM_DIR PDK_ROOT}
 set corner $::env(TIMING_VIEWS_CORNER)
 set views $::env(TIMING_VIEWS_DIR)
+set mode [expr {[info exists ::env(TIMING_VIEWS_MODE)] ? $::env(TIMING_VIEWS_MODE) : "func"}]
+
+# file and library names, those of func mode unchanged
+set stem [expr {$mode eq "func" ? "bse_top" : "bse_top_$mode"}]
 
 # table indices in ns and pF
 set clock_transitions {0.02 0.03 0.04 0.05 0.06 0.07 0.08 0.09 0.10 0.12 0.15 0.20 0.30 0.50 0.80}
@@ -86,13 +90,13 @@ proc cell_library_attributes {file} {
 }
 
 proc run {} {
-  global corner views period clock_transitions data_transitions loads driver_margin
+  global corner mode stem views period clock_transitions data_transitions loads driver_margin
   global probe_clock_transition probe_data_transition
   set started [clock seconds]
 
   read_flat_libraries $corner
   read_flat_design $corner
-  constrain_port_figures
+  constrain_port_figures $mode
   set_timing_derate -early -cell_delay 0.95
   set_timing_derate -late -cell_delay 1.05
   set_timing_derate -early -net_delay 0.95
@@ -274,7 +278,7 @@ proc run {} {
 
   set untimed {}
   foreach view {early late} {
-    set library bse_top_${corner}_$view
+    set library ${stem}_${corner}_$view
     set file $views/$library.lib
     file mkdir $views
     set channel [open $file.tmp w]
@@ -433,7 +437,7 @@ proc run {} {
     }
   }
   puts "note: driver margin [format %.3f $driver_margin] ns"
-  puts "PASS timing views $corner: [llength [get_ports *]] ports, [llength $untimed] without an arc, [expr {[clock seconds] - $started}] s"
+  puts "PASS timing views $mode $corner: [llength [get_ports *]] ports, [llength $untimed] without an arc, [expr {[clock seconds] - $started}] s"
 }
 
 if {[catch {run} message]} {

@@ -36,8 +36,9 @@ proc port_cone {nets forward} {
 # The mean is that of the port registers themselves (the lane), or with against = all that of
 # every register of the clock, as sign-off measures it. At the top the gated branches hold most
 # registers and arrive later, and a tree balanced to the port registers' own mean left the sum
-# bus's input registers 0.54 ns ahead of sign-off's mean (Clock gating run).
-proc early_port_registers {limits corner {against ports}} {
+# bus's input registers 0.54 ns ahead of sign-off's mean (Clock gating run). With side = late
+# the registers that far behind the mean are returned instead.
+proc early_port_registers {limits corner {against ports} {side early}} {
   set quiet {clk hclk rst_n hresetn test_mode scan_en}
   set inputs {}
   set outputs {}
@@ -72,10 +73,10 @@ proc early_port_registers {limits corner {against ports}} {
     } else {
       error "early_port_registers: against is ports or all, not $against"
     }
-    puts [format "port registers: %d %s registers, mean %.3f ns, earliest %.3f ns" [llength $values] $clock \
-      $mean [tcl::mathfunc::min {*}$values]]
+    puts [format "port registers: %d %s registers, mean %.3f ns, earliest %.3f ns, latest %.3f ns" [llength $values] \
+      $clock $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     dict for {pin latency} $port_pins {
-      if {$latency < $mean - $limit} {
+      if {$side eq "early" ? $latency < $mean - $limit : $latency > $mean + $limit} {
         lappend early $pin
         puts [format "port registers: %s at %.3f ns, %s mean %.3f ns" [get_full_name $pin] $latency $clock $mean]
       }

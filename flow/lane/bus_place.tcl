@@ -140,3 +140,52 @@ proc place_station {pattern} {
 }
 place_station sout_*
 place_station rout_*
+
+# east port buffers
+# Each output buffer of an east bus pin stands at the east end of the row at the height of its
+# pin, packed from the core edge, so that the pin is driven from the lane's edge and the wire
+# between the station and the pin lies inside the lane, ahead of the buffer. A buffer left to
+# the placer stood up to 301 um inside the lane, a wire that one clock-to-output arc of the
+# lane's views cannot model for its load.
+set east_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] == [$core xMax] && [$box xMin] >= $column_east} { lappend east_rows $row }
+}
+set east_next {}
+set east_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(sout|rout)_} [$bterm getName]]} continue
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} { error "[$bterm getName] has no port buffer" }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [expr {$site_width * int(ceil(double([[$buffer getMaster] getWidth]) / $site_width))}]
+  set placed 0
+  foreach step {0 1 -1 2 -2} {
+    set row ""
+    foreach candidate $east_rows {
+      set box [$candidate getBBox]
+      set wanted [expr {$y + $step * $row_height}]
+      if {$wanted >= [$box yMin] && $wanted < [$box yMax]} { set row $candidate }
+    }
+    if {$row eq ""} continue
+    set box [$row getBBox]
+    set x [expr {([dict exists $east_next $row] ? [dict get $east_next $row] : [$box xMax]) - $width}]
+    if {$x < [$box xMin]} continue
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus FIRM
+    dict set east_next $row $x
+    set placed 1
+    break
+  }
+  if {!$placed} { error "no row at the east edge for the buffer of [$bterm getName]" }
+  incr east_buffers
+}
+puts "east port buffers placed at their pins: $east_buffers"

@@ -41,10 +41,19 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet clk]
 set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_places [dict create lane_clk [list [$clock_box xMin] [expr {[$clock_box yMin] - 20 * $dbu}]]]
-foreach region {west east registers north} {
-  set box [lindex [[$block findRegion $region] getBoundaries] 0]
+# The stations are nearly full once the tree is built, and the result register's root and delay
+# chain, legalized in its region, stood up to 190 um apart (0.35 ns more than the chain allowed
+# for). Each station's root stands in the rows just above it: the result register's in the free
+# rows of the east column, and the one root of both sum-bus stations in the west column's logic.
+# On the west column's root, the input register at its foot came up to 0.47 ns after the mean at
+# the fast corner, and each sum input then took two or three delay cells for hold.
+set clock_regions {west sum result_register registers north}
+foreach region $clock_regions {
+  set station [expr {$region eq "sum" ? "sum_bus" : $region}]
+  set box [lindex [[$block findRegion $station] getBoundaries] 0]
   set x [expr {min(max([$clock_box xMin], [$box xMin] + 10 * $dbu), [$box xMax] - 10 * $dbu)}]
-  dict set root_places ${region}_clk [list $x [expr {[$box yMax] - 10 * $dbu}]]
+  set y [expr {$region in {sum result_register} ? [$box yMax] + 10 * $dbu : [$box yMax] - 10 * $dbu}]
+  dict set root_places ${region}_clk [list $x $y]
 }
 
 proc clock_root {name} {
@@ -58,6 +67,8 @@ proc clock_root {name} {
   return $net
 }
 
+# both sum-bus stations share a root
+set clock_region {sum_input sum sum_bus sum}
 set roots {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} {
@@ -67,7 +78,11 @@ foreach iterm [$clock_net getITerms] {
   if {[[$inst getMaster] isBlock]} {
     set name lane_clk
   } elseif {[$inst getGroup] ne "NULL"} {
-    set name [[$inst getGroup] getName]_clk
+    set name [[$inst getGroup] getName]
+    if {[dict exists $clock_region $name]} {
+      set name [dict get $clock_region $name]
+    }
+    set name ${name}_clk
   } else {
     error "clock sink [$inst getName] has no region"
   }
@@ -224,7 +239,7 @@ puts "lane insertion delay at the slow corner, mean of its registers: $insertion
 # moved the mean of another region.
 proc root_registers {} {
   set members {}
-  foreach region {west east registers north} {
+  foreach region $::clock_regions {
     set root [$::block findInst ${region}_clk_root]
     if {$root ne "NULL"} {
       foreach iterm [clock_leaves [[$root findITerm X] getNet] 1] {
@@ -263,7 +278,7 @@ proc region_latencies {} {
 # its next half stage.
 set branches {}
 set steps {}
-foreach region {west east registers north} {
+foreach region $::clock_regions {
   if {[dict exists $roots ${region}_clk]} {
     dict set branches $region [[[[$block findInst ${region}_clk_root] findITerm X] getNet] getName]
     dict set steps $region coarse 1.0
@@ -390,7 +405,53 @@ for {set round 0} {$round < 6} {incr round} {
   puts "port registers round $round: [llength $early] early, [dict size $delayed] gates delayed, [dict size $groups] clock nets delayed"
   estimate_parasitics -placement
 }
+
+# late port registers
+# The last register of each top chain drives its scan_out port and so counts as a port
+# register. Chain 0 ends on u_cfg_sync.list_copied at the far end of the band's tree, which
+# stood 0.467 ns after the mean in Release 2.1 and 0.510 ns in a route with other layer
+# adjustments, against sign-off's 0.5 ns. Each port register more than 0.25 ns (clk) or 0.35 ns
+# (hclk) late at the slow corner takes its clock one stage up its tree, from the net that
+# drives its buffer, while that net drives fewer than eight pins. A buffer left without a load
+# goes.
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  foreach pin [early_port_registers {clk 0.25 hclk 0.35} slow all late] {
+    set clock_pin [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    set driver [net_driver [$clock_pin getNet]]
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$upstream getITerms]] > 8} {
+      continue
+    }
+    set leaf [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upstream
+    incr moved
+    if {[llength [$leaf getITerms]] == 1} {
+      set buffer [$driver getInst]
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf
+    }
+  }
+  puts "late port registers round $round: $moved moved up their trees"
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
 legalize_changed_cells
+
+# The port delays count from the mean clock arrival, which the delay chains moved, so the
+# constraints are read again before repair. Read before the chains, they left the input
+# register's hold 0.27 ns better than a fresh reading of the same tree.
+set ::clock_tree_built 1
+read_top_sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 # timing against the built tree, at both corners
 estimate_parasitics -placement

@@ -109,9 +109,10 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 # delay cells go in after the incremental route has started, so that their new nets get guides

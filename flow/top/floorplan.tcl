@@ -41,7 +41,7 @@ proc master_area {name} {
 }
 set region_modules {
   west {u_sum_in}
-  east {u_result_out}
+  result_register {u_result_out}
   registers {u_ahb_regs u_cfg_sync}
   north {u_reset_sync}
 }
@@ -99,8 +99,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-set region_area [dict create west 0.0 east 0.0 registers 0.0 north 0.0]
-set region_insts [dict create west {} east {} registers {} north {}]
+# station regions
+# The sum bus's input register stands beside the sum ports, its bus register beside lane 0's
+# sin pins, and the result register between lane 3's rout pins and the res ports, so that each
+# bus runs straight on Metal5 between a pin band and its register. The registers' clock gates
+# and reset ties go with them. The gain register, which loads on the input register's gated
+# clock, stays with the normalizers that it feeds: at the foot of the column its path through
+# them to the bus register ran up the column and back, and missed setup by 0.37 ns at placement.
+set stations {
+  sum_input {u_sum_in/in_* u_sum_in/u_gain_gate*}
+  sum_bus {u_sum_in/bus_* u_sum_in/u_bus_data_gate*}
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict for {station patterns} $stations {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        dict set region_overrides $name $station
+      }
+    }
+  }
+  if {[dict exists $result_cone $name]} {
+    dict set region_overrides $name result_register
+  }
+}
+
+set region_area [dict create west 0.0 east 0.0 registers 0.0 north 0.0 sum_input 0.0 sum_bus 0.0 result_register 0.0]
+set region_insts [dict create west {} east {} registers {} north {} sum_input {} sum_bus {} result_register {}]
 foreach inst [$block getInsts] {
   set top_module [lindex [split [$inst getName] /] 0]
   set region ""
@@ -147,10 +172,11 @@ set band_height 204.12
 set row_width [expr {4 * $lane_width + 3 * $channel}]
 set core_width [snap_up [expr {$west_width + $halo + $row_width + $halo + $east_width}] $site_width]
 set registers_width [snap_up [expr {$lane_width + $halo + $east_width}] $site_width]
-foreach {region width height} [list west $west_width $lane_height east $east_width $lane_height \
-    registers $registers_width $band_height] {
-  puts [format "floorplan: %s %.2f x %.2f um, cells at %.1f%% fill" $region $width $height \
-    [expr {100 * [dict get $region_area $region] / ($width * $height)}]]
+foreach {column width height regions} [list west $west_width $lane_height {west sum_input sum_bus} \
+    east $east_width $lane_height {result_register} registers $registers_width $band_height {registers}] {
+  set area [tcl::mathop::+ {*}[lmap region $regions {dict get $region_area $region}]]
+  puts [format "floorplan: %s %.2f x %.2f um, cells at %.1f%% fill" $column $width $height \
+    [expr {100 * $area / ($width * $height)}]]
 }
 set lane_row_height [snap_up [expr {$lane_height + $halo}] $row_height]
 set core_height [expr {$lane_row_height + $band_height}]
@@ -183,11 +209,71 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # regions
 set core_top [expr {$margin_y + $core_height}]
 set lane_row_top [expr {$margin_y + $lane_row_height}]
+
+# Each station region takes half the west column, or the whole east column, and is as tall as
+# 45% fill of its cells needs, in whole rows, centred on the pin band that it serves and kept
+# inside the lane row, or moved to the foot of the column where that leaves less than half its
+# height below it. Port buffers, clock buffers and hold cells join a station after synthesis:
+# each sum input gets a delay cell for hold, since its register now stands at its port. At 75%
+# the legalizer could not place the bus register after the tree, and at 55% the input register
+# (DPL-0016). The two sum-bus stations share one height, so the rest of the column above them
+# is one rectangle.
+proc pin_band {inst pattern} {
+  set low inf
+  set high -inf
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set low [expr {min($low, [$box yMin] / double($::dbu))}]
+      set high [expr {max($high, [$box yMax] / double($::dbu))}]
+    }
+  }
+  return [list $low $high]
+}
+proc station_box {x0 x1 area low high bottom top} {
+  set height [snap_up [expr {$area / 0.45 / ($x1 - $x0)}] $::row_height]
+  set y0 [expr {($low + $high - $height) / 2.0}]
+  set y0 [expr {$bottom + $::row_height * floor(($y0 - $bottom) / $::row_height)}]
+  if {$y0 - $bottom < $height / 2.0} {
+    set y0 $bottom
+  }
+  set y0 [expr {min($y0, $top - $height)}]
+  return [list $x0 $y0 $x1 [expr {$y0 + $height}]]
+}
+set lane0 [lindex $lanes 0]
+set lane3 [lindex $lanes 3]
+set station_width [expr {$site_width * floor($west_width / 2.0 / $site_width)}]
+set west_x1 [expr {$margin + $west_width}]
+lassign [pin_band $lane0 sin_*] sum_low sum_high
+set sum_area [expr {max([dict get $region_area sum_input], [dict get $region_area sum_bus])}]
+set sum_input_box [station_box $margin [expr {$margin + $station_width}] $sum_area $sum_low $sum_high $margin_y $lane_row_top]
+set sum_bus_box [station_box [expr {$west_x1 - $station_width}] $west_x1 $sum_area $sum_low $sum_high $margin_y $lane_row_top]
+set east_x0 [expr {$margin + $core_width - $east_width}]
+set east_x1 [expr {$margin + $core_width}]
+lassign [pin_band $lane3 rout_*] result_low result_high
+set result_box [station_box $east_x0 $east_x1 [dict get $region_area result_register] $result_low $result_high \
+  $margin_y $lane_row_top]
+if {[lindex $sum_input_box 1] != $margin_y} {
+  error "the sum-bus stations do not start at the foot of the west column"
+}
+puts [format "sum bands: ports and sin pins %.2f to %.2f um, stations up to %.2f um" $sum_low $sum_high \
+  [lindex $sum_bus_box 3]]
+puts [format "result band: rout pins %.2f to %.2f um, station %.2f to %.2f um" $result_low $result_high \
+  [lindex $result_box 1] [lindex $result_box 3]]
+
 set region_boxes [dict create \
-  west [list $margin $margin_y [expr {$margin + $west_width}] $lane_row_top] \
-  east [list [expr {$margin + $core_width - $east_width}] $margin_y [expr {$margin + $core_width}] $lane_row_top] \
+  sum_input $sum_input_box \
+  sum_bus $sum_bus_box \
+  west [list $margin [lindex $sum_bus_box 3] $west_x1 $lane_row_top] \
+  result_register $result_box \
+  east [list $east_x0 [lindex $result_box 3] $east_x1 $lane_row_top] \
   registers [list [expr {$margin + $core_width - $registers_width}] $lane_row_top [expr {$margin + $core_width}] $core_top] \
   north [list $margin $lane_row_top [expr {$margin + $core_width - $registers_width}] $core_top]]
+
+# The east column above the result register holds no cell of the netlist, only the record's
+# repeaters that repair adds. Its region has no group, since an empty group stopped the global
+# placer (GPL-0304), so the placers treat its rows as free, and it stands in the database as the
+# record of the floorplan. The rows below the result register belong to no region.
 
 # cells of bse_top itself
 # These are ties on lane inputs, and each joins the region nearest to the lane pin it drives.
@@ -232,9 +318,11 @@ dict for {name box} $region_boxes {
   lassign $box x0 y0 x1 y1
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst [dict get $region_insts $name] {
-    $group addInst $inst
+  if {[llength [dict get $region_insts $name]]} {
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [dict get $region_insts $name] {
+      $group addInst $inst
+    }
   }
   set area [expr {($x1 - $x0) * ($y1 - $y0)}]
   puts [format "region %-9s %8.2f x %7.2f um, %7d cells, %9.0f um2, fill %.3f" $name \

@@ -17,9 +17,14 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
+# an optional window in um, "x0 y0 x1 y1"
+if os.environ.get("TOP_IMAGE_BOX"):
+    x0, y0, x1, y1 = (float(value) for value in os.environ["TOP_IMAGE_BOX"].split())
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
 
 # supply straps hide the cells, so only the signal and pin layers and the outlines are shown
 for layer in view.each_layer():
     name = layer.source
     layer.visible = not any(word in name for word in ("TopMetal", "TopVia"))
-view.save_image(os.environ["TOP_IMAGE"], 2400, 760)
+size = [int(value) for value in os.environ.get("TOP_IMAGE_SIZE", "2400 760").split()]
+view.save_image(os.environ["TOP_IMAGE"], *size)

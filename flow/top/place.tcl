@@ -8,9 +8,10 @@ file mkdir $reports
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.15
 
 # global placement
 # The regions are sized for 52% fill. A target of 0.65 left 0.52 ns of setup after the tree,

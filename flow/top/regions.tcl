@@ -1,7 +1,20 @@
+# whether a cell stands on rows, as on those of the east column outside every region
+proc on_free_rows {inst} {
+  set box [$inst getBBox]
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax]
+        && [$box yMin] >= [$row_box yMin] && [$box yMax] <= [$row_box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Buffers that repair and the tree add join no group, and the placer keeps group-less cells out
-# of every region. Since the regions hold all the rows, each new cell joins the region nearest to
-# it. A repeater that repair put over a lane is moved to the nearest point of that region, and a
-# second round of repair mends the nets that these moves stretched.
+# of every region. Each new cell joins the region nearest to it, unless it stands on rows that
+# belong to no region. A repeater that repair put over a lane is moved to the nearest point of
+# that region, and a second round of repair mends the nets that these moves stretched.
 proc adopt_new_cells {} {
   set block [ord::get_db_block]
   set regions [$block getRegions]
@@ -27,8 +40,13 @@ proc adopt_new_cells {} {
         }
       }
     }
-    [lindex [$best getGroups] 0] addInst $inst
-    incr adopted
+    if {$best_distance > 0 && [on_free_rows $inst]} {
+      continue
+    }
+    if {[llength [$best getGroups]]} {
+      [lindex [$best getGroups] 0] addInst $inst
+      incr adopted
+    }
     if {$best_distance > 0} {
       set boundary [lindex [$best getBoundaries] 0]
       set width [expr {[$box xMax] - [$box xMin]}]

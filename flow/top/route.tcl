@@ -2,6 +2,19 @@ source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 
 read_db $::env(TOP_BUILD)/6_1_cts.odb
+
+# regions released
+# Every cell has its place by now. A buffer that repair adds below joins no group, and the
+# legalizer inside repair keeps such a cell off every region's rows, so with all rows in regions
+# it stopped (DPL-0036) on every try and left its buffers over the lanes. The groups are
+# dissolved and the regions kept as the floorplan's record, so each new cell is legalized at
+# the free site nearest to where repair put it on its net. The stations keep theirs: without a
+# group, a resized register of the bus register was legalized into the input register's half.
+foreach group [[ord::get_db_block] getGroups] {
+  if {[$group getName] ni {sum_input sum_bus result_register}} {
+    odb::dbGroup_destroy $group
+  }
+}
 set ::clock_tree_built 1
 read_top_sdc
 unset_case_analysis [get_ports scan_en]
@@ -53,10 +66,16 @@ detailed_placement -max_displacement {3000 1000}
 # global route
 # Metal2 carries most pin escapes, so it is derated most. The lane's 0.65 and 0.5 on Metal2
 # and Metal3 left 550 gcells of overflow at the foot of the west column, where the sum bus
-# enters and leaves the normalizers, and 0.4 and 0.3 left none.
-set_global_routing_layer_adjustment Metal2 0.4
+# enters and leaves the normalizers, and 0.4 and 0.3 left none. With the input and bus registers
+# at the foot, the normalizers' 256 inputs and outputs run up the column, and about 365 nets
+# cross it from y = 350 to 650 um against 368 vertical tracks at 0.4 and 0.15: routing needed 33
+# rounds and took normalizer nets around lane 0 for up to 7 mm. Metal2 at 0.3 and Metal4 at 0
+# give the column 432 tracks, and routing ends in three rounds. The vertical layers carry the
+# column, so Metal3 and Metal5 stay as they were.
+set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -20,10 +20,26 @@ build of `e3330fb` in the Clock power run), with the lanes drawn as abstracts. T
 PASS on the lane (30 checks) and the top (31 checks) in that build (Release 2.1 run). No
 item is pending (there is no `signoff/pending`). The whole design draws 6.475 mW idle at the
 slow corner, against the goal of 8.11 mW and Release 2.0's 16.225 mW, and 63.72 mW busy
-(79.91 mW). The lane views miss the 10 ps bar against flat timing on hold at two
-lane-to-lane pins (Known gaps). The RTL is frozen at commit `2766098`. Each release, with
-its commit and figures, is in the [Release notes](doc/release_notes.rst); Release 2.0
-(`9b0c37b`) is the one before.
+(79.91 mW). The RTL is frozen at commit `2766098`. Each release, with its commit and
+figures, is in the [Release notes](doc/release_notes.rst); Release 2.0 (`9b0c37b`) is the
+one before.
+
+**Release 2.2 is not signed off.** It makes the routed top follow the bus plan, and its
+working build of the commit after `aba9a6b` reached this (Bus plan run):
+
+| Item | Working build of Release 2.2 | Release 2.1 |
+|---|---|---|
+| lane sign-off | SIGNOFF PASS (30 checks), setup +0.262 ns, hold +0.040 ns | PASS, +0.453 and +0.064 ns |
+| top sign-off | SIGNOFF FAIL: clocks (`clk` port registers 0.815 ns from the mean against 0.5 ns, clock slew 152 ps against 150 ps) and record; slack passes, setup +0.157 ns, hold +0.102 ns | PASS, +0.173 and +0.101 ns |
+| bus plan check, every segment measured | 14,849 items, 209 failed (the lane's `sin_*` and `rin_*` crossings, the hold cells on the `sum_*` inputs, one `res_*` port) | 14,845 items, 917 failed |
+| stations in their regions | all | no station regions |
+| global route | 2 extra rounds, no overflow, no bus net around a lane | 31 rounds, up to 41 `bus_data` nets around lane 0 |
+| route stage | no DPL-0036; before the ECO setup -0.940 ns, hold -0.104 ns, 3 electrical misses | DPL-0036 in every try; -0.881 ns, -0.290 ns, 100 |
+| lane views against flat timing | `make lane-view-flat` passes, lane-to-lane pins within +0.006 ns | fails, up to +0.048 ns |
+| idle and busy power, slow corner | 6.537 and 63.63 mW | 6.475 and 63.72 mW |
+
+The top's Liberty views now come for shift mode as well (Shift views run). The open items
+are listed under Known gaps.
 
 ## Targets
 
@@ -52,7 +68,7 @@ its commit and figures, is in the [Release notes](doc/release_notes.rst); Releas
 | antennas | none over the kit's rules | sign-off's check clean at both levels; the kit's deck made stricter, no marker in 31 rules on the top's GDS with its four lanes |
 | mutants caught | 26 of 30 | lane 28 (17 of 20 in control logic); top 27 (19 of 20) (lane 27, top 27) |
 | coverage | 90% of lines and branches | lane 98.9% and 98.7%; top 99.3% and 99.2% (as before) |
-| bus plan | matches the routed top | 4,001 items, 0 failed; longest channel wire 21.36 um (as before) |
+| bus plan | matches the routed top | the check that measures every segment fails Release 2.1 (917 of 14,845 items); the earlier check passed it (4,001 items) |
 | TopMetal2 spacing (TM2.bR) | 5 um where a line is wider than 5 um and runs over 50 um beside another | 70 shapes, 2,380 wide pairs, none closer; with a chip strap on each strap end, 140 shapes, 3,570 pairs, none closer, and the kit's deck clean on the supply layers (as before) |
 | timing views | no port optimistic by more than 10 ps, three corners | top: none; largest pessimism 38 ps (`scan_in[1]` setup at the slow corner) (49 ps); lane: none but hold at two lane-to-lane pins, up to 48 ps at the slow corner (`sin_data[85]`, flat slack 1.204 ns or more; `make lane-view-flat`) (lane views without derates: hold up to 0.110 ns, setup up to 0.663 ns) |
 | scan | four chains a lane and four at the top, shift through every chain | 20 chains, 5,982 bits compared, 0 mismatches (5,982) |
@@ -62,11 +78,16 @@ cells.
 
 ## Known gaps
 
-The Release notes, sections Release 2.1 and Release 2.0, give each gap with its figures and cause.
+The Release notes, sections Release 2.2 (not signed off), Release 2.1 and Release 2.0, give
+each gap with its figures and cause.
 
-- Of the 6.475 mW idle at the slow corner, the causes above 5% are the repeaters on long clock wires (0.373 mW a lane, 1.085 mW at the top), the top's registers (0.719 mW), each lane's free tree (0.168 mW a lane) and SRAMs (0.137 mW a lane), and the top's east and west region trees (0.402, 0.321 mW) (Clock power run).
-- Three flow limits rest on single cases: the ECO's 0.8 ns stage threshold, its 0.1 ns hold margin, and the port-register balance of each level. The top's `clk` port registers lie within 0.467 ns of their mean against sign-off's 0.5 ns, and a route with other layer adjustments put `u_cfg_sync.list_copied` 0.010 ns over.
-- The lane views meet the 10 ps bar but for hold at `sin_data[85]` and `sin_data[67]`, up to 0.048 ns optimistic at the slow corner (flat slack 1.204 ns or more), whose drivers stand 301 um inside the upstream lane (`make lane-view-flat`, Release 2.1 run).
+- Release 2.2's top misses sign-off's port-register bar: the input register and the gain register, all behind the gain gate, arrive 0.61 to 0.81 ns after the mean at the slow corner against 0.5 ns, where the tree stage's estimate gave 0.35 ns. The gain gate's tree spans the input register at the foot of the west column and the gain register among the normalizers, six levels deep, and its routed wires in the column load it about 0.4 ns more than the estimate. `gain[16]` also sees 152 ps of clock slew at the typical corner against 150 ps (Bus plan run).
+- The bus plan check fails the lane's crossings of its window SRAMs: 26 `sin_*` bits run over the plan's 1,000 um (up to 1,308 um) and 26 bits run up to 846 um on Metal3 along an SRAM's edge, in Release 2.1's lane too. The lane's global router reads Metal5's line-to-via pitch as 0.62 um, with TopMetal1 as its top layer, and takes about 60 of the 150 sum-bus nets across window SRAM 0 up to 100 um above their band (Bus plan run).
+- The bus plan check also fails 39 `sum_*` inputs over the plan's 375 um and 115 over its detour bar, each through the port buffer and two delay cells for hold that stand across the input register's station, and one `res_*` port whose route runs 195 um between pins 34 um apart, through a buffer that the ECO added.
+- Release 2.2's top setup margin is +0.157 ns (Release 2.1 +0.173 ns), short of the +0.236 ns that one Release 2.1 route trial reached. It runs from the result register, now at lane 3's pins, into the list's entry gates in the band.
+- Release 2.2's lane setup margin is +0.262 ns (Release 2.1 +0.453 ns); Release 1.4's +0.495 ns is missed by 0.233 ns.
+- Of the 6.475 mW idle at the slow corner (Release 2.1), the causes above 5% are the repeaters on long clock wires (0.373 mW a lane, 1.085 mW at the top), the top's registers (0.719 mW), each lane's free tree (0.168 mW a lane) and SRAMs (0.137 mW a lane), and the top's east and west region trees (0.402, 0.321 mW) (Clock power run).
+- Two flow limits rest on single cases: the ECO's 0.8 ns stage threshold and its 0.1 ns hold margin.
 - Test-mode resets are specified with both clocks held only. Other cases are listed misses of the handshake testbench (design review rows E3, E4, E6).
 - A deselected SRAM keeps one enable at 1. A lane's SRAMs draw 0.137 mW idle, below the 5% that called for a cut.
 - The core-reset marker is outside the scan chains, because it loads a constant.
@@ -74,14 +95,11 @@ The Release notes, sections Release 2.1 and Release 2.0, give each gap with its 
 - The held-clock runs hold only between milliseconds. The 10 ns clear is met trivially, since the simulations have no delays.
 - A diode is placed at every routed pin above 90% of an antenna limit, because the router's checker reads up to 5% under the kit's deck. The margin is taken from the differences seen.
 - A diode stands at each of the 83 top gates that a lane output drives, because the router's checker counts a block output's diffusion on every layer.
-- The top's Liberty views are judged at one driver (`sg13g2_buf_4`) and load (20 fF), in func mode only.
-- The top's smallest setup margin (+0.173 ns) runs from the result register's `res_data[45]` into entry 4 of the eight-strongest list.
+- The top's Liberty views are judged at one driver (`sg13g2_buf_4`) and load (20 fF). The shift views leave out the two reset paths that cross clocks, which `make flat-timing` alone covers (Shift views run).
 - The lane ECO's own extraction scales resistance with capacitance. The lane passes on sign-off's extraction.
-- The end-fed drop is static with ideal strap ends. Fed from the west ends alone it is 1.950%, against 3%.
+- The end-fed drop is static with ideal strap ends. Fed from the west ends alone it is 1.950%, against 3% (Release 2.1).
 - The straps cover 20.3% of the top on TopMetal2, under the kit's 25% (TM2.c), which the chip must make up. TM2.bR at the strap meeting rests on the project's check.
-- Global routing takes up to 41 of the bus register's nets to lane 0 around the lane (up to 6.4 mm), because the west column's vertical tracks just above lane 0's pins are about 7 short. The top passes sign-off with the detours. Metal4's adjustment at 0.05 removed them in one trial, which missed the port-register bar by 0.010 ns (Clock power run).
-- The bus register's flops spread over the west column, so their wires to lane 0 run up to 1.4 mm, against the bus plan's 130 um, in Release 2.0 too. The bus plan check does not measure that segment.
-- Short blocks repeat across units and scripts, as `duplicates` lists.
+- Short blocks repeat across units and scripts, as `duplicates` lists, among them the lane's west and east port-buffer placement.
 
 ## RTL freeze
 
