@@ -240,3 +240,22 @@ both levels with 0 differences, so the outlines, pins and obstructions are Relea
 Pictures: `top_routed_2_2.png` (the routed top of this build) and `top_west_foot_2_1.png`
 and `top_west_foot_2_2.png` (the west column's foot, 400 x 800 um, in Release 2.1 and in
 this build).
+
+Gain register at the foot, a trial
+----------------------------------
+
+One more trial built this commit's flow with the gain register in the input register's
+region again, in a build of its own from synthesis, to shorten the gain gate's tree. At the
+tree stage its `clk` port registers lay within 0.196 ns after the mean on placement
+parasitics (0.345 ns in the working build), and the gain gate's tree was three levels deep
+instead of six. Before the ECO the routed top stood at setup -0.813 ns, hold -0.089 ns and
+18 electrical misses. The ECO's first round left the gain register's paths through the
+normalizers to the bus register at -12.2 ns (`gain[1]` to `bus_data[93]`) and 155
+electrical misses at the slow corner, and the trial was stopped there. The flow keeps the
+gain register in the column.
+
+CI
+--
+
+CI on a fresh clone of this record's flow commit (`cb9e5ec`) with an empty HOME passed 9 of
+9 steps, 462 s of steps in about nine minutes.
