@@ -213,12 +213,16 @@ The top's sign-off fails two checks::
 The late port registers are the 150 behind the gain gate: the input register and the gain
 register, at 4.87 to 5.08 ns against a mean of 4.26 ns. The tree stage's own estimate put
 the latest of them at 0.35 ns after the mean. The gain gate's tree spans the input
-register at the foot of the column and the gain register among the normalizers, six
-levels deep, and on the routed top the gate's output net carries 0.078 pF against the
-0.034 pF estimated, so the gate takes 0.45 ns for 0.28, and the tree below it 1.07 ns for
-0.88. The record check fails because the exceptions now cover 2,674 endpoints, where
-Release 2.1 recorded 2,664, and the figures of this build are not recorded, since it is
-not signed off.
+register at the foot of the column and the gain register among the normalizers, six levels
+deep, and on the routed top the gate's output net carries 0.078 pF against the 0.034 pF
+estimated, so the gate takes 0.45 ns for 0.28, and the tree below it 1.07 ns for 0.88.
+Global routing foretells it: the working build's tree-stage database, globally routed with
+the route stage's settings, puts the latest `clk` port register 0.700 ns after the mean on
+global-route parasitics (mean 4.278 ns, latest 4.978 ns), against 0.345 ns on placement
+parasitics, so the tree stage's delay chains and port-register moves, which it judges on
+placement parasitics, cannot see it. The record check fails because the exceptions now
+cover 2,674 endpoints, where Release 2.1 recorded 2,664, and the figures of this build are
+not recorded, since it is not signed off.
 
 The bus plan check on this build fails 209 of 14,849 items: the lane's crossings of its
 window SRAMs (26 `sin_*` bits over 1,000 um, 26 bits up to 846 um on Metal3), 39 `sum_*`

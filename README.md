@@ -81,7 +81,7 @@ cells.
 The Release notes, sections Release 2.2 (not signed off), Release 2.1 and Release 2.0, give
 each gap with its figures and cause.
 
-- Release 2.2's top misses sign-off's port-register bar: the input register and the gain register, all behind the gain gate, arrive 0.61 to 0.81 ns after the mean at the slow corner against 0.5 ns, where the tree stage's estimate gave 0.35 ns. The gain gate's tree spans the input register at the foot of the west column and the gain register among the normalizers, six levels deep, and its routed wires in the column load it about 0.4 ns more than the estimate. `gain[16]` also sees 152 ps of clock slew at the typical corner against 150 ps (Bus plan run).
+- Release 2.2's top misses sign-off's port-register bar: the input register and the gain register, all behind the gain gate, arrive 0.61 to 0.81 ns after the mean at the slow corner against 0.5 ns, where the tree stage's estimate gave 0.35 ns. The gain gate's tree spans the input register at the foot of the west column and the gain register among the normalizers, six levels deep, and its routed wires in the column load it about 0.4 ns more than the estimate. Global-route parasitics of the tree stage's database already show 0.700 ns, so the tree stage, which balances on placement parasitics, cannot see it. `gain[16]` also sees 152 ps of clock slew at the typical corner against 150 ps (Bus plan run).
 - The bus plan check fails the lane's crossings of its window SRAMs: 26 `sin_*` bits run over the plan's 1,000 um (up to 1,308 um) and 26 bits run up to 846 um on Metal3 along an SRAM's edge, in Release 2.1's lane too. The lane's global router reads Metal5's line-to-via pitch as 0.62 um, with TopMetal1 as its top layer, and takes about 60 of the 150 sum-bus nets across window SRAM 0 up to 100 um above their band (Bus plan run).
 - The bus plan check also fails 39 `sum_*` inputs over the plan's 375 um and 115 over its detour bar, each through the port buffer and two delay cells for hold that stand across the input register's station, and one `res_*` port whose route runs 195 um between pins 34 um apart, through a buffer that the ECO added.
 - Release 2.2's top setup margin is +0.157 ns (Release 2.1 +0.173 ns), short of the +0.236 ns that one Release 2.1 route trial reached. It runs from the result register, now at lane 3's pins, into the list's entry gates in the band.
