@@ -216,7 +216,7 @@ Clocks and resets
 -----------------
 
 `clk` is the correlator's 102.3 MHz clock, shared with the correlator bank, so the sum
-stream is synchronous to it. `hclk` is the fabric's clock. The two are asynchronous
+stream is synchronous to it. `hclk` is the fabric's clock, at most 50 MHz and at least 11 MHz (Interface, ports table). The two are asynchronous
 and the block contains every synchronizer that it needs.
 
 .. list-table::
@@ -245,9 +245,10 @@ earliest and latest insertion at every register of both levels, with 5% OCV, as
 tree can balance the block's clock pins against.
 
 `rst_n` may be asserted at any time and is synchronized inside. The core leaves reset
-on the fourth rising edge of `clk` after `rst_n` rises. `hresetn` must be released
+on the fourth rising edge of `clk` after `rst_n` rises, which takes no beat (the next edge
+takes one). `hresetn` must be released
 synchronously to `hclk`, as AHB-Lite defines it. Each reset must be held low for at
-least 100 ns (5 `hclk` periods) with both clocks running (Interface, section Resets),
+least 5 `hclk` periods (100 ns at 50 MHz) with both clocks running (Interface, section Resets),
 which covers the other domain's synchronizers (Sembabule-BSE specification, section
 Resets). No port
 takes a transfer while the logic behind it is in reset.

@@ -79,7 +79,7 @@ rising edge of `hclk`.
      - 1
      - 
      - north
-     - AHB-Lite clock, 50 MHz, asynchronous to `clk`
+     - AHB-Lite clock, at most 50 MHz and at least 11 MHz, at any phase to `clk`
    * - `hresetn`
      - in
      - 1
@@ -162,7 +162,9 @@ next one in the same cycle when its count equals `WINDOW`.
 Beats outside an open window are taken and checked, but do not enter the search.
 
 A complete window is searched if the engine has finished the previous search when the
-window closes. Otherwise it is an overrun and is not searched. An incomplete window is
+window closes, that is, if its closing beat comes at least `160 * (32 * passes + 1) + 10`
+`clk` cycles after that of the window being searched, where `passes` is that search's
+`BIN_COUNT` (5,290 cycles at `BIN_COUNT` 1). Otherwise it is an overrun and is not searched. An incomplete window is
 never searched. Clearing `CTRL.ENABLE` while a window is open closes it as incomplete.
 A search that has started always finishes. A write of `WINDOW` does not affect a
 window that is already open, which runs its 120 milliseconds.
@@ -410,11 +412,12 @@ Resets
 
 Both resets are asynchronous in assertion. `rst_n` is synchronized in the block, and
 the whole core domain leaves reset on one `clk` edge, the fourth rising edge after
-`rst_n` rises (in test mode, as `rst_n` rises). The engine then stays disabled until
+`rst_n` rises, which takes no beat (the next edge takes one); in test mode the core
+domain leaves reset as `rst_n` rises. The engine then stays disabled until
 the first configuration transfer after release has arrived, so a beat in the first
 cycles after release is taken and counted as an epoch but opens no window. `hresetn` is taken as AHB-Lite defines it, released synchronously to
 `hclk`, and the register file leaves reset on that edge. In functional mode
-(`test_mode` 0) each reset must be held low for at least 5 `hclk` periods (100 ns), with
+(`test_mode` 0) each reset must be held low for at least 5 `hclk` periods (100 ns at 50 MHz), with
 both clocks running. That is long enough for the other domain's synchronizers to see the
 configuration and status transfers drop. In test mode a reset is applied with both clocks
 held, as a tester applies it (section Test).
@@ -428,7 +431,7 @@ held, as a tester applies it (section Test).
      - The engine stops at once: the open window, the search and records still in the
        block are lost, and a window cut by the reset has no `res_last`. `res_valid`
        is 0 during the reset. The register file keeps its own registers (`CTRL`,
-       `NORM`, `BIN_*`, `WINDOW`). The engine is disabled until the next configuration
+       `NORM`, `BIN_*`, `WINDOW`) and the W1C bits already set. The engine is disabled until the next configuration
        transfer arrives with those values. Within two status transfers `STATUS.CORE_RESET`
        is set, and `LAST_WINDOW`, `LIST_VALID`, `ENABLED`, `TOP_POWER` and `TOP_INFO`
        show the core's reset values (0) until the engine sets them again. The epoch count
@@ -438,7 +441,8 @@ held, as a tester applies it (section Test).
    * - `hresetn` alone
      - The register file returns to its reset values and `hreadyout` is 1 with OKAY.
        `STATUS` and the list read 0 until the next status transfer brings the core's
-       values back, and the W1C bits restart at 0. The next configuration transfer
+       values back, and the W1C bits restart at 0. Events counted before `hresetn` fell may be
+       reported after the release or lost, and every later event is reported. The next configuration transfer
        carries the reset values, so the engine is disabled (an open window closes as
        incomplete) and the committed bin set returns to its reset value. A running
        search finishes and its records are sent.
@@ -518,9 +522,9 @@ of reset, and no synchronizer edge is needed:
   transfer after the release has arrived, so that beat opens no window. The epoch count
   restarts from that epoch.
 - The first rising edge of `hclk` after `hresetn` rose takes an AHB-Lite address phase.
-- No record of a window that was open, being searched or being sent when the reset fell
-  is sent, and no record at all is sent until a window opened after the release closes
-  and is searched. The effects of each reset on the registers, `STATUS` and the list are
+- After a pulse of `rst_n`, no record of a window that was open, being searched or being
+  sent when it fell is sent, and no record at all is sent until a window opened after the
+  release closes and is searched. The effects of each reset on the registers, `STATUS` and the list are
   those of the table in section Resets, with the transfers counted from the clocks'
   start: within two configuration and two status transfers the two sides agree again.
 - A window opened after the release is searched and reported exactly as in functional

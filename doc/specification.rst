@@ -786,7 +786,7 @@ Lane ports
      - out
      - 1, 1
      - north
-     - a search is running; a one-cycle pulse when a complete window is not searched
+     - a search is running; `stat_overrun`: a one-cycle pulse when a complete marker is in the station while `stat_busy` is 1
    * - `sin_valid`, `sin_beat`, `sin_ms`, `sin_window`, `sin_mark`, `sin_complete`, `sin_data`
      - in
      - 1, 4, 7, 8, 1, 1, 128
