@@ -140,7 +140,7 @@ lane-route: $(LANE_BUILD)/6_2_route.odb
 # ECO rounds run only while the routed database still has violations and the last round
 # changed its check, three at most
 $(LANE_BUILD)/hash/eco: $(LANE_BUILD)/6_2_route.odb lane-force
-	$(call lane_hash,$(LANE_BUILD)/6_2_route.odb flow/lane/eco.tcl flow/common/antenna_margin.tcl flow/common/port_registers.tcl $(LANE_COMMON) constraints/bse_lane.func.sdc)
+	$(call lane_hash,$(LANE_BUILD)/6_2_route.odb flow/lane/eco.tcl flow/common/extraction.tcl flow/common/antenna_margin.tcl flow/common/port_registers.tcl $(LANE_COMMON) constraints/bse_lane.func.sdc)
 
 $(LANE_BUILD)/6_3_eco.odb: $(LANE_BUILD)/hash/eco
 	@input=$(LANE_BUILD)/6_2_route.odb; \

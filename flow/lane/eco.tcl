@@ -13,25 +13,27 @@ source flow/common/timing_setup.tcl
 unset_case_analysis [get_ports scan_en]
 file mkdir $build/reports
 
-# Parasitics from the routed wires, scaled 12% up for the slow corner and down for the
-# fast one, as sign-off does
+# Parasitics from the routed wires as sign-off extracts them: the technology LEF's cut
+# resistances, and each corner's capacitance scaled from the extracted values
+source flow/common/extraction.tcl
 proc extract_corners {} {
-  global build
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  set applied 1.0
-  foreach corner {slow fast} scale {1.12 0.88} {
-    set step [expr {$scale / $applied}]
-    adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-    set applied $scale
+  global build capacitance_scale
+  extract_routed
+  foreach corner {slow fast} {
+    scale_capacitance [dict get $capacitance_scale $corner]
     write_spef $build/reports/eco_$corner.spef
   }
 }
+# The constraints take their port delays from the register nearest the mean clock arrival,
+# which depends on the parasitics, so they are read again once the SPEF is in, as sign-off
+# reads them.
 proc read_corners {} {
   global build
   foreach corner {slow fast} {
     read_spef -corner $corner $build/reports/eco_$corner.spef
   }
+  read_sdc_strictly constraints/bse_lane.func.sdc
+  unset_case_analysis [get_ports scan_en]
 }
 
 proc violations {} {
@@ -45,13 +47,8 @@ proc violations {} {
   set fanout [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
   puts [format "eco check: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d" \
     [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $capacitance $fanout]
-  return [expr {$setup < 0 || $hold < $::eco_hold_floor * 1e-9 || $slew + $capacitance + $fanout > 0}]
+  return [expr {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0}]
 }
-
-# The ECO's own extraction read the worst hold path of the lane 34 ps better than sign-off
-# (u_buffer.capture1[27] to u_rotator.sum_i[3] at the fast corner, +0.061 against +0.027 ns),
-# so hold counts as met only above that gap, and repair aims higher.
-set ::eco_hold_floor 0.035
 
 # Extraction rewrites the router's patches, and the detailed router then stops on
 # non-orthogonal wires (DRT-1010). It runs in a session of its own, and the repair
