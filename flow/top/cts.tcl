@@ -67,6 +67,102 @@ proc clock_root {name} {
   return $net
 }
 
+# clock gates over two regions
+# The gain gate at the foot of the west column clocks the input register beside it and the gain
+# register among the normalizers, about 300 um up the column. Its one tree spanned both, six
+# levels deep, and the input register, which takes the sum_* ports, came 0.815 ns after the
+# mean clock arrival at sign-off against the 0.5 ns that port registers are held to. Each gate
+# whose registers stand in a group other than its own gets a copy in that group, at the centre
+# of those registers, with the same clock, enable and test enable, so that each tree stays in
+# its region and on that region's root. A gate none of whose registers stand in its own group
+# moves to the group that holds most of them.
+proc split_clock_gates {} {
+  set split 0
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set own [$inst getGroup]
+    set own_name [expr {$own eq "NULL" ? "" : [$own getName]}]
+    set shares {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set group [[$iterm getInst] getGroup]
+      dict lappend shares [expr {$group eq "NULL" ? "" : [$group getName]}] $iterm
+    }
+    if {[dict size $shares] == 0 || ([dict size $shares] == 1 && [dict exists $shares $own_name])} {
+      continue
+    }
+    # A gate with none of its registers in its own group goes to the group that holds most.
+    if {![dict exists $shares $own_name]} {
+      set largest ""
+      dict for {name loads} $shares {
+        if {$name ne "" && ($largest eq "" || [llength $loads] > [llength [dict get $shares $largest]])} {
+          set largest $name
+        }
+      }
+      if {$largest eq ""} {
+        continue
+      }
+      if {$own ne "NULL"} {
+        $own removeInst $inst
+      }
+      [$::block findGroup $largest] addInst $inst
+      $inst setLocation {*}[load_centre [dict get $shares $largest]]
+      puts "clock gate [$inst getName]: moved from ${own_name} to $largest with its [llength [dict get $shares $largest]] registers"
+      dict unset shares $largest
+      incr moved
+      set own_name $largest
+    }
+    dict for {name loads} $shares {
+      if {$name eq $own_name || $name eq ""} {
+        continue
+      }
+      set group [$::block findGroup $name]
+      set copy [odb::dbInst_create $::block [$inst getMaster] ${name}_split_gate_$split]
+      foreach pin {CLK GATE SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+          error "clock gate [$inst getName] has no net on $pin"
+        }
+        [$copy findITerm $pin] connect $net
+      }
+      set net [odb::dbNet_create $::block ${name}_split_gate_net_$split]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      $copy setLocation {*}[load_centre $loads]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setPlacementStatus PLACED
+      $group addInst $copy
+      puts "clock gate [$inst getName]: [llength $loads] of its registers in $name on a copy"
+      incr split
+    }
+  }
+  puts "clock gates split: $split, moved: $moved"
+}
+
+proc load_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+split_clock_gates
+
 # both sum-bus stations share a root
 set clock_region {sum_input sum sum_bus sum}
 set roots {}
