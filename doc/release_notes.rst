@@ -38,6 +38,10 @@ spread (Bus plan run).
 - The tree stage gives the sum-bus stations a clock root of their own and the result
   register's root a place in free rows, reads the constraints again after its delay chains,
   and moves late port registers up their trees.
+- The lane ECO times on sign-off's extraction (cut resistances from the technology LEF,
+  each corner's capacitance scaled alone) and reads its constraints again after its
+  parasitics, with no hold floor. Its verdict on the rebuilt lane lies within 1.8 ps of
+  sign-off's (Lane ECO extraction run).
 
 .. list-table:: Release 2.2 working build
    :stub-columns: 1

@@ -584,3 +584,12 @@ file named in the first column.
      - 0
      - 0
      - 296,840 (top cells)
+   * - `lane_eco_extraction.rst`
+     - `bse_lane`
+     - the lane ECO on sign-off's extraction, with its constraints read after its parasitics: its verdict lies within 1.8 ps of sign-off's, and no hold floor is kept; SIGNOFF PASS
+     - +0.262
+     - 0.00
+     - +0.082
+     - 0
+     - 0
+     - 321,750

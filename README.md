@@ -96,7 +96,7 @@ each gap with its figures and cause.
 - A diode is placed at every routed pin above 90% of an antenna limit, because the router's checker reads up to 5% under the kit's deck. The margin is taken from the differences seen.
 - A diode stands at each of the 83 top gates that a lane output drives, because the router's checker counts a block output's diffusion on every layer.
 - The top's Liberty views are judged at one driver (`sg13g2_buf_4`) and load (20 fF). The shift views leave out the two reset paths that cross clocks, which `make flat-timing` alone covers (Shift views run).
-- The lane ECO's own extraction scales resistance with capacitance. The lane passes on sign-off's extraction.
+- The lane ECO times on sign-off's extraction and reads its constraints after its parasitics, and keeps no hold floor. On the rebuilt lane its verdict read setup 1.8 ps better than sign-off (+0.264 against +0.262 ns) and hold within 0.5 ps. It chooses one reference register for its port delays over both corners, where sign-off chooses one a corner, so a verdict within about 2 ps of zero can pass the ECO and fail sign-off (Lane ECO extraction run).
 - The end-fed drop is static with ideal strap ends. Fed from the west ends alone it is 1.950%, against 3% (Release 2.1).
 - The straps cover 20.3% of the top on TopMetal2, under the kit's 25% (TM2.c), which the chip must make up. TM2.bR at the strap meeting rests on the project's check.
 - Short blocks repeat across units and scripts, as `duplicates` lists, among them the lane's west and east port-buffer placement.
