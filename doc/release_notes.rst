@@ -42,6 +42,10 @@ spread (Bus plan run).
   each corner's capacitance scaled alone) and reads its constraints again after its
   parasitics, with no hold floor. Its verdict on the rebuilt lane lies within 1.8 ps of
   sign-off's (Lane ECO extraction run).
+- The top's tree stage gives a clock gate a copy in each other region that holds its
+  registers, so that the input register's tree stays at the west column's foot; a trial
+  route put the `clk` port registers within +0.198 and -0.247 ns of the mean (Lane ECO
+  extraction run). The top has not been signed off with it.
 
 .. list-table:: Release 2.2 working build
    :stub-columns: 1

@@ -60,7 +60,13 @@ SRAMs' clock pins about 0.7 ns ahead of it. The view stage writes that mean for 
 
 At the top the clock port drives one root for the lane pins, one for each region and one
 for the two sum-bus stations, whose root stands just above them. The result register's
-root stands in the free rows of the east column above its region.
+root stands in the free rows of the east column above its region. A top gate whose
+registers stand in another region gets a copy there, on the same clock, enable and test
+enable, so that each gate's tree stays in one region and on that region's root: the gain
+gate's copy clocks the 18 gain registers in the west column, and the input register's tree
+stays at the column's foot. The record gate has a copy in the result register's region for
+its 7 registers there, and the configuration gate, whose 56 registers all stand in the
+`north` region (the core-side configuration registers), moves to that region.
 The lane pins' tree runs the length of the row, and the lane pins' mean arrival is about
 2.4 ns at the slow corner. Each region's registers must arrive with the lanes'
 registers, at the lane pins' mean plus the lane's mean insertion, about 4.2 ns. The

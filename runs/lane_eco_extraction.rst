@@ -92,3 +92,28 @@ that may account for the rest, and was not probed.
 The lane's port hold paths below the repair's 0.08 ns aim were mended in round 0 (the worst
 port path went from +0.076 ns in the first rebuild to +0.082 ns), and the lane's setup
 margin is +0.262 ns (the Bus plan run's lane +0.262 ns).
+
+The top on the rebuilt lane
+---------------------------
+
+The top was rebuilt from synthesis on this lane's views, with the tree stage's clock gate
+copies (specification, section Clock trees). Its ECO (slow corner, sign-off's extraction)::
+
+   round 1: eco check: setup -1.013 ns, hold -0.068 ns, slew 0, capacitance 7, fanout 4
+   round 1: eco check func slow: setup -0.100 ns, hold 0.302 ns, electrical 1
+   round 2: eco check: setup -0.100 ns, hold 0.091 ns, slew 0, capacitance 0, fanout 1
+   round 2: eco check func slow: setup 0.072 ns, hold 0.305 ns, electrical 0
+   round 2: eco check func fast: setup 3.487 ns, hold 0.102 ns, electrical 0
+   round 2: eco check shift slow: setup 1.592 ns, hold 0.305 ns, electrical 0
+   round 2: eco check shift fast: setup 6.875 ns, hold 0.102 ns, electrical 0
+
+After round 1 the worst setup paths ran from `u_sum_in/in_data[102]` through the normalizer
+to `u_sum_in/bus_data[96]` (-0.100 ns) and from `sum_epoch` to `u_sum_in/gain[13]`
+(-0.019 ns). The top's final stage and its sign-off had not run when this record was
+written, so the top's sign-off on this lane is still to come.
+
+A trial route of the same tree stage, on the first rebuild's lane views (route stage only,
+in a folder of its own), gave the `clk` port registers at +0.198 and -0.247 ns from the mean
+of all `clk` registers (extracted, slow corner; mean 4.155 ns), where the Bus plan run's top
+had them 0.815 ns late at sign-off. Global-route parasitics of its tree-stage database gave
++0.179 and -0.269 ns (Bus plan run: +0.700 ns).

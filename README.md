@@ -24,19 +24,22 @@ slow corner, against the goal of 8.11 mW and Release 2.0's 16.225 mW, and 63.72 
 figures, is in the [Release notes](doc/release_notes.rst); Release 2.0 (`9b0c37b`) is the
 one before.
 
-**Release 2.2 is not signed off.** It makes the routed top follow the bus plan, and its
-working build of the commit after `aba9a6b` reached this (Bus plan run):
+**Release 2.2 is not signed off.** It makes the routed top follow the bus plan. Its latest
+working build, of commit `10f174d`'s flow (Lane ECO extraction run), rebuilt both levels
+from an empty `build/`; the top's final stage and its sign-off had not run when this was
+written. The build before it, of the commit after `aba9a6b`, is the Bus plan run's:
 
-| Item | Working build of Release 2.2 | Release 2.1 |
-|---|---|---|
-| lane sign-off | SIGNOFF PASS (30 checks), setup +0.262 ns, hold +0.040 ns | PASS, +0.453 and +0.064 ns |
-| top sign-off | SIGNOFF FAIL: clocks (`clk` port registers 0.815 ns from the mean against 0.5 ns, clock slew 152 ps against 150 ps) and record; slack passes, setup +0.157 ns, hold +0.102 ns | PASS, +0.173 and +0.101 ns |
-| bus plan check, every segment measured | 14,849 items, 209 failed (the lane's `sin_*` and `rin_*` crossings, the hold cells on the `sum_*` inputs, one `res_*` port) | 14,845 items, 917 failed |
-| stations in their regions | all | no station regions |
-| global route | 2 extra rounds, no overflow, no bus net around a lane | 31 rounds, up to 41 `bus_data` nets around lane 0 |
-| route stage | no DPL-0036; before the ECO setup -0.940 ns, hold -0.104 ns, 3 electrical misses | DPL-0036 in every try; -0.881 ns, -0.290 ns, 100 |
-| lane views against flat timing | `make lane-view-flat` passes, lane-to-lane pins within +0.006 ns | fails, up to +0.048 ns |
-| idle and busy power, slow corner | 6.537 and 63.63 mW | 6.475 and 63.72 mW |
+| Item | Working build of `10f174d` | Working build of the commit after `aba9a6b` (Bus plan run) | Release 2.1 |
+|---|---|---|---|
+| lane sign-off | SIGNOFF PASS (30 checks), setup +0.262 ns, hold +0.082 ns; the lane ECO's verdict +0.264 and +0.082 ns | PASS, +0.262 and +0.040 ns | PASS, +0.453 and +0.064 ns |
+| top `clk` port registers from the mean | not yet at sign-off; a trial route of the same tree on the first lane rebuild's views: +0.198 and -0.247 ns (extracted, slow corner) | 0.815 ns late, clocks check failed | 0.467 ns |
+| top before the ECO (ECO's extraction, slow) | setup -1.013 ns, hold -0.068 ns, 7 capacitance and 4 fanout misses | -0.940 ns, -0.104 ns, 3 electrical misses | -0.881 ns, -0.290 ns, 100 |
+| top after the ECO (ECO's check, both modes, three corners) | clean after 2 rounds: setup +0.072 ns, hold +0.102 ns, no electrical miss | clean, sign-off +0.157 and +0.102 ns | sign-off +0.173 and +0.101 ns |
+| top sign-off | not run | SIGNOFF FAIL: clocks and record | PASS |
+| bus plan check, every segment measured | not run | 14,849 items, 209 failed | 14,845 items, 917 failed |
+| global route | not read | 2 extra rounds, no overflow, no bus net around a lane | 31 rounds, up to 41 `bus_data` nets around lane 0 |
+| lane views against flat timing | not run | `make lane-view-flat` passes, within +0.006 ns | fails, up to +0.048 ns |
+| idle and busy power, slow corner | not run; lane busy 14.909 mW | 6.537 and 63.63 mW | 6.475 and 63.72 mW |
 
 The top's Liberty views now come for shift mode as well (Shift views run). The open items
 are listed under Known gaps.
@@ -81,7 +84,7 @@ cells.
 The Release notes, sections Release 2.2 (not signed off), Release 2.1 and Release 2.0, give
 each gap with its figures and cause.
 
-- Release 2.2's top misses sign-off's port-register bar: the input register and the gain register, all behind the gain gate, arrive 0.61 to 0.81 ns after the mean at the slow corner against 0.5 ns, where the tree stage's estimate gave 0.35 ns. The gain gate's tree spans the input register at the foot of the west column and the gain register among the normalizers, six levels deep, and its routed wires in the column load it about 0.4 ns more than the estimate. Global-route parasitics of the tree stage's database already show 0.700 ns, so the tree stage, which balances on placement parasitics, cannot see it. `gain[16]` also sees 152 ps of clock slew at the typical corner against 150 ps (Bus plan run).
+- Release 2.2's top missed sign-off's port-register bar in the Bus plan run: the input register and the gain register, all behind the gain gate, arrived 0.61 to 0.81 ns after the mean at the slow corner against 0.5 ns, because the gain gate's one tree spanned the input register at the foot of the west column and the gain register among the normalizers. The tree stage now gives a gate a copy in each other region that holds its registers, and a trial route of that tree put the `clk` port registers within +0.198 and -0.247 ns of the mean, but no sign-off of it has run yet. `gain[16]` saw 152 ps of clock slew at the typical corner against 150 ps in the Bus plan run; it is not yet measured on the new tree. After the ECO's first round of `10f174d`'s build the worst setup paths ran from the input register through the normalizer to the bus register (-0.100 ns) and from `sum_epoch` to the gain register (-0.019 ns), which the second round mended.
 - The bus plan check fails the lane's crossings of its window SRAMs: 26 `sin_*` bits run over the plan's 1,000 um (up to 1,308 um) and 26 bits run up to 846 um on Metal3 along an SRAM's edge, in Release 2.1's lane too. The lane's global router reads Metal5's line-to-via pitch as 0.62 um, with TopMetal1 as its top layer, and takes about 60 of the 150 sum-bus nets across window SRAM 0 up to 100 um above their band (Bus plan run).
 - The bus plan check also fails 39 `sum_*` inputs over the plan's 375 um and 115 over its detour bar, each through the port buffer and two delay cells for hold that stand across the input register's station, and one `res_*` port whose route runs 195 um between pins 34 um apart, through a buffer that the ECO added.
 - Release 2.2's top setup margin is +0.157 ns (Release 2.1 +0.173 ns), short of the +0.236 ns that one Release 2.1 route trial reached. It runs from the result register, now at lane 3's pins, into the list's entry gates in the band.
