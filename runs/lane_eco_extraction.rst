@@ -110,7 +110,9 @@ copies (specification, section Clock trees). Its ECO (slow corner, sign-off's ex
 After round 1 the worst setup paths ran from `u_sum_in/in_data[102]` through the normalizer
 to `u_sum_in/bus_data[96]` (-0.100 ns) and from `sum_epoch` to `u_sum_in/gain[13]`
 (-0.019 ns). The top's final stage and its sign-off had not run when this record was
-written, so the top's sign-off on this lane is still to come.
+written, so the top's sign-off on this lane is still to come. Its final database's clock
+report (`make top-clock-report`, extracted) reads the worst `clk` slew at any tree pin as
+0.223 ns at the slow corner and 0.137 ns at the typical one (`wire3051/A`).
 
 A trial route of the same tree stage, on the first rebuild's lane views (route stage only,
 in a folder of its own), gave the `clk` port registers at +0.198 and -0.247 ns from the mean

@@ -84,7 +84,7 @@ cells.
 The Release notes, sections Release 2.2 (not signed off), Release 2.1 and Release 2.0, give
 each gap with its figures and cause.
 
-- Release 2.2's top missed sign-off's port-register bar in the Bus plan run: the input register and the gain register, all behind the gain gate, arrived 0.61 to 0.81 ns after the mean at the slow corner against 0.5 ns, because the gain gate's one tree spanned the input register at the foot of the west column and the gain register among the normalizers. The tree stage now gives a gate a copy in each other region that holds its registers, and a trial route of that tree put the `clk` port registers within +0.198 and -0.247 ns of the mean, but no sign-off of it has run yet. `gain[16]` saw 152 ps of clock slew at the typical corner against 150 ps in the Bus plan run; it is not yet measured on the new tree. After the ECO's first round of `10f174d`'s build the worst setup paths ran from the input register through the normalizer to the bus register (-0.100 ns) and from `sum_epoch` to the gain register (-0.019 ns), which the second round mended.
+- Release 2.2's top missed sign-off's port-register bar in the Bus plan run: the input register and the gain register, all behind the gain gate, arrived 0.61 to 0.81 ns after the mean at the slow corner against 0.5 ns, because the gain gate's one tree spanned the input register at the foot of the west column and the gain register among the normalizers. The tree stage now gives a gate a copy in each other region that holds its registers, and a trial route of that tree put the `clk` port registers within +0.198 and -0.247 ns of the mean, but no sign-off of it has run yet. `gain[16]` saw 152 ps of clock slew at the typical corner against 150 ps in the Bus plan run; on the new tree `make top-clock-report` of `10f174d`'s build reads 0.137 ns as the worst clock slew at the typical corner, at any pin of the `clk` tree (`wire3051/A`). After the ECO's first round of `10f174d`'s build the worst setup paths ran from the input register through the normalizer to the bus register (-0.100 ns) and from `sum_epoch` to the gain register (-0.019 ns), which the second round mended.
 - The bus plan check fails the lane's crossings of its window SRAMs: 26 `sin_*` bits run over the plan's 1,000 um (up to 1,308 um) and 26 bits run up to 846 um on Metal3 along an SRAM's edge, in Release 2.1's lane too. The lane's global router reads Metal5's line-to-via pitch as 0.62 um, with TopMetal1 as its top layer, and takes about 60 of the 150 sum-bus nets across window SRAM 0 up to 100 um above their band (Bus plan run).
 - The bus plan check also fails 39 `sum_*` inputs over the plan's 375 um and 115 over its detour bar, each through the port buffer and two delay cells for hold that stand across the input register's station, and one `res_*` port whose route runs 195 um between pins 34 um apart, through a buffer that the ECO added.
 - Release 2.2's top setup margin is +0.157 ns (Release 2.1 +0.173 ns), short of the +0.236 ns that one Release 2.1 route trial reached. It runs from the result register, now at lane 3's pins, into the list's entry gates in the band.
