@@ -10,9 +10,9 @@ Release 2.2 (not signed off)
 ----------------------------
 
 Release 2.2 makes the routed top follow the bus plan, with the RTL frozen at `2766098` and
-the testbench unchanged. It is not signed off: its working build of the commit after
-`aba9a6b` passes the lane's sign-off and fails the top's on the `clk` port registers'
-spread (Bus plan run).
+the testbench unchanged. It is not signed off: its working build of commit `3d3ca15` gives
+SIGNOFF PASS at both levels, but the bus plan check fails 222 of its 14,783 items and the
+release run has not been made (Gate copy sign-off run).
 
 - The bus plan check measures every segment of the plan's Segments table on the routed
   top and, for the segments inside the lane, on the routed lane: each bus wire's routed
@@ -45,27 +45,33 @@ spread (Bus plan run).
 - The top's tree stage gives a clock gate a copy in each other region that holds its
   registers, so that the input register's tree stays at the west column's foot; a trial
   route put the `clk` port registers within +0.198 and -0.247 ns of the mean (Lane ECO
-  extraction run). The top has not been signed off with it.
+  extraction run), and the top's sign-off reads them within 0.237 ns, where the Bus plan
+  run's build failed the clocks check at 0.815 ns (Gate copy sign-off run).
 
 .. list-table:: Release 2.2 working build
    :stub-columns: 1
    :widths: 15 85
 
    * - build
-     - the working build of the commit after `aba9a6b`, not a clean clone (Bus plan run)
+     - the working build of commit `3d3ca15`, from an empty `build/` on a new machine, not a
+       clean clone, its steps run one by one (Gate copy sign-off run)
    * - passed
-     - lane SIGNOFF PASS (30 checks, setup +0.262 ns, hold +0.040 ns); top slack, electrical,
-       routing, DRC, LVS, power and the rest of its sign-off but clocks and record (setup
-       +0.157 ns, hold +0.102 ns); flat timing (func +0.157 and +0.040 ns); `make
-       lane-view-flat`; the floorplan, TopMetal2, strict antenna and strap checks; idle power
-       6.537 mW at the slow corner (Release 2.1 6.475 mW, +1.0%) and busy power 63.63 mW
-       (63.72 mW); the hand-off views with their read-back in both modes, and `make
-       lef-compare` against Release 2.1's hand-off folder at both levels
+     - lane SIGNOFF PASS (setup +0.262 ns, hold +0.082 ns); top SIGNOFF PASS (setup
+       +0.072 ns, hold +0.102 ns, `clk` port registers 0.237 ns from the mean); both with
+       `--record`; flat timing (func +0.072 and +0.082 ns); `make lane-view-flat`; the
+       floorplan, TopMetal2, strict antenna and strap checks; end-fed drop 1.088% (VDD) and
+       1.094% (VSS) at the slow corner; idle power 6.322 mW at the slow corner (Release 2.1
+       6.475 mW) and busy power 63.41 mW (63.72 mW); the hand-off views, whose
+       read-back passes but for the one item below
    * - failed
-     - the top's clocks check (port registers 0.815 ns from the mean against 0.5 ns, clock
-       slew 152 ps against 150 ps at the typical corner) and record; the bus plan check on
-       the lane's SRAM crossings, the `sum_*` inputs' hold cells and one `res_*` port (209
-       of 14,849 items)
+     - the bus plan check on the `sum_*` inputs (50 lengths, 116 detours, one layer run),
+       one bus-register wire to lane 0 (393.8 um against 375 um) and the lane's `sin_*` and
+       `rin_*` crossings (222 of 14,783 items); `make handoff-readback` on the top's
+       shift-mode Liberty view, 0.016 ns optimistic at `rst_n`'s setup check at the slow
+       corner (bar 0.010 ns)
+   * - not run
+     - the release run: `make signoff` from a clean clone, `signoff run --release` at both
+       levels, and `make lef-compare` against Release 2.1's hand-off folder
 
 Release 2.1
 -----------

@@ -593,3 +593,12 @@ file named in the first column.
      - 0
      - 0
      - 321,750
+   * - `gate_copy_signoff.rst`
+     - `bse_lane` and `bse_top`
+     - both levels from an empty `build/` on a new machine, commit `3d3ca15`: the lane and the top's ECO repeat the Lane ECO extraction run's figures; top SIGNOFF PASS with the clock gate copies (`clk` port registers 0.237 ns from the mean), lane SIGNOFF PASS, both recorded; bus plan check 222 of 14,783 failed
+     - +0.072
+     - 0.00
+     - +0.102
+     - 0
+     - 0
+     - 294,890 (top cells)

@@ -25,56 +25,60 @@ figures, is in the [Release notes](doc/release_notes.rst); Release 2.0 (`9b0c37b
 one before.
 
 **Release 2.2 is not signed off.** It makes the routed top follow the bus plan. Its latest
-working build, of commit `10f174d`'s flow (Lane ECO extraction run), rebuilt both levels
-from an empty `build/`; the top's final stage and its sign-off had not run when this was
-written. The build before it, of the commit after `aba9a6b`, is the Bus plan run's:
+working build, of commit `3d3ca15` (Gate copy sign-off run), rebuilt both levels from an
+empty `build/` on a new machine, and `signoff run` gave SIGNOFF PASS on the lane (29 checks,
+record written) and on the top (30 checks, record written). The bus plan check still fails
+222 of its 14,783 items, `make handoff-readback` fails on one item of the top's shift-mode
+Liberty view, and the release run (a clean clone's `make signoff` and `signoff
+run --release`) has not been made. The build before it, of the commit after `aba9a6b`, is
+the Bus plan run's:
 
-| Item | Working build of `10f174d` | Working build of the commit after `aba9a6b` (Bus plan run) | Release 2.1 |
+| Item | Gate copy sign-off run (`3d3ca15`) | Working build of the commit after `aba9a6b` (Bus plan run) | Release 2.1 |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS (30 checks), setup +0.262 ns, hold +0.082 ns; the lane ECO's verdict +0.264 and +0.082 ns | PASS, +0.262 and +0.040 ns | PASS, +0.453 and +0.064 ns |
-| top `clk` port registers from the mean | not yet at sign-off; a trial route of the same tree on the first lane rebuild's views: +0.198 and -0.247 ns (extracted, slow corner) | 0.815 ns late, clocks check failed | 0.467 ns |
+| lane sign-off | SIGNOFF PASS, setup +0.262 ns, hold +0.082 ns; the lane ECO's verdict +0.264 and +0.082 ns | PASS, +0.262 and +0.040 ns | PASS, +0.453 and +0.064 ns |
+| top sign-off | SIGNOFF PASS, setup +0.072 ns, hold +0.102 ns | SIGNOFF FAIL: clocks and record; +0.157 and +0.102 ns | PASS, +0.173 and +0.101 ns |
+| top `clk` port registers from the mean (sign-off, slow) | 0.237 ns (bar 0.5 ns) | 0.815 ns | 0.467 ns |
 | top before the ECO (ECO's extraction, slow) | setup -1.013 ns, hold -0.068 ns, 7 capacitance and 4 fanout misses | -0.940 ns, -0.104 ns, 3 electrical misses | -0.881 ns, -0.290 ns, 100 |
-| top after the ECO (ECO's check, both modes, three corners) | clean after 2 rounds: setup +0.072 ns, hold +0.102 ns, no electrical miss | clean, sign-off +0.157 and +0.102 ns | sign-off +0.173 and +0.101 ns |
-| top sign-off | not run | SIGNOFF FAIL: clocks and record | PASS |
-| bus plan check, every segment measured | not run | 14,849 items, 209 failed | 14,845 items, 917 failed |
-| global route | not read | 2 extra rounds, no overflow, no bus net around a lane | 31 rounds, up to 41 `bus_data` nets around lane 0 |
-| lane views against flat timing | not run | `make lane-view-flat` passes, within +0.006 ns | fails, up to +0.048 ns |
-| idle and busy power, slow corner | not run; lane busy 14.909 mW | 6.537 and 63.63 mW | 6.475 and 63.72 mW |
+| bus plan check, every segment measured | 14,783 items, 222 failed | 14,849 items, 209 failed | 14,845 items, 917 failed |
+| lane views against flat timing | `make lane-view-flat` passes, setup within -0.006 and +0.004 ns at the slow corner | passes, within +0.006 ns | fails, up to +0.048 ns |
+| flat timing, func | setup +0.072 ns (slow), hold +0.082 ns (fast) | +0.157 and +0.040 ns | +0.173 and +0.064 ns |
+| idle and busy power, slow corner | 6.322 and 63.41 mW | 6.537 and 63.63 mW | 6.475 and 63.72 mW |
+| static IR drop fed at the strap ends, slow | VDD 1.088%, VSS 1.094% | not read | 1.193% and 1.200% |
 
 The top's Liberty views now come for shift mode as well (Shift views run). The open items
 are listed under Known gaps.
 
 ## Targets
 
-| Target | Specification's limit | Measured (Release 2.1 run, commit `e8caf30`; Release 2.0 run in brackets) |
-|---|---|---|
-| core clock, lane | 102.3 MHz (9.775 ns) at the slow corner with 5% OCV, hold also at the fast corner | setup +0.453 ns, hold +0.064 ns (+0.086 and +0.015 ns) (sign-off, extracted); Release 1.4's +0.495 ns setup is missed by 0.042 ns on the input path from `rin_valid` to `u_result_station.rout_data[6]` (Clock power run) |
-| core and AHB-Lite clocks, top | 102.3 and 50 MHz, as above | setup +0.173 ns (func, slow), hold +0.101 ns (fast); both modes, all corners pass (+0.094 and +0.100 ns) |
-| flat timing across both levels | no negative slack, both modes | func: setup +0.173 ns (slow), hold +0.064 ns (fast); shift: setup +0.891 ns, hold +0.064 ns (func +0.086 and +0.032 ns) |
-| port registers' spread | sign-off's port-skew bar | top 0.229 ns (`hclk`, bar 0.6 ns) and 0.467 ns (`clk`, bar 0.5 ns), lane 0.438 ns (bar 0.5 ns) from the mean; the clocks check passes at both levels (top 0.382 and 0.318, lane 0.468 ns) |
-| mean clock arrival, slow corner | not limited | lane 1.982 ns (2.921 ns); top `clk` 4.016 ns (5.604 ns), `hclk` 1.316 ns (1.816 ns) (sign-off) |
-| cycles per cell-bin | at most 190 | 162 at `BIN_COUNT` 3 (sustained workload), as before |
-| survivors after the last millisecond | within 2 ms (204,600 cycles) | 164,020 cycles at `BIN_COUNT` 32 (bench `+test=withheld`), as before |
-| west port to SRAM write, every lane | at most 8 cycles | 5 + k in lane k (8 in lane 3, `make latency`), as before |
-| survivor to east port, every lane | at most 8 cycles plus waiting | 5 - k plus waiting (`make latency`), as before |
-| lane size | about 15,000 cells (bar 30,000) | 13,846 cells, buffers and ties aside, at `PATTERNS_PER_CYCLE` 2 (13,843; 25,831 at 4 in the Lane synthesis count run) |
-| top's own size | about 12,000 cells (bar 24,000) | 12,401 cells, buffers and ties aside (12,401) |
-| whole design | about 72,000 cells and 16 SRAMs | 67,785 cells over both levels, 16 SRAMs (67,773) |
-| utilization | 52% at the floorplan | lane 51.8% at the floorplan, 56.9% routed (58.0%); top regions with logic: west 61.5% and register region 61.7% routed |
-| static IR drop, slow corner (1.08 V) | 1.5% in the lane, 1.5% in the top | lane 0.893% (0.870%); top 0.087% (0.082%) (sign-off, supply pins as ideal sources) |
-| static IR drop, typical corner (1.2 V) | not a sign-off corner | lane 0.875%, top 0.087% with each lane at its typical power (lane 0.846%, top 0.082%) (`make power-typical`) |
-| static IR drop fed at the strap ends | 3% per rail, lane and top added | slow: VDD 1.193%, VSS 1.200% (1.248% and 1.257%); typical: VDD 1.175%, VSS 1.180% (1.226%, 1.234%); fed from the west ends alone at the slow corner 1.950% and 1.939% (2.185%, 2.157%), from the east ends alone 1.867% and 1.858% (2.105%, 2.093%) |
-| idle power, whole design, slow corner | at most half of Release 2.0's 16.225 mW (8.11 mW) | 6.475 mW, 39.9% of Release 2.0's; lane 0.786 mW (3.047 mW); typical corner 7.497 mW (19.804 mW), lane 0.856 mW (3.712 mW) (`make power-idle`) |
-| window-average power at `BIN_COUNT` 32 | not limited | 7.79 mW at the slow corner, 9.13 mW at the typical (17.77 and 21.72 mW) |
-| power | busy power at the slow corner no higher than Release 2.0's 79.91 mW | sustained workload, slow corner: lane 14.98 mW (18.87 mW), whole design 63.72 mW (79.91 mW; top's own cells 3.80 mW, 4.42 mW); typical corner: lane 18.46 mW (23.40 mW), whole design 78.49 mW with each lane at its typical power (99.01 mW; top's own cells 4.63 mW, 5.40 mW) |
-| DRC and LVS | clean | clean at both levels |
-| antennas | none over the kit's rules | sign-off's check clean at both levels; the kit's deck made stricter, no marker in 31 rules on the top's GDS with its four lanes |
-| mutants caught | 26 of 30 | lane 28 (17 of 20 in control logic); top 27 (19 of 20) (lane 27, top 27) |
-| coverage | 90% of lines and branches | lane 98.9% and 98.7%; top 99.3% and 99.2% (as before) |
-| bus plan | matches the routed top | the check that measures every segment fails Release 2.1 (917 of 14,845 items); the earlier check passed it (4,001 items) |
-| TopMetal2 spacing (TM2.bR) | 5 um where a line is wider than 5 um and runs over 50 um beside another | 70 shapes, 2,380 wide pairs, none closer; with a chip strap on each strap end, 140 shapes, 3,570 pairs, none closer, and the kit's deck clean on the supply layers (as before) |
-| timing views | no port optimistic by more than 10 ps, three corners | top: none; largest pessimism 38 ps (`scan_in[1]` setup at the slow corner) (49 ps); lane: none but hold at two lane-to-lane pins, up to 48 ps at the slow corner (`sin_data[85]`, flat slack 1.204 ns or more; `make lane-view-flat`) (lane views without derates: hold up to 0.110 ns, setup up to 0.663 ns) |
-| scan | four chains a lane and four at the top, shift through every chain | 20 chains, 5,982 bits compared, 0 mismatches (5,982) |
+| Target | Specification's limit | Gate copy sign-off run (Release 2.2 working build, `3d3ca15`) | Release 2.1 run (commit `e8caf30`; Release 2.0 run in brackets) |
+|---|---|---|---|
+| core clock, lane | 102.3 MHz (9.775 ns) at the slow corner with 5% OCV, hold also at the fast corner | setup +0.262 ns, hold +0.082 ns (sign-off, extracted); Release 1.4's +0.495 ns setup is missed by 0.233 ns on the input path from `lane_id[0]` to `u_buffer.u_sram1.u_macro/A_DIN[16]` | setup +0.453 ns, hold +0.064 ns (+0.086 and +0.015 ns) (sign-off, extracted); Release 1.4's +0.495 ns setup is missed by 0.042 ns on the input path from `rin_valid` to `u_result_station.rout_data[6]` (Clock power run) |
+| core and AHB-Lite clocks, top | 102.3 and 50 MHz, as above | setup +0.072 ns (func, slow), hold +0.102 ns (fast); both modes, all corners pass | setup +0.173 ns (func, slow), hold +0.101 ns (fast); both modes, all corners pass (+0.094 and +0.100 ns) |
+| flat timing across both levels | no negative slack, both modes | func: setup +0.072 ns (slow), hold +0.082 ns (fast); shift: setup +0.911 ns, hold +0.082 ns | func: setup +0.173 ns (slow), hold +0.064 ns (fast); shift: setup +0.891 ns, hold +0.064 ns (func +0.086 and +0.032 ns) |
+| port registers' spread | sign-off's port-skew bar | top 0.125 ns (`hclk`, bar 0.6 ns) and 0.237 ns (`clk`, bar 0.5 ns), lane 0.182 ns (bar 0.5 ns) from the mean; the clocks check passes at both levels | top 0.229 ns (`hclk`, bar 0.6 ns) and 0.467 ns (`clk`, bar 0.5 ns), lane 0.438 ns (bar 0.5 ns) from the mean; the clocks check passes at both levels (top 0.382 and 0.318, lane 0.468 ns) |
+| mean clock arrival, slow corner | not limited | lane 2.148 ns; top `clk` 4.142 ns, `hclk` 1.248 ns (sign-off) | lane 1.982 ns (2.921 ns); top `clk` 4.016 ns (5.604 ns), `hclk` 1.316 ns (1.816 ns) (sign-off) |
+| cycles per cell-bin | at most 190 | 162 (sign-off's bench figure) | 162 at `BIN_COUNT` 3 (sustained workload), as before |
+| survivors after the last millisecond | within 2 ms (204,600 cycles) | not run in this build; the RTL and bench are those of Release 2.1 | 164,020 cycles at `BIN_COUNT` 32 (bench `+test=withheld`), as before |
+| west port to SRAM write, every lane | at most 8 cycles | `make latency` passes | 5 + k in lane k (8 in lane 3, `make latency`), as before |
+| survivor to east port, every lane | at most 8 cycles plus waiting | `make latency` passes | 5 - k plus waiting (`make latency`), as before |
+| lane size | about 15,000 cells (bar 30,000) | 13,846 cells, buffers and ties aside | 13,846 cells, buffers and ties aside, at `PATTERNS_PER_CYCLE` 2 (13,843; 25,831 at 4 in the Lane synthesis count run) |
+| top's own size | about 12,000 cells (bar 24,000) | 12,401 cells, buffers and ties aside | 12,401 cells, buffers and ties aside (12,401) |
+| whole design | about 72,000 cells and 16 SRAMs | 67,785 cells over both levels, 16 SRAMs | 67,785 cells over both levels, 16 SRAMs (67,773) |
+| utilization | 52% at the floorplan | lane 56.9% routed; the top's regions not read | lane 51.8% at the floorplan, 56.9% routed (58.0%); top regions with logic: west 61.5% and register region 61.7% routed |
+| static IR drop, slow corner (1.08 V) | 1.5% in the lane, 1.5% in the top | lane 0.789%; top 0.062% (sign-off) | lane 0.893% (0.870%); top 0.087% (0.082%) (sign-off, supply pins as ideal sources) |
+| static IR drop, typical corner (1.2 V) | not a sign-off corner | lane 0.770%, top 0.063% (`make power-typical`) | lane 0.875%, top 0.087% with each lane at its typical power (lane 0.846%, top 0.082%) (`make power-typical`) |
+| static IR drop fed at the strap ends | 3% per rail, lane and top added | slow: VDD 1.088%, VSS 1.094%; typical: VDD 1.068%, VSS 1.075%; fed from the west ends alone at the slow corner 1.835% and 1.826%, from the east ends alone 1.752% and 1.743% | slow: VDD 1.193%, VSS 1.200% (1.248% and 1.257%); typical: VDD 1.175%, VSS 1.180% (1.226%, 1.234%); fed from the west ends alone at the slow corner 1.950% and 1.939% (2.185%, 2.157%), from the east ends alone 1.867% and 1.858% (2.105%, 2.093%) |
+| idle power, whole design, slow corner | at most half of Release 2.0's 16.225 mW (8.11 mW) | 6.322 mW, 39.0% of Release 2.0's; lane 0.752 mW; typical corner 7.337 mW, lane 0.818 mW (`make power-idle`) | 6.475 mW, 39.9% of Release 2.0's; lane 0.786 mW (3.047 mW); typical corner 7.497 mW (19.804 mW), lane 0.856 mW (3.712 mW) (`make power-idle`) |
+| window-average power at `BIN_COUNT` 32 | not limited | not run in this build | 7.79 mW at the slow corner, 9.13 mW at the typical (17.77 and 21.72 mW) |
+| power | busy power at the slow corner no higher than Release 2.0's 79.91 mW | sustained workload, slow corner: lane 14.91 mW, whole design 63.41 mW (top's own cells 3.77 mW); typical corner: lane 18.38 mW, whole design 78.13 mW (top's own cells 4.60 mW) | sustained workload, slow corner: lane 14.98 mW (18.87 mW), whole design 63.72 mW (79.91 mW; top's own cells 3.80 mW, 4.42 mW); typical corner: lane 18.46 mW (23.40 mW), whole design 78.49 mW with each lane at its typical power (99.01 mW; top's own cells 4.63 mW, 5.40 mW) |
+| DRC and LVS | clean | clean at both levels (sign-off) | clean at both levels |
+| antennas | none over the kit's rules | sign-off's check clean at both levels; no marker in 31 rules of the stricter deck on the top's GDS | sign-off's check clean at both levels; the kit's deck made stricter, no marker in 31 rules on the top's GDS with its four lanes |
+| mutants caught | 26 of 30 | lane 28 (17 of 20 in control logic); top 27 (19 of 20) | lane 28 (17 of 20 in control logic); top 27 (19 of 20) (lane 27, top 27) |
+| coverage | 90% of lines and branches | lane 98.9% and 98.7%; top 99.3% and 99.2% | lane 98.9% and 98.7%; top 99.3% and 99.2% (as before) |
+| bus plan | matches the routed top | fails 222 of 14,783 items (Known gaps) | the check that measures every segment fails Release 2.1 (917 of 14,845 items); the earlier check passed it (4,001 items) |
+| TopMetal2 spacing (TM2.bR) | 5 um where a line is wider than 5 um and runs over 50 um beside another | 70 shapes, 2,380 wide pairs, none closer; with a chip strap on each strap end, 140 shapes, 3,570 pairs, none closer, and the kit's deck clean on the supply layers | 70 shapes, 2,380 wide pairs, none closer; with a chip strap on each strap end, 140 shapes, 3,570 pairs, none closer, and the kit's deck clean on the supply layers (as before) |
+| timing views | no port optimistic by more than 10 ps, three corners | top func mode: none; top shift mode: `rst_n` setup 16 ps optimistic at the slow corner, so `make handoff-readback` fails (Known gaps); largest pessimism 92 ps (`scan_in[2]` setup, slow); lane: `make lane-view-flat` passes | top: none; largest pessimism 38 ps (`scan_in[1]` setup at the slow corner) (49 ps); lane: none but hold at two lane-to-lane pins, up to 48 ps at the slow corner (`sin_data[85]`, flat slack 1.204 ns or more; `make lane-view-flat`) (lane views without derates: hold up to 0.110 ns, setup up to 0.663 ns) |
+| scan | four chains a lane and four at the top, shift through every chain | 20 chains, 5,982 bits compared, 0 mismatches | 20 chains, 5,982 bits compared, 0 mismatches (5,982) |
 
 `PATTERNS_PER_CYCLE` is 2, because its lane count lies nearest the estimate of 15,000
 cells.
@@ -84,10 +88,10 @@ cells.
 The Release notes, sections Release 2.2 (not signed off), Release 2.1 and Release 2.0, give
 each gap with its figures and cause.
 
-- Release 2.2's top missed sign-off's port-register bar in the Bus plan run: the input register and the gain register, all behind the gain gate, arrived 0.61 to 0.81 ns after the mean at the slow corner against 0.5 ns, because the gain gate's one tree spanned the input register at the foot of the west column and the gain register among the normalizers. The tree stage now gives a gate a copy in each other region that holds its registers, and a trial route of that tree put the `clk` port registers within +0.198 and -0.247 ns of the mean, but no sign-off of it has run yet. `gain[16]` saw 152 ps of clock slew at the typical corner against 150 ps in the Bus plan run; on the new tree `make top-clock-report` of `10f174d`'s build reads 0.137 ns as the worst clock slew at the typical corner, at any pin of the `clk` tree (`wire3051/A`). After the ECO's first round of `10f174d`'s build the worst setup paths ran from the input register through the normalizer to the bus register (-0.100 ns) and from `sum_epoch` to the gain register (-0.019 ns), which the second round mended.
-- The bus plan check fails the lane's crossings of its window SRAMs: 26 `sin_*` bits run over the plan's 1,000 um (up to 1,308 um) and 26 bits run up to 846 um on Metal3 along an SRAM's edge, in Release 2.1's lane too. The lane's global router reads Metal5's line-to-via pitch as 0.62 um, with TopMetal1 as its top layer, and takes about 60 of the 150 sum-bus nets across window SRAM 0 up to 100 um above their band (Bus plan run).
-- The bus plan check also fails 39 `sum_*` inputs over the plan's 375 um and 115 over its detour bar, each through the port buffer and two delay cells for hold that stand across the input register's station, and one `res_*` port whose route runs 195 um between pins 34 um apart, through a buffer that the ECO added.
-- Release 2.2's top setup margin is +0.157 ns (Release 2.1 +0.173 ns), short of the +0.236 ns that one Release 2.1 route trial reached. It runs from the result register, now at lane 3's pins, into the list's entry gates in the band.
+- The bus plan check fails the lane's crossings of its window SRAMs: in the Gate copy sign-off run 26 `sin_*` bits run over the plan's 1,000 um (up to 1,308 um), 23 run up to 846 um off Metal5 (on Metal3 along an SRAM's edge where the Bus plan run traced them), and three `rin_*` bits run up to 820 um off Metal5, one of them 1,001.2 um long; Release 2.1's lane fails them too. The lane's global router reads Metal5's line-to-via pitch as 0.62 um, with TopMetal1 as its top layer, and takes about 60 of the 150 sum-bus nets across window SRAM 0 up to 100 um above their band (Bus plan run).
+- The bus plan check also fails 50 `sum_*` inputs over the plan's 375 um (up to 687.5 um) and 116 over its detour bar, and one bus-register wire to lane 0 (`sin_complete`, 393.8 um against 375 um), in the Gate copy sign-off run. The Bus plan run traced the `sum_*` failures to the port buffer and two delay cells for hold that stand across the input register's station; this build's were not traced.
+- `make handoff-readback` fails on the Gate copy sign-off run's views: the top's shift-mode Liberty view reads `rst_n`'s setup check at the slow corner 0.016 ns optimistic against flat timing (bar 0.010 ns). Flat timing's worst check from `rst_n` in shift mode is the clock gating check of lane 2's result-queue gate, reached through the reset synchronizer's consumer mux and the lane's local reset mux, with 35.08 ns of slack in the 40 ns shift period. The cause of the difference was not found. The Bus plan run's views passed this read-back.
+- Release 2.2's top setup margin is +0.072 ns in the Gate copy sign-off run (Bus plan run +0.157 ns, Release 2.1 +0.173 ns), short of the +0.236 ns that one Release 2.1 route trial reached. It runs from the result register (`res_data[49]`), at lane 3's pins, into the list's entry register (`g_entry[4].info[7]`) in the band.
 - Release 2.2's lane setup margin is +0.262 ns (Release 2.1 +0.453 ns); Release 1.4's +0.495 ns is missed by 0.233 ns.
 - Of the 6.475 mW idle at the slow corner (Release 2.1), the causes above 5% are the repeaters on long clock wires (0.373 mW a lane, 1.085 mW at the top), the top's registers (0.719 mW), each lane's free tree (0.168 mW a lane) and SRAMs (0.137 mW a lane), and the top's east and west region trees (0.402, 0.321 mW) (Clock power run).
 - Two flow limits rest on single cases: the ECO's 0.8 ns stage threshold and its 0.1 ns hold margin.
