@@ -151,8 +151,13 @@ worst sync check from `rst_n` to be the clock gating check of
 `u_lane2/u_result_station.u_queue_gate.u_cell` (slack 35.0812 ns of 40 ns), reached through
 `u_reset_sync`'s consumer mux, a hold delay cell and `u_lane2/u_local_reset_mux`; the
 Liberty side reads the view's `setup_rising` table as 4.9257 ns at 0.0358 ns of data slew and
-0.0648 ns of clock slew. Why the table lies 16 ps under flat timing at that point was not
-found in this run.
+0.0648 ns of clock slew. A second probe timed the flat design with ideal ramps at the ports,
+as the views stage does: at 0.0624 ns on `clk` and 0.0357 ns on `rst_n` (the slews that the
+read-back's drivers give) the figure is 4.9238 ns, at the same gating check. So the ports'
+drivers move the flat figure by -0.005 ns (4.9238 to 4.9188 ns), where the Liberty read
+moves the table's figure by -0.023 ns (+0.0068 ns of data driver, -0.0300 ns of `clk` port
+net). The clock port's driver delay shows in full in the Liberty read but only in part in
+flat timing at this endpoint; why was not found in this run.
 
 The bus plan check
 ------------------
