@@ -151,13 +151,21 @@ worst sync check from `rst_n` to be the clock gating check of
 `u_lane2/u_result_station.u_queue_gate.u_cell` (slack 35.0812 ns of 40 ns), reached through
 `u_reset_sync`'s consumer mux, a hold delay cell and `u_lane2/u_local_reset_mux`; the
 Liberty side reads the view's `setup_rising` table as 4.9257 ns at 0.0358 ns of data slew and
-0.0648 ns of clock slew. A second probe timed the flat design with ideal ramps at the ports,
-as the views stage does: at 0.0624 ns on `clk` and 0.0357 ns on `rst_n` (the slews that the
-read-back's drivers give) the figure is 4.9238 ns, at the same gating check. So the ports'
-drivers move the flat figure by -0.005 ns (4.9238 to 4.9188 ns), where the Liberty read
-moves the table's figure by -0.023 ns (+0.0068 ns of data driver, -0.0300 ns of `clk` port
-net). The clock port's driver delay shows in full in the Liberty read but only in part in
-flat timing at this endpoint; why was not found in this run.
+0.0648 ns of clock slew.
+
+The table itself holds flat timing: the views stage times every input with one ideal ramp
+on all data ports, and at the read-back's slews (0.0624 ns on `clk`, 0.0357 ns on `rst_n`)
+the flat design with ideal ramps reads 4.9238 ns at the same gating check, to which the
+table adds its 0.002 ns driver margin and 0.0011 ns of `clk` port net. With the read-back's
+`sg13g2_buf_4` on every port the gating check's clock pin arrives 0.0288 ns later, as the
+Liberty read expects, but the data from `rst_n` arrives 0.0239 ns later where the port's own
+driver accounts for 0.0070 ns. The rest (+0.017 ns) is the hold delay cell
+`u_lane2/hold7046`, whose input slew rises from 0.0645 to 0.0923 ns: it is driven by the
+reset synchronizer's consumer mux, whose select is the `test_mode` port, and STA gives the
+mux output the worst slew of all its inputs, here the slower edge that the driver gives
+`test_mode`'s port net. A Liberty table of `rst_n` is indexed by `rst_n`'s own slew only,
+so it cannot follow `test_mode`'s. The views stage would have to characterise each input
+with the other ports at a reader's slews to cover it; that was not tried in this run.
 
 The bus plan check
 ------------------

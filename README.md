@@ -90,7 +90,7 @@ each gap with its figures and cause.
 
 - The bus plan check fails the lane's crossings of its window SRAMs: in the Gate copy sign-off run 26 `sin_*` bits run over the plan's 1,000 um (up to 1,308 um), 23 run up to 846 um off Metal5 (on Metal3 along an SRAM's edge where the Bus plan run traced them), and three `rin_*` bits run up to 820 um off Metal5, one of them 1,001.2 um long; Release 2.1's lane fails them too. The lane's global router reads Metal5's line-to-via pitch as 0.62 um, with TopMetal1 as its top layer, and takes about 60 of the 150 sum-bus nets across window SRAM 0 up to 100 um above their band (Bus plan run).
 - The bus plan check also fails 50 `sum_*` inputs over the plan's 375 um (up to 687.5 um) and 116 over its detour bar, and one bus-register wire to lane 0 (`sin_complete`, 393.8 um against 375 um), in the Gate copy sign-off run. The Bus plan run traced the `sum_*` failures to the port buffer and two delay cells for hold that stand across the input register's station; this build's were not traced.
-- `make handoff-readback` fails on the Gate copy sign-off run's views: the top's shift-mode Liberty view reads `rst_n`'s setup check at the slow corner 0.016 ns optimistic against flat timing (bar 0.010 ns). Flat timing's worst check from `rst_n` in shift mode is the clock gating check of lane 2's result-queue gate, reached through the reset synchronizer's consumer mux and the lane's local reset mux, with 35.08 ns of slack in the 40 ns shift period. The cause of the difference was not found. The Bus plan run's views passed this read-back.
+- `make handoff-readback` fails on the Gate copy sign-off run's views: the top's shift-mode Liberty view reads `rst_n`'s setup check at the slow corner 0.016 ns optimistic against flat timing (bar 0.010 ns). Flat timing's worst check from `rst_n` in shift mode is the clock gating check of lane 2's result-queue gate, reached through the reset synchronizer's consumer mux and the lane's local reset mux, with 35.08 ns of slack in the 40 ns shift period. The difference is slew: STA gives the consumer mux's output the slower edge of its select, the `test_mode` port, which the read-back drives through `sg13g2_buf_4` while the views stage times every port with one ideal ramp, and a Liberty table of `rst_n` cannot follow another port's slew (Gate copy sign-off run). The Bus plan run's views passed this read-back.
 - Release 2.2's top setup margin is +0.072 ns in the Gate copy sign-off run (Bus plan run +0.157 ns, Release 2.1 +0.173 ns), short of the +0.236 ns that one Release 2.1 route trial reached. It runs from the result register (`res_data[49]`), at lane 3's pins, into the list's entry register (`g_entry[4].info[7]`) in the band.
 - Release 2.2's lane setup margin is +0.262 ns (Release 2.1 +0.453 ns); Release 1.4's +0.495 ns is missed by 0.233 ns.
 - Of the 6.475 mW idle at the slow corner (Release 2.1), the causes above 5% are the repeaters on long clock wires (0.373 mW a lane, 1.085 mW at the top), the top's registers (0.719 mW), each lane's free tree (0.168 mW a lane) and SRAMs (0.137 mW a lane), and the top's east and west region trees (0.402, 0.321 mW) (Clock power run).
